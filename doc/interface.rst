@@ -1,0 +1,603 @@
+PCL interface
+=============
+
+PCL takes one IPv4 5-tuple key a cycle, classifies it against a rule table held in four
+decision-tree engines, and returns the best-priority matching rule 20 cycles later. The table is
+changed through the update port while lookups continue, and a control ring gives access to a few
+registers. This document gives what is seen at the ports of ``pcl_top`` and ``pcl_engine``, the
+command and word formats, and the outcome wherever two requests meet on one resource.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+     - key, update and result ports, engines, sequencer, core side of the ring crossing
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - ring ports and ring node
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low, asserted
+asynchronously and released through a two-flop synchroniser in their own domain. Every clock
+period quoted below in cycles is a ``clk`` period unless it says ``ring_clk``.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - 60 ns (60 ``clk`` and 6 ``ring_clk`` periods)
+     - ``key_ready``, ``upd_ready`` and ``res_valid`` low; every pipeline valid bit, both roots,
+       the epoch, the sequencer, the counters and the core error flag cleared; ring writes to
+       the core are answered with the error status
+     - ``key_ready`` and ``upd_ready`` rise at the third rising edge of ``clk`` after ``rst_n``
+       rises, or the fourth; the first key can be offered in that cycle
+   * - ``ring_rst_n``
+     - 30 ns (3 ``ring_clk`` periods)
+     - ``ring_out_valid`` low and ``ring_out_data`` zero; ring input ignored; ring-domain error
+       flags cleared
+     - frames whose first byte arrives at the third rising edge of ``ring_clk`` after
+       ``ring_rst_n`` rises, or later, are forwarded and answered
+
+A reset of one domain leaves the other domain working. Lookups and updates continue through a
+ring reset. The ring keeps forwarding and answering reads through a core reset. SRAM contents are
+not changed by either reset. The core's registers written by the ring (``CONTROL``) return to
+their reset values only on ``rst_n``.
+
+The minimum lengths cover the following. The core length lets the ring domain see the core reset
+through its synchroniser (at most 3 ``ring_clk`` periods) and withdraw a write request in flight
+before the core leaves reset, so that a write aborted with the error status never lands later.
+The ring length covers the ring synchroniser and the two ring pipeline stages.
+
+Top-level ports
+---------------
+
+.. list-table:: ``pcl_top`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``key_valid``
+     - in
+     - 1
+     - ``clk``
+     - a key is offered
+   * - ``key_ready``
+     - out
+     - 1
+     - ``clk``
+     - a key is accepted at a rising edge where ``key_valid`` and ``key_ready`` are both high
+   * - ``key_tuple``
+     - in
+     - 104
+     - ``clk``
+     - {source address[31:0], destination address[31:0], source port[15:0], destination
+       port[15:0], protocol[7:0]}
+   * - ``key_tag``
+     - in
+     - 16
+     - ``clk``
+     - returned unchanged with the result
+   * - ``upd_valid``
+     - in
+     - 1
+     - ``clk``
+     - a command is offered
+   * - ``upd_ready``
+     - out
+     - 1
+     - ``clk``
+     - a command is accepted at a rising edge where ``upd_valid`` and ``upd_ready`` are both high
+   * - ``upd_ctrl``
+     - in
+     - 4
+     - ``clk``
+     - command opcode
+   * - ``upd_addr``
+     - in
+     - 16
+     - ``clk``
+     - engine, target and entry
+   * - ``upd_data``
+     - in
+     - 64
+     - ``clk``
+     - staging beat
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result is given, for exactly one cycle a key
+   * - ``res_hit``
+     - out
+     - 1
+     - ``clk``
+     - a rule matched
+   * - ``res_priority``
+     - out
+     - 12
+     - ``clk``
+     - priority of the winning rule
+   * - ``res_action``
+     - out
+     - 16
+     - ``clk``
+     - action of the winning rule
+   * - ``res_tag``
+     - out
+     - 16
+     - ``clk``
+     - the key's tag
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a ring byte arrives
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a ring byte leaves
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``, ``ring_clk``
+     - shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode: the reset synchronisers pass ``rst_n`` and ``ring_rst_n`` straight through
+   * - ``scan_in``
+     - in
+     - 18
+     - ``clk``, ``ring_clk``
+     - chain inputs: bits 4e to 4e+3 feed engine e, bit 16 the top's ``clk`` chain, bit 17 the
+       ``ring_clk`` chain
+   * - ``scan_out``
+     - out
+     - 18
+     - ``clk``, ``ring_clk``
+     - chain outputs, in the same order; tied low in the RTL, stitched in the layout
+
+Every output is driven by a register. In mode ``func``, ``scan_en`` and ``scan_mode`` are low.
+
+Lookup
+------
+
+A key accepted at rising edge 0 gives its result at the output registers after edge 19, so
+``res_valid`` is first sampled high at edge 20. The latency is 20 cycles for every key,
+whatever the table, the updates or the other keys. Results leave in the order the keys were
+accepted, and the result port has no back-pressure.
+
+While ``res_valid`` is low, ``res_hit``, ``res_priority``, ``res_action`` and ``res_tag`` are
+zero. On a miss ``res_hit``, ``res_priority`` and ``res_action`` are zero and ``res_tag`` is the
+key's tag.
+
+``key_ready`` is low during a core reset and for exactly one cycle before each node or rule write
+enters the pipeline (a write slot). It is high in every other cycle. Between two write slots there
+are at least eight cycles with ``key_ready`` high, so at least eight keys in nine cycles are
+accepted while updates run.
+
+The table
+~~~~~~~~~
+
+Each engine walks a fixed path of five nodes: its root, one node in each of the node banks L1, L2
+and L3, and a bucket of ``RULES_PER_BUCKET`` rules (4 as built) read as one word of each rule bank.
+
+A node is a 64-bit word.
+
+.. list-table:: Node word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``valid``
+     - 0 makes every key that reaches the node miss in this engine
+   * - 62:59
+     - reserved
+     - written as zero, ignored
+   * - 58:56
+     - ``cut_count``
+     - number of cut bits used, 0 to 6; 7 acts as 6
+   * - 55:48
+     - ``child_base``
+     - base entry of the children in the next level
+   * - 47:42
+     - reserved
+     - written as zero, ignored
+   * - 41:0
+     - ``cut_position``
+     - six 7-bit key bit positions, cut i in bits 7i+6 to 7i
+
+Cut i selects ``key_tuple[cut_position_i]``, or 0 where the position is 104 or more. The cut
+index is the 6-bit number whose bit i is cut i's bit for i below ``cut_count`` and 0 above it. The
+child entry is ``child_base + index``, modulo 256. From the root it addresses L1, from an L1 node
+L2 and from an L2 node L3. From an L3 node its low 6 bits are the bucket. A key misses in an
+engine unless the root, the L1, L2 and L3 nodes on its path are all valid.
+
+A rule is a 256-bit word, one in each rule bank at the bucket's entry.
+
+.. list-table:: Rule word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``src_addr``
+     - source prefix
+   * - 63:32
+     - ``dst_addr``
+     - destination prefix
+   * - 79:64
+     - ``src_port_lo``
+     - lowest source port
+   * - 95:80
+     - ``src_port_hi``
+     - highest source port
+   * - 111:96
+     - ``dst_port_lo``
+     - lowest destination port
+   * - 127:112
+     - ``dst_port_hi``
+     - highest destination port
+   * - 135:128
+     - ``protocol``
+     - protocol
+   * - 136
+     - ``protocol_any``
+     - 1 matches every protocol
+   * - 142:137
+     - ``src_length``
+     - source prefix length, 0 to 32; 33 to 63 act as 32
+   * - 148:143
+     - ``dst_length``
+     - destination prefix length, 0 to 32; 33 to 63 act as 32
+   * - 160:149
+     - ``priority``
+     - lower value wins
+   * - 176:161
+     - ``action``
+     - returned on a hit
+   * - 177
+     - ``valid``
+     - 0 never matches
+   * - 255:178
+     - reserved
+     - written as zero, ignored
+
+A rule matches a key when it is valid, the top ``src_length`` bits of the key's source address
+equal those of ``src_addr``, the same holds for the destination, ``src_port_lo`` <= source port
+<= ``src_port_hi``, the same holds for the destination port, and ``protocol_any`` is set or
+``protocol`` equals the key's protocol. Within a bucket the matching rule with the lowest
+priority value wins, and on a tie the lower rule bank. Across engines the hit with the lowest
+priority value wins, and on a tie the lower engine index. A key that hits in no engine misses.
+
+Before software makes a node or bucket reachable, it must have written every word that the node's
+cuts can select and every rule word of the bucket, with ``valid`` cleared in unused rule slots and
+unused child nodes. Bank contents after power-up are unknown, and only the roots are cleared by
+reset.
+
+Update commands
+---------------
+
+``upd_ctrl`` is the opcode. ``upd_addr[15:14]`` selects the engine.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - ``upd_ctrl``
+     - Command
+     - ``upd_addr`` fields
+     - Effect
+     - Takes a slot
+   * - 0
+     - stage
+     - [1:0] beat
+     - loads ``upd_data`` into bits 64b+63 to 64b of the engine's staging register
+     - no
+   * - 1
+     - root write
+     - none
+     - loads staging bits 63:0 into the engine's inactive root
+     - no
+   * - 2
+     - node write
+     - [9:8] level (1 to 3), [7:0] entry
+     - writes staging bits 63:0 into the entry of node bank L1, L2 or L3
+     - yes
+   * - 3
+     - rule write
+     - [10:8] rule bank (0 to ``RULES_PER_BUCKET`` - 1), [5:0] bucket
+     - writes the whole staging register into the bucket's word of the rule bank
+     - yes
+   * - 4
+     - commit
+     - none
+     - flips the epoch in all four engines for the keys that follow
+     - no
+
+Fields not listed are ignored. A command with opcode 5 to 15, a node write with level 0, or a rule
+write to a bank number of ``RULES_PER_BUCKET`` or more is accepted, has no effect and sets the
+``bad_command`` error flag.
+
+Commands take effect one at a time in the order accepted. ``upd_ready`` is a registered signal
+and the port holds up to two commands, so one command a cycle is accepted while none waits. A
+command that must wait holds the ones behind it, with ``upd_ready`` low once the two places are
+full. Nothing is dropped. ``upd_ready`` is low while ``CONTROL.update_enable`` is 0 and during a
+core reset.
+
+.. list-table:: When a command waits
+   :header-rows: 1
+
+   * - Command
+     - Waits while
+   * - stage
+     - a node or rule write for the same engine issued less than 11 cycles before, so that the
+       write still reads the staging register
+   * - root write
+     - the drain after a commit, up to and including the root copy
+   * - node write, rule write
+     - the drain; or the previous node or rule write issued less than 9 cycles before
+   * - commit
+     - the drain
+
+Epochs, the drain and the root copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine holds two roots, one for each epoch. Every key carries the epoch that was current
+when it was accepted, and every engine selects its root by that bit, so a key is looked up in one
+epoch in all four engines. After reset the epoch is 0 and both roots are empty nodes (``valid``
+0), so every key misses.
+
+A commit that issues at edge c makes the keys accepted after edge c use the other epoch. The keys
+accepted at or before edge c keep the old one. For 13 cycles after c (the drain, long enough for
+the last old key to read its rule banks) root writes, node and rule writes and commits wait. At
+edge c + 14 every engine copies its active root into its inactive root, and waiting commands may
+issue from edge c + 15. Because of the copy, an engine that the next update leaves alone keeps its
+table at the next commit, and a commit that follows with no root write keeps the table that is
+live. Commits are held during the drain as well, because a second commit there would make the old
+table live again and the copy would then write it over the new one.
+
+Writes and keys travel down one pipeline in order. A write that issues before a key reaches each
+bank before that key does, and after every key accepted ahead of it. Software writes only nodes
+and buckets that no live epoch can reach, with one exception: a rule word can be rewritten in
+place, since a key reads the whole word in one cycle and so matches against either the old or the
+new rule.
+
+For verification: the result of a key accepted at edge t reflects every command accepted before
+edge t - 48 and none accepted after edge t. Between, a key sees the table either before or after
+each such command, and once a key has seen a command's effect every later key does.
+
+Control ring
+------------
+
+The ring carries bytes. ``ring_in_valid`` high marks a byte. A frame is four bytes on four
+consecutive ``ring_clk`` cycles, and frames are separated by at least one cycle with
+``ring_in_valid`` low. The node repeats every byte at ``ring_out_valid`` and ``ring_out_data``
+exactly two ``ring_clk`` cycles later, valid included, and alters only bytes 2 and 3 of frames
+addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Sent by the master
+     - Leaves the node, when addressed
+   * - 0
+     - node address; this node answers to 0x01 (parameter ``NODE_ID``)
+     - unchanged
+   * - 1
+     - bits 7:6 operation (0 read, 1 write, 2 and 3 reserved), bits 5:0 register
+     - unchanged
+   * - 2
+     - write data, or any value for a read
+     - read: the register's value; write: unchanged
+   * - 3
+     - zero
+     - status: bit 0 answered, bit 1 busy, bit 2 error, other bits 0
+
+A frame with a reserved operation, or one that reads or writes a register that does not exist, is
+answered with the error status, byte 2 passes unchanged, and the ``bad_register`` flag is set.
+Writes to read-only registers are answered with the error status too and change nothing.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Access
+     - Reset
+     - Bits
+   * - ``ID``
+     - 0x00
+     - read
+     - 0xC5
+     - constant
+   * - ``CONTROL``
+     - 0x01
+     - read, write
+     - 0x01 on ``rst_n``
+     - 0 ``update_enable``; 7:1 reserved, read 0
+   * - ``STATUS``
+     - 0x02
+     - read
+     - 0x08
+     - 0 active epoch, 1 drain running, 2 ``update_enable``, 3 core in reset, 7:4 zero
+   * - ``ERRORS``
+     - 0x03
+     - read, write 1 to clear
+     - 0x00
+     - 0 ``ring_busy``, 1 ``core_reset_access``, 2 ``bad_command``, 3 ``bad_register``, 7:4 zero
+   * - ``LOOKUPS_LO``, ``LOOKUPS_HI``
+     - 0x04, 0x05
+     - read
+     - 0
+     - keys accepted, 16 bits, wrapping
+   * - ``HITS_LO``, ``HITS_HI``
+     - 0x06, 0x07
+     - read
+     - 0
+     - results with ``res_hit``, 16 bits, wrapping
+   * - ``WRITES_LO``, ``WRITES_HI``
+     - 0x08, 0x09
+     - read
+     - 0
+     - node and rule writes issued, 16 bits, wrapping
+   * - ``COMMITS_LO``, ``COMMITS_HI``
+     - 0x0A, 0x0B
+     - read
+     - 0
+     - commits issued, 16 bits, wrapping
+
+Reads are served from ring-domain copies of the core's status and counts. The core refreshes the
+copies through a request and acknowledge handshake, so a value read is at most 100 ns old while
+the core is out of reset, and the two bytes of a count can come from different refreshes. While
+the core is in reset the copies keep their last values except ``STATUS`` bit 3, which reads 1.
+After a core reset the counts read zero once the first refresh has crossed.
+
+Writes to ``CONTROL`` and ``ERRORS`` bit 2 reach the core through a second handshake. The node
+holds one such write at a time. The ring-domain bits of ``ERRORS`` (0, 1 and 3) clear in the
+frame's own cycle.
+
+.. list-table:: Ring writes that meet other events
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write frame while the previous write is still in flight
+     - answered with the busy status (bits 0 and 1), dropped, ``ring_busy`` set
+   * - write frames at least 10 ``ring_clk`` cycles apart, first byte to first byte
+     - every write lands, none is busy
+   * - write while the core is in reset, or the core enters reset while the write is in flight
+     - answered with the error status if the core was in reset when the frame arrived, the write
+       is dropped, ``core_reset_access`` set; a write already taken by the core completes
+   * - ``ring_rst_n`` falls while a write is in flight
+     - the write either lands whole or not at all, and never lands with other data or at another
+       register; the node sends no new request until the core has acknowledged the old one
+   * - read of a count while the core counts
+     - the value of the last refresh
+
+Engine ports
+------------
+
+``pcl_engine`` is one engine. The top places it four times, and every port is on the edge that
+faces the spine.
+
+.. list-table:: ``pcl_engine`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the top's synchroniser: asserted asynchronously, released on a ``clk`` edge
+   * - ``key_valid``, ``key_tuple``, ``key_epoch``
+     - in
+     - 1, 104, 1
+     - key slot and the epoch it is looked up in
+   * - ``upd_valid``
+     - in
+     - 1
+     - a command for this engine
+   * - ``upd_op``
+     - in
+     - 3
+     - 0 stage, 1 root write, 2 node write, 3 rule write, 4 commit, 5 root copy; 6 and 7 are
+       never sent
+   * - ``upd_target``
+     - in
+     - 3
+     - stage: beat; node write: level 1 to 3; rule write: rule bank
+   * - ``upd_entry``
+     - in
+     - 8
+     - node entry, or bucket in bits 5:0
+   * - ``upd_data``
+     - in
+     - 64
+     - stage beat
+   * - ``res_valid``, ``res_hit``, ``res_priority``, ``res_action``
+     - out
+     - 1, 1, 12, 16
+     - the engine's best rule; priority and action are zero on a miss and while ``res_valid``
+       is low
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable and clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - four chains; ``scan_out`` tied low in the RTL
+
+The engine registers its inputs at its port edge (engine edge 0, top edge 2). A key's result is in
+the engine's output register after engine edge 14. A command is in the input register with the
+key slot of the same cycle and acts as follows.
+
+.. list-table:: Engine command timing
+   :header-rows: 1
+
+   * - Command
+     - Acts at engine edge
+   * - stage, root write, commit (the engine's own epoch flips), root copy
+     - 1
+   * - node write L1, L2, L3
+     - SRAM write at 2, 5, 8, with staging bits 63:0
+   * - rule write
+     - SRAM write at 11, with the whole staging register
+
+The top sends node and rule writes only in slots with ``key_valid`` low, commits and root copies
+to all four engines at once, and the other commands to the addressed engine.
