@@ -364,13 +364,18 @@ Update commands
 
 Fields not listed are ignored. A command with opcode 5 to 15, a node write with level 0, or a rule
 write to a bank number of ``RULES_PER_BUCKET`` or more is accepted, has no effect and sets the
-``bad_command`` error flag.
+``bad_command`` error flag. It takes no slot, waits for nothing and is not counted in ``WRITES``.
 
-Commands take effect one at a time in the order accepted. ``upd_ready`` is a registered signal
-and the port holds up to two commands, so one command a cycle is accepted while none waits. A
-command that must wait holds the ones behind it, with ``upd_ready`` low once the two places are
-full. Nothing is dropped. ``upd_ready`` is low while ``CONTROL.update_enable`` is 0 and during a
-core reset.
+The staging register is not cleared by reset, and its contents after power-up are unknown.
+Software stages every beat that a following write uses.
+
+Commands take effect one at a time in the order accepted, at most one in each cycle. A command
+accepted at edge t issues at edge t + 1 at the earliest. ``upd_ready`` is a registered signal and
+the port holds up to two commands, so one command a cycle is accepted while none waits. A command
+that must wait holds the ones behind it, with ``upd_ready`` low once the two places are full.
+Nothing is dropped. ``upd_ready`` is low while ``CONTROL.update_enable`` is 0 and during a core
+reset. Clearing ``update_enable`` stops only the acceptance of commands, and the commands already
+held still issue.
 
 .. list-table:: When a command waits
    :header-rows: 1
@@ -408,7 +413,8 @@ Writes and keys travel down one pipeline in order. A write that issues before a 
 bank before that key does, and after every key accepted ahead of it. Software writes only nodes
 and buckets that no live epoch can reach, with one exception: a rule word can be rewritten in
 place, since a key reads the whole word in one cycle and so matches against either the old or the
-new rule.
+new rule. A rule stored in several buckets takes one rule write for each copy, and a key reads only
+one of them.
 
 For verification: the result of a key accepted at edge t reflects every command accepted before
 edge t - 48 and none accepted after edge t. Between, a key sees the table either before or after
