@@ -36,8 +36,8 @@ period quoted below in cycles is a ``clk`` period unless it says ``ring_clk``.
      - After release
    * - ``rst_n``
      - 60 ns (60 ``clk`` and 6 ``ring_clk`` periods)
-     - ``key_ready``, ``upd_ready`` and ``res_valid`` low; every pipeline valid bit, both roots,
-       the epoch, the sequencer, the counters and the core error flag cleared; ring writes to
+     - ``key_ready``, ``upd_ready`` and ``res_valid`` low; every pipeline valid bit, the valid bit of
+       both roots, the epoch, the sequencer, the counters and the core error flag cleared; ring writes to
        the core are answered with the error status
      - ``key_ready`` and ``upd_ready`` rise at the third rising edge of ``clk`` after ``rst_n``
        rises, or the fourth; the first key can be offered in that cycle
@@ -48,7 +48,8 @@ period quoted below in cycles is a ``clk`` period unless it says ``ring_clk``.
      - frames whose first byte arrives at the third rising edge of ``ring_clk`` after
        ``ring_rst_n`` rises, or later, are forwarded and answered
 
-A reset of one domain leaves the other domain working. Lookups and updates continue through a
+Both clocks run while their resets are asserted. A reset of one domain leaves the other domain
+working. Lookups and updates continue through a
 ring reset. The ring keeps forwarding and answering reads through a core reset. SRAM contents are
 not changed by either reset. The core's registers written by the ring (``CONTROL``) return to
 their reset values only on ``rst_n``.
@@ -255,7 +256,7 @@ A node is a 64-bit word.
      - six 7-bit key bit positions, cut i in bits 7i+6 to 7i
 
 Cut i selects ``key_tuple[cut_position_i]``, or 0 where the position is 104 or more. The cut
-index is the 6-bit number whose bit i is cut i's bit for i below ``cut_count`` and 0 above it. The
+index is the 6-bit number whose bit i is cut i's bit for i below ``cut_count`` and 0 otherwise. The
 child entry is ``child_base + index``, modulo 256. From the root it addresses L1, from an L1 node
 L2 and from an L2 node L3. From an L3 node its low 6 bits are the bucket. A key misses in an
 engine unless the root, the L1, L2 and L3 nodes on its path are all valid.
@@ -566,7 +567,8 @@ faces the spine.
    * - ``upd_target``
      - in
      - 3
-     - stage: beat; node write: level 1 to 3; rule write: rule bank
+     - stage: beat in bits 1:0, bit 2 ignored; node write: level 1 to 3; rule write: rule
+       bank
    * - ``upd_entry``
      - in
      - 8
@@ -578,8 +580,8 @@ faces the spine.
    * - ``res_valid``, ``res_hit``, ``res_priority``, ``res_action``
      - out
      - 1, 1, 12, 16
-     - the engine's best rule; priority and action are zero on a miss and while ``res_valid``
-       is low
+     - the engine's best rule; hit, priority and action are zero while ``res_valid`` is low,
+       and priority and action are zero on a miss
    * - ``scan_en``
      - in
      - 1
