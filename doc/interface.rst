@@ -57,7 +57,7 @@ their reset values only on ``rst_n``.
 The minimum lengths cover the following. The core length lets the ring domain see the core reset
 through its synchroniser (at most 3 ``ring_clk`` periods) and withdraw a write request in flight
 before the core leaves reset, so that a write aborted with the error status never lands later.
-The ring length covers the ring synchroniser and the two ring pipeline stages.
+The ring length covers the ring synchroniser.
 
 Top-level ports
 ---------------
@@ -447,11 +447,19 @@ addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
      - read: the register's value; write: unchanged
    * - 3
      - zero
-     - status: bit 0 answered, bit 1 busy, bit 2 error, other bits 0
+     - status: 0x01 answered, 0x03 busy, 0x05 error
 
-A frame with a reserved operation, or one that reads or writes a register that does not exist, is
-answered with the error status, byte 2 passes unchanged, and the ``bad_register`` flag is set.
-Writes to read-only registers are answered with the error status too and change nothing.
+The node decides at the edge that sends byte 3, so a frame of fewer than four bytes is forwarded
+and has no effect. Where several outcomes apply, the first of this list is given:
+
+#. A reserved operation, or a register that does not exist: error, byte 2 passes unchanged, and
+   ``bad_register`` is set.
+#. A write to a read-only register: error, nothing changes and no flag is set.
+#. A write while the ring sees the core in reset: error, the write is dropped and
+   ``core_reset_access`` is set.
+#. A write while the previous write is in flight: busy, the write is dropped and ``ring_busy`` is
+   set.
+#. Otherwise the frame is answered and a write is taken.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -474,7 +482,7 @@ Writes to read-only registers are answered with the error status too and change 
    * - ``STATUS``
      - 0x02
      - read
-     - 0x08
+     - see below
      - 0 active epoch, 1 drain running, 2 ``update_enable``, 3 core in reset, 7:4 zero
    * - ``ERRORS``
      - 0x03
@@ -502,15 +510,22 @@ Writes to read-only registers are answered with the error status too and change 
      - 0
      - commits issued, 16 bits, wrapping
 
-Reads are served from ring-domain copies of the core's status and counts. The core refreshes the
-copies through a request and acknowledge handshake, so a value read is at most 100 ns old while
-the core is out of reset, and the two bytes of a count can come from different refreshes. While
-the core is in reset the copies keep their last values except ``STATUS`` bit 3, which reads 1.
-After a core reset the counts read zero once the first refresh has crossed.
+Reads of ``CONTROL``, ``STATUS`` and the counts are served from ring-domain copies, which the core
+refreshes through a request and acknowledge handshake. Once both domains are out of reset and a
+refresh has crossed, a value read is at most 100 ns old, and the two bytes of a count can come from
+different refreshes. A ring reset clears the copies, so they read zero until the first refresh
+after it. While the core is in reset the copies keep their last values, and ``STATUS`` bit 3, which
+follows the core reset through a synchroniser, reads 1. After a core reset the copies show the
+reset values once the first refresh has crossed. A write to ``CONTROL`` therefore shows in a read
+up to 100 ns after its frame.
 
-Writes to ``CONTROL`` and ``ERRORS`` bit 2 reach the core through a second handshake. The node
-holds one such write at a time. The ring-domain bits of ``ERRORS`` (0, 1 and 3) clear in the
-frame's own cycle.
+Every write to ``CONTROL`` or ``ERRORS`` reaches the core through a second handshake, and the node
+holds one such write at a time. The ring-domain bits of ``ERRORS`` (0, 1 and 3) clear when such a
+write is taken, and ``bad_command`` (bit 2) clears in the core when the write lands. The ring sees
+the core reset up to 3 ``ring_clk`` cycles late and its release up to 3 cycles late, so a write in
+either window is answered as if the core were in the state before. A write that was answered but
+not yet acknowledged when the ring sees the core reset is withdrawn and sets ``core_reset_access``,
+even if it had landed just before the reset.
 
 .. list-table:: Ring writes that meet other events
    :header-rows: 1
