@@ -1,0 +1,46 @@
+export DESIGN_NAME = pcl_engine
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/pcl_engine.sdc
+export POST_SYNTH_TCL = $(DESIGN_DIR)/sdc_check.tcl
+
+# libraries
+# The first threshold gives the flops, clock buffers and taps. The SRAM views have one corner,
+# which serves both.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_check.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/export.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# The pins are placed by the footprint script, which later steps must still see.
+export KEEP_VARS = 1
