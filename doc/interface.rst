@@ -385,13 +385,15 @@ held still issue.
      - Waits while
    * - stage
      - a node or rule write for the same engine issued less than 11 cycles before, so that the
-       write still reads the staging register
+       write still reads the staging register at its SRAM write edge; or the root copy issues in
+       the same cycle
    * - root write
      - the drain after a commit, up to and including the root copy
    * - node write, rule write
-     - the drain; or the previous node or rule write issued less than 9 cycles before
+     - the drain, up to and including the root copy; or the previous node or rule write issued
+       less than 9 cycles before
    * - commit
-     - the drain
+     - the drain, up to and including the root copy
 
 Epochs, the drain and the root copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,8 +406,8 @@ epoch in all four engines. After reset the epoch is 0 and both roots are empty n
 A commit that issues at edge c makes the keys accepted after edge c use the other epoch. The keys
 accepted at or before edge c keep the old one. For 13 cycles after c (the drain, long enough for
 the last old key to read its rule banks) root writes, node and rule writes and commits wait. At
-edge c + 14 every engine copies its active root into its inactive root, and waiting commands may
-issue from edge c + 15. Because of the copy, an engine that the next update leaves alone keeps its
+edge c + 14 the root copy issues to all four engines, which copy their active root into their
+inactive root at engine edge 1 (top edge c + 17). Waiting commands may issue from edge c + 15. Because of the copy, an engine that the next update leaves alone keeps its
 table at the next commit, and a commit that follows with no root write keeps the table that is
 live. Commits are held during the drain as well, because a second commit there would make the old
 table live again and the copy would then write it over the new one.
