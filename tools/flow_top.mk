@@ -15,6 +15,11 @@ ENGINE_LEF := $(FLOW_ROOT)/build/pcl_engine/views/pcl_engine.lef
 ENGINE_DEF ?= $(FLOW_ROOT)/build/pcl_engine/placed/pcl_engine.def
 GRID_IR := $(FLOW_ROOT)/build/flow_top/grid_ir
 
+# synthesis of the top comes from the engine flow's include
+ifndef ENGINE_BUILD
+include $(FLOW_ROOT)/tools/flow.mk
+endif
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
                 DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
@@ -78,9 +83,6 @@ pcl_top-grid-ir-options: $(foreach tool,laypnr openroad,$(foreach case,$(GRID_OP
 	$(call GRID_SUMMARY,$^)
 
 # floorplan, grid and global placement
-$(TOP_NETLIST):
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk pcl_top-synth
-
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(ENGINE_LEF) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/config.mk
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 
