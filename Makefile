@@ -1,0 +1,34 @@
+PYTHON ?= python3
+
+.PHONY: all ci test-model lock early signoff-bench cases help
+
+all: ci
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/flow_top.mk
+include model/model.mk
+
+# reference model and generated test cases
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+cases:
+	$(PYTHON) -m model.cases
+
+# sign-off by level; each run gets its own folder, since a run empties it
+SIGNOFF_LEVELS := pcl_engine pcl_top
+
+lock:
+	signoff lock
+
+signoff-bench:
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.bench \
+	    || exit 1; \
+	done
+
+early: pcl_engine-early pcl_top-early
+
+ci:
+	bash .ci/run

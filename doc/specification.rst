@@ -1,0 +1,426 @@
+PCL specification
+=================
+
+PCL classifies IPv4 packets for one 400GbE port of a carrier line card. It accepts one 5-tuple key
+a cycle from the parser, looks it up in four decision-tree engines, and gives the header editor the
+best-priority matching rule 20 cycles later. The table holds 1,024 rule entries, split by priority
+range over the four engines. A table manager rewrites the table through the update port while
+lookups continue, and a commit moves all four engines to the new table at the same key. The ports,
+formats and commands are given in the PCL interface document, which is part of this
+specification.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Kit
+     - ASAP7; setup at SS (0.63 V, 100 C), hold at SS and FF, power at TT
+   * - Core clock ``clk``
+     - 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``; uncertainty 30 ps setup, 8 ps hold
+   * - Ring clock ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Levels
+     - ``pcl_top``; ``pcl_engine`` placed as ``u_engine0`` (SW), ``u_engine1`` (NW), ``u_engine2``
+       (SE) and ``u_engine3`` (NE)
+   * - ``RULES_PER_BUCKET``
+     - 4 (3 to 5 accepted); 4 rule banks an engine, 7 SRAMs an engine, 28 in all
+   * - Capacity
+     - 64 buckets of 4 in each engine, 1,024 rule entries in all
+   * - Latency
+     - 20 cycles, the same for every key
+   * - Throughput
+     - one key a cycle; at least 888 M lookups/s while updates run
+
+Function
+--------
+
+Each engine holds the rules of one priority range. Engine 0 holds the highest-priority range,
+which is the lowest priority values. Every key goes to all four engines. An engine walks a fixed
+path from its root through one node in each of three node banks to a bucket, and matches the key
+against the bucket's rules in parallel. The top merges the four engine results and returns the
+best one with the key's tag.
+
+The root is held in flops, once for each epoch. The three node levels L1, L2 and L3 are one 256x64
+SRAM each (``fakeram_256x64``), and the bucket is one word of each of the four 64x256 rule banks
+(``fakeram7_64x256``). A node selects up to six key bits, and the index that they form is added to
+the node's child base to address the next level. An L3 node gives the bucket. A rule holds a
+source and a destination prefix with their lengths, a source and a destination port range, a
+protocol with a wildcard bit, a 12-bit priority, a 16-bit action and a valid bit. A lower priority
+value wins. A tie inside a bucket goes to the lower rule bank and a tie between engines to the
+lower engine index, so that a result never depends on timing.
+
+A rule that the tree stores in several buckets uses an entry in each, so capacity is stated in
+entries. A hitless tree update needs a free bucket for each changed bucket and free nodes on each
+level that it rewrites, so a completely full engine can be changed only by rewriting rule words in
+place. The reference model reports the entries and free buckets that a rule set uses.
+
+Pipeline
+--------
+
+Edges are counted from the rising edge that accepts the key (edge 0).
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - key input register, with the tag, the epoch bit and the command slot
+     - top, south end of the spine
+   * - 1
+     - distribution register, one copy for each side
+     - top, spine centre
+   * - 2
+     - engine input register
+     - engine, port edge
+   * - 3
+     - root selected by the key's epoch, cut bits, child base added, write mux; L1 address
+     - engine
+   * - 4, 5
+     - L1 bank read; L1 data register
+     - engine
+   * - 6 to 8
+     - L2 address, read, data
+     - engine
+   * - 9 to 11
+     - L3 address, read, data
+     - engine
+   * - 12 to 14
+     - rule address, four rule banks read, rule data registers
+     - engine
+   * - 15
+     - match flags, priorities and actions
+     - engine
+   * - 16
+     - bucket pick, engine result register
+     - engine, port edge
+   * - 17
+     - merge input register
+     - top, spine centre
+   * - 18
+     - four-way merge register
+     - top, spine centre
+   * - 19
+     - result output register
+     - top, north end of the spine
+
+The output register loads 19 edges after the accepting edge and the header editor samples it at
+the 20th, so the latency is 20 cycles. The requirement allows 27, so at most 7 stages can be added
+where placed timing needs them, and every key keeps the same latency. Every SRAM address, write
+enable and chip enable pin is driven straight from a register, and the write mux and the epoch
+select sit in the cycle before that register. Each SRAM output is captured in a register with no
+logic before it, which gives the 218 ps read a whole cycle less the capture register's setup.
+
+The key's 104 bits travel down the engine beside the nodes, because the cuts at edges 6 and 9
+and the match at edge 15 read them. These copies, the tag line at the top and the rule data
+registers are most of the design's flops. Their clocks are gated by the valid bit of their stage.
+
+Update and commit
+-----------------
+
+The update port carries the five commands of the interface document: stage, root write, node
+write, rule write and commit. The sequencer takes them one at a time, in order, from a queue of
+two. A node or rule write takes a lookup slot on the single-port banks: the sequencer holds
+``key_ready`` low for one cycle, and the empty slot travels down the pipeline with the bank, entry
+and target of the write. The bank is written instead of read when the slot reaches it. The
+staging register of the engine is the write data.
+
+The sequencer's timing rules follow from the pipeline.
+
+* Write slots are at least 9 cycles apart. At most one cycle in nine is lost, so at least
+  8/9 x 1,000 = 888.9 M lookups/s remain while updates run. That is 1.6% above the required 875 M,
+  and holds in any window of whole slot periods. Slots 8 cycles apart would give exactly 875.
+* A stage beat issued at edge t loads the staging register at edge t + 3, and a rule write issued
+  at edge s reads the staging register at edge s + 13. A beat for an engine therefore waits until
+  edge s + 11 after that engine's last node or rule write. A beat at s + 10 would load the
+  register at the very edge where the SRAM samples it, which still holds, so the wait has one cycle
+  of margin. A stage added ahead of the rule banks must lengthen it by one cycle, and the drain
+  with it.
+* A commit issued at edge c gives the keys accepted after edge c the other epoch. The last key of
+  the old epoch reads its rule banks at edge c + 13. Root writes, node and rule writes and commits
+  wait through edge c + 13 (the drain). The root copy issues at edge c + 14, every engine copies its
+  active root into its inactive root at top edge c + 17, and held commands go on from edge c + 15.
+
+Every key carries the epoch bit, so it is looked up in one epoch in all four engines. Writes issued
+before a commit travel ahead of the first key of the new epoch, so that key sees every write of the
+new chain. The root copy at the end of the drain keeps an engine that the next update leaves alone
+on its table at the next commit.
+
+Commits are held during the drain as well as writes. Were a second commit taken during the drain,
+the epoch would flip back to the old table, and the root copy at the drain's end would copy the old
+root over the new one. The new table would be lost with no error. The ordering model finds this
+case when the hold is left out.
+
+The update and commit ordering was model-checked before the sequencer was written, in two Murphi
+models: one of the commands between the table manager and the sequencer, and one of the pipeline
+cycle by cycle with its queue, slots, epochs, roots, staging and banks. They run at two engines,
+two entries a level, two buckets and three table generations, the smallest size at which commands
+collide, and check ownership, data, order and deadlock. The variant without the commit hold loses
+the committed table within 60 cycles, which is why commits wait through the drain. The models also
+show that the drain itself is longer than ordering needs: writes and keys travel in one pipeline,
+so node and rule writes could issue during it, and the copy could follow the commit at once. The
+drain is kept as planned, at a cost of 14 cycles of update bandwidth for each commit. The models,
+their sizes and what they leave out are described with them in the model folder.
+
+Software writes only nodes and buckets that no live epoch can reach. The one exception is a single
+rule word, which can be rewritten in place because a key reads the whole word in one cycle and so
+sees either the old rule or the new one. Bank contents after power-up are unknown, and reset clears
+only the roots. Before software makes a node or bucket reachable, it must therefore write every
+child node that the node's cuts can select and every rule word of the bucket, with the valid bit
+cleared in unused slots. The same holds when a freed bucket is reused for fewer rules.
+
+Ring node
+---------
+
+The control ring is 8 bits wide and runs on ``ring_clk``. The node repeats every byte two
+``ring_clk`` cycles after it arrives and answers frames addressed to it in place, so it never
+stalls the ring. Reads are served from ring-domain copies of the core's status and counts, which
+the core refreshes through a request and acknowledge handshake. Writes reach the core through a
+second four-phase handshake with two-flop synchronisers on the request and the acknowledge.
+
+The node holds one write at a time. The address and data registers of each crossing have no reset
+and change only while no request is in flight. After a ring reset the acknowledge synchroniser
+reads as busy until it has seen the core's acknowledge low, so a write that the core is taking
+when the ring is reset lands whole, and no new write can start until the old handshake has ended.
+A write that finds the request busy is answered with the busy status and sets the sticky
+``ring_busy`` flag.
+
+A four-phase write takes about six ``ring_clk`` cycles: two for the acknowledge to cross into the
+ring domain after the core has taken the request within three ``clk`` cycles, one to withdraw the
+request, and two more for the withdrawn acknowledge to return. Write frames to the node must
+therefore start at least 10 ``ring_clk`` cycles apart, which leaves a frame of four cycles of
+margin.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted
+asynchronously and released through a two-flop synchroniser in its own domain. In mode ``shift``
+``scan_mode`` bypasses both synchronisers.
+
+While the core is in reset, ``key_ready``, ``upd_ready`` and ``res_valid`` are low. Every pipeline
+valid bit is cleared, so no result of a key accepted before the reset appears after it. The roots
+return to empty nodes, the epoch to 0, and ``CONTROL`` to its reset value. The SRAMs keep their
+contents, but the empty roots make every key miss until a table is loaded and committed. While the
+ring is in reset, the node forwards nothing, drives ``ring_out_valid`` low and ignores its input.
+Lookups and updates carry on. The ring keeps answering reads while the core is in reset, and
+answers writes to the core with the error status.
+
+``rst_n`` must stay low for at least 60 ns. Asynchronous assertion clears the pipeline at once, and
+the synchroniser needs two ``clk`` edges after release. The longest term is a ring write in flight:
+the ring domain sees the core reset through its synchroniser within 3 ``ring_clk`` cycles (30 ns),
+withdraws the request at the next edge (10 ns), and the withdrawn request reaches the core through
+its synchroniser within 3 ``clk`` cycles. That is 43 ns, so a write answered with the error status
+is never taken by the core after it leaves reset. ``ring_rst_n`` must stay low for at least 30 ns,
+which covers the ring synchroniser and the node's two pipeline stages.
+
+Floorplan
+---------
+
+The top is a vertical spine between two columns of engines. The west engines ``u_engine0`` (SW)
+and ``u_engine1`` (NW) are placed R0 and the east engines ``u_engine2`` (SE) and ``u_engine3`` (NE)
+MY, so every engine's port edge faces the spine and the east pair mirrors the west pair. Key,
+update, reset and scan ports sit on the south edge at the spine's foot, results on the north edge
+at its head, and ring ports on the west edge at the channel between the west engines. ``clk``
+enters on the south edge at the west corner, and a south channel carries its trunk to the spine.
+
+.. code-block:: none
+
+      +-----------+------+-----------+
+      | u_engine1 |      | u_engine3 |
+      |  NW, R0   |  s   |  NE, MY   |
+      +-----------+  p   +-----------+   channel 10.752 um
+      | u_engine0 |  i   | u_engine2 |
+      |  SW, R0   |  n   |  SE, MY   |
+      +-----------+  e   +-----------+
+      |    south channel, 10.824 um  |
+    clk                keys, updates
+
+The engine is a rectangle sized by its row of macros and by the 54% starting utilization, counted
+as standard cells (flops at the size of their scan twins) and macros over the core after
+synthesis. In R0 the port edge is the east edge. Seen from it, the L1 node bank comes first, then
+L2 and L3 as a pair on the south and north edges facing a channel, then the four rule banks as two
+facing pairs on the north and south edges around a column that holds the rule data registers and
+the match. A band at the port edge is kept free of macros for the input registers, the roots and
+the update decode. Macros sit flush with the core edges with their pin edges (all pins of a
+fakeram are on its left edge, on M4) facing the logic that uses them, and none is flipped
+vertically, so its pins stay on the M4 tracks.
+
+.. list-table:: Engine outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Macro row, west to east
+     - rule bank 33.25 um, rule column 20.3 um, rule bank 33.25 um, channel 18.1 um, two node
+       banks of 16.72 um, port band 16.4 um
+   * - Core
+     - 155.088 x 120.960 um, the height rounded up to the 2.16 um row pair
+   * - Die
+     - 159.408 x 125.280 um
+   * - Starting utilization
+     - 53.1%: 1,628.8 um2 of cells and 8,331.1 um2 of SRAM over 18,759 um2
+   * - Keep-out
+     - 2 um around each macro
+   * - Pins
+     - 226 on M4 on the east edge, four tracks apart within 21.6 um of its middle, ``clk`` on the
+       middle track
+
+The engine is smaller than the first outline of about 145 um square because it synthesizes to
+about 8,600 cells, not the 22,000 first estimated (see Sizes).
+
+The top's die follows from the engine's LEF by query. The spine is the wider of two figures: the
+top's cell area at 50% utilization with a halo, or the 2 x 226 engine ports spread over half of
+the M3, M5 and M7 tracks. The wires decide it at 15.12 um. Channels between partitions are
+10.752 um and carry no cells.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 333.936 x 272.160 um
+   * - Die
+     - 336.096 x 274.320 um
+   * - Engines
+     - ``u_engine0`` (1.08, 11.904) R0, ``u_engine1`` (1.08, 147.936) R0, ``u_engine2``
+       (175.608, 11.904) MY, ``u_engine3`` (175.608, 147.936) MY
+
+Routing uses M1 to M6 in the engine and M1 to M7 at the top. M8 and M9 carry power only.
+
+Port budgets
+------------
+
+Every path across the engine boundary runs between a register at the spine centre and a register
+at the engine's port edge. The distribution register launches keys and commands into the engine
+input register, the top's reset synchroniser launches ``rst_n``, and the engine result register
+launches into the merge input register. Each path has one ``clk`` period less the 30 ps setup
+uncertainty, so 970 ps are shared between the levels, counted from the mean clock arrival at each
+level's registers.
+
+The engine's pins lie on its spine-facing edge within 21.6 um of the middle. With channels of
+12 um at most and a spine of at most 40 um, the farthest pin lies 20 um across and
+6 + 62.6 + 21.6 um along the spine from its centre, 110 um in all. Placed MY, the engine keeps the
+heights of its pins, so the east engines see the same distances as the west ones.
+
+The top's share is estimated at SS with the 5% derate: the scan flop's clock-to-output (117 ps),
+110 um of buffered wire with two buffers (85 ps), and 50 ps for the spread of register arrivals.
+The reset adds a buffer tree to four engines of up to 200 um (150 ps). The result side is the wire,
+the merge register's setup (35 ps) and the spread. The engine's share was measured on the placed
+engine at SS. Each budget gives both levels an equal share of what is left, rounded to 50 ps.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Top share
+     - Engine share, placed at SS
+     - Margin, top and engine
+   * - ``key_*``, ``upd_*``
+     - input 550 ps, minimum 0
+     - 260 ps
+     - 98 ps
+     - 290 ps, 322 ps
+   * - ``rst_n``
+     - input 550 ps, minimum 0
+     - 320 ps
+     - 172 ps
+     - 230 ps, 248 ps
+   * - ``res_*``
+     - output 450 ps, minimum -50 ps
+     - 170 ps
+     - 272 ps
+     - 280 ps, 248 ps
+   * - ``scan_*``
+     - 30% of the period
+     -
+     -
+     -
+
+For hold, the inputs have a minimum delay of 0, so the engine holds its input registers even when
+data changes at the mean clock edge. The outputs have a minimum delay of -50 ps, so every result bit
+stays stable 50 ps plus the 8 ps hold uncertainty after the mean edge. That covers a merge register
+clocked up to 50 ps after the engine's registers. The budgets are met in flat timing with
+extracted parasitics across both levels, with the engine placed in both orientations. The top
+budgets of the requirements (key 500 ps, update 400 ps, result 450 ps, ring 40% of its period)
+count from the mean clock arrival at the port registers in the same way.
+
+Clocking
+--------
+
+The clock tree is designed rather than left to the tool. At the top a buffered trunk runs from the
+corner root along the south channel and up the spine to a centre tap. Four matched branches go
+from the tap to the engine clock pins, and the spine's own registers hang from the same tap with
+delay matched to the engines' internal insertion delay. Inside an engine one tree serves the
+registers and the SRAM clock pins together, with the SRAM pins about 30 ps ahead of the registers
+at SS. The lead helps the SRAM's 50 ps hold at its inputs and gives the 218 ps read more time. It
+shrinks at FF while the SRAM's hold does not, so hold at SRAM inputs is closed at FF by the lead
+and a delay cell where needed, and registers that drive SRAM pins are never SLVT.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Top trunk and branch, corner to engine pin
+     - 300 ps
+   * - Engine, pin to sinks
+     - 250 ps
+   * - Margin to the 595 ps insertion limit
+     - 45 ps
+   * - Spread of register arrivals over the domain, all engines and the spine, at each corner
+     - 50 ps
+   * - SRAM clock lead at SS
+     - 30 ps
+   * - Skew over all registers and SRAM pins of the domain
+     - 100 ps, 80 ps planned
+
+The engine's clock pin sits at the exact middle of its port edge, so the north and south engines
+sit at the same distance from the spine's centre tap, in both orientations. ``ring_clk`` serves
+only the ring node and the ring side of its crossings, near the west end of the ring channel.
+
+Power
+-----
+
+The engine's grid uses M1 and M2 rails with M5 and M6 straps, and its M6 straps are its supply
+pins. M5 straps cross each SRAM to reach its M4 supply stripes. The top adds M7 straps of 0.544 um
+at 10.8 um that join the engines' M6 pins, and M8 and M9 meshes over the whole die, with rails and
+straps in the spine. Power enters from the chip's bumps above the block, VDD and VSS each on a
+40 um array offset from each other by 20 um. Each bump lands on a 16 um pad, and the sources of
+the IR check are the points of the M9 straps under each pad.
+
+The static drop limit of 3% of the 0.7 V supply is shared as 0.5% (3.5 mV) inside an engine and
+2.5% (17.5 mV) at the top, since the drops of the two levels add. The SRAMs draw 8 mW for each
+256x64 and 11 mW for each 64x256 at full rate, 68 mW an engine. A grid-only IR run at 365 mW
+(SRAMs, 20 mW of logic an engine and 13 mW at the top) set the M8 and M9 straps to 1.6 um at an
+8 um pitch, for a worst drop of 1.48% on VSS with the bump arrays shifted by 10 um. The run and
+its options are recorded with the runs.
+
+Sizes
+-----
+
+.. list-table:: Cells, planned and counted at the first synthesis
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Counted
+     - Flops
+   * - ``pcl_engine``
+     - 22,000 and 7 SRAMs
+     - 8,657 and 7 SRAMs
+     - 2,996
+   * - ``pcl_top`` own logic
+     - 14,000
+     - see the runs
+     -
+
+The first estimate was about 2.5 times the engine's logic. ``RULES_PER_BUCKET`` cannot close the
+gap: with 28 SRAMs and 1,024 entries only the value 4 fits (3 gives 768 entries with 24 SRAMs, and
+5 gives 1,280 entries with 32 SRAMs), and a fifth rule bank adds only its registers and match,
+about 700 cells. The planned size is therefore corrected to the counted one: about 9,000 cells an
+engine before scan, tree and repair buffers, and about 12,000 placed with its 2,656 tap cells.
