@@ -1,0 +1,61 @@
+Runs
+====
+
+One row a run that reached a stage and decided something. Figures are at SS for setup and at FF
+for hold, in ps, with the constraints of the layout flow (1 ns clock, 5% derates, 30 ps setup and
+8 ps hold uncertainty). Before the clock tree, clocks are ideal, so hold figures are only a first
+look. Overflow is the global router's, or the placer's where the run stopped at placement. Each
+record beside this file gives the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``pcl_engine`` synthesis 1
+     - 2ef89ad
+     - synthesis
+     - met
+     - 0
+     -
+     -
+     -
+     - 8,657 cells, 1,414 um2 of cells and 7 SRAMs
+   * - ``pcl_engine`` placement 1
+     - 2ef89ad
+     - detailed placement and repair
+     - +90.3
+     - 0
+     - +1.2, ideal clocks
+     - 0 (global route probe, 12% usage)
+     - not run
+     - core 155.088 x 120.960 um, 54% (10,121 um2)
+   * - ``pcl_top`` grid-only IR
+     - bfe63ae
+     - power grid
+     -
+     -
+     -
+     -
+     - not run
+     - die 341.5 x 274.3 um (planned cell area); worst drop 1.48%
+   * - ``pcl_top`` placement 1
+     - a40a4a7
+     - global placement
+     - +67.2 (func alone +144.0)
+     - 0
+     - -3.5, ideal clocks
+     - 0.0995 (placer)
+     - not run
+     - core 333.936 x 272.160 um, 3,743 top cells, 89% with the engines
+
+Records: ``pcl_engine_first_pass.rst`` (synthesis and placement of the engine),
+``pcl_top_grid_ir.rst`` (M8 and M9 sizing) and ``pcl_top_placement.rst`` (top floorplan and
+placement).
