@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, and each
+failing case below was worked through the plan step by step. Findings 1 to 8 came from the first
+review and changed the plan before any design work. Findings 9 to 11 came from a second reading of
+the plan and the requirements, and were checked against the design as it was being built. The
+last column names the test or run that covers each finding, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A commit flips the epoch in all four engines, but a root write loads the inactive root of
+       one engine only. After a first load and commit, an update of engine 2 and a commit would
+       switch engines 0, 1 and 3 to stale or empty roots.
+     - high
+     - When the drain after a commit ends, every engine copies its active root into its inactive
+       root.
+     - bench run ``commits`` (one-engine updates over successive commits, every engine's results
+       checked); ordering models
+   * - 2
+     - Capacity equals the 1,024 rule slots, but a replicated rule uses several slots and a
+       hitless update needs a free bucket, so a full table could not be changed.
+     - high
+     - Capacity is 1,024 entries, replicas counted. A rule word can be rewritten in place. A tree
+       update needs free buckets and nodes, and the reference model reports them.
+     - bench run ``full_load`` (1,024 entries, in-place rewrites under traffic); model cases
+       ``full``, ``full_rewrite`` and ``dense_update`` (a tree update at the highest fill)
+   * - 3
+     - A root write aimed at the active epoch was to be dropped. If the commit after it still
+       flipped the epoch, keys would walk a root into reused nodes.
+     - medium
+     - The root write has no epoch field and always loads the inactive root. Commands that must
+       wait are held with ``upd_ready`` low, never dropped.
+     - bench run ``commits`` (root writes, commits and writes back to back, also during the
+       drain); ordering models
+   * - 4
+     - The ring node cannot stall, while a four-phase crossing takes about six ring cycles. A
+       second write inside that time was lost or took the first write's acknowledge.
+     - medium
+     - The node holds one write. A write that finds it busy is answered busy and sets a sticky
+       flag. The specification gives the minimum spacing of 10 ``ring_clk`` cycles.
+     - bench run ``ring`` (writes closer than the minimum spacing and at it)
+   * - 5
+     - Latency was counted two ways, and 8 added stages gave 28 cycles under the stricter count.
+     - medium
+     - Latency counts from the accepting edge to the edge at which ``res_valid`` is first sampled
+       high: 20 cycles, at most 7 stages added.
+     - every bench run measures each key's latency, checks that it is constant and prints
+       ``FIGURE latency_cycles``
+   * - 6
+     - Write slots every eighth cycle give exactly 875 M lookups/s, so a window that does not hold
+       whole slot periods reads 874.9.
+     - low
+     - Slots are at least nine cycles apart, 888 M lookups/s.
+     - bench run ``workload`` (``FIGURE mlookups_per_s`` over whole slot periods at the maximum
+       update rate)
+   * - 7
+     - With each bump as one feed point, the top's drop scales to about 3.3%, above its 2.5%
+       share, before logic power.
+     - medium
+     - Each bump lands on a 16 um pad with the M9 strap points under it as sources. M8 and M9
+       are sized by a grid-only IR run before the first placement.
+     - grid-only IR run in the runs (1.48% worst); IR check at each level after routing, not yet
+       run
+   * - 8
+     - A 50 ps SRAM clock lead used most of the skew budget, and at FF the lead shrinks while
+       the SRAM's 50 ps hold does not, so SLVT registers fail hold at SRAM inputs.
+     - medium
+     - The lead is about 30 ps at SS, register arrivals are held within 50 ps at each corner,
+       hold at SRAM inputs at FF is closed with the lead and delay cells, and registers that drive
+       SRAM pins are never SLVT.
+     - flat timing and the per-instance clock report at SS and FF, after the clock tree, not yet
+       run; the SLVT rule is held by the synthesis settings and the floorplan check
+   * - 9
+     - Table B is written to root 1 and committed, and a second commit follows in the next cycle.
+       If the drain held only writes, the epoch would flip back to table A and the root copy at
+       the drain's end would copy A over B, losing B with no error.
+     - high
+     - Commits wait through the drain and the root copy as well.
+     - ordering models (the variant without the hold finds the loss); bench run ``commits``
+       (back-to-back commits, a commit with no root write)
+   * - 10
+     - A partly filled bucket, or a freed bucket reused for fewer rules, reads rule words that
+       were never written or still hold deleted rules, which can match and win.
+     - medium
+     - The plan's claim that nothing reads an unwritten word was wrong. Software must write every
+       rule word of a bucket, with valid cleared in unused slots, and every child node that a cut
+       can select, before the bucket or node becomes reachable. The reference model does so.
+     - bench run ``buckets`` (one valid rule in bucket 0 over random power-up contents, and a
+       freed bucket reused for fewer rules); model cases ``single`` and ``shrink``
+   * - 11
+     - A ring reset while the core is taking a ring write clears the held address and data while
+       the synchronised request is still high, so the core can load cleared or partial bits.
+     - medium
+     - The held address and data have no reset and change only while no request is in flight.
+       After a ring reset the node waits until it has seen the core's acknowledge low.
+     - bench run ``ring_reset`` (ring reset at every core cycle of the handshake)

@@ -1,0 +1,1308 @@
+`timescale 1ns/1ps
+
+module pcl_tb;
+  import pcl_tb_pkg::*;
+  import pcl_tb_model_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic key_valid = 1'b0;
+  logic key_ready;
+  logic [103:0] key_tuple = '0;
+  logic [15:0] key_tag = '0;
+  logic upd_valid = 1'b0;
+  logic upd_ready;
+  logic [3:0] upd_ctrl = '0;
+  logic [15:0] upd_addr = '0;
+  logic [63:0] upd_data = '0;
+  logic res_valid;
+  logic res_hit;
+  logic [11:0] res_priority;
+  logic [15:0] res_action;
+  logic [15:0] res_tag;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  pcl_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_tuple(key_tuple),
+    .key_tag(key_tag),
+    .upd_valid(upd_valid),
+    .upd_ready(upd_ready),
+    .upd_ctrl(upd_ctrl),
+    .upd_addr(upd_addr),
+    .upd_data(upd_data),
+    .res_valid(res_valid),
+    .res_hit(res_hit),
+    .res_priority(res_priority),
+    .res_action(res_action),
+    .res_tag(res_tag),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  real period = 1.0;
+  real ring_phase = 3.3;
+  pcl_tb_model m;
+
+  int cycle = 0;
+  int release_edges = 0;
+  bit reset_at_edge = 1'b1;
+  int ring_release_edges = 0;
+  bit started = 1'b0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    reset_at_edge = rst_n;
+    if (rst_n)
+      release_edges = release_edges + 1;
+    else
+      release_edges = 0;
+  end
+
+  always @(negedge clk) begin
+    if (started) begin
+      m.core_edge(cycle, reset_at_edge, rst_n, release_edges, key_ready, upd_ready, res_valid, res_hit,
+                  res_priority, res_action, res_tag);
+      key_valid = m.drive_key_valid;
+      key_tuple = m.drive_key;
+      key_tag = m.drive_tag;
+      upd_valid = m.drive_upd_valid;
+      upd_ctrl = m.drive_ctrl;
+      upd_addr = m.drive_addr;
+      upd_data = m.drive_data;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n)
+      ring_release_edges = ring_release_edges + 1;
+    else
+      ring_release_edges = 0;
+  end
+
+  always @(negedge ring_clk) begin
+    if (started) begin
+      m.ring_edge(ring_rst_n, ring_release_edges, ring_out_valid, ring_out_data);
+      ring_in_valid = m.ring_drive_valid;
+      ring_in_data = m.ring_drive_data;
+    end
+  end
+
+  // ring transactions
+
+  task automatic ring_wait(int id);
+    int guard;
+    guard = 0;
+    while (!m.frame_done[id]) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 2000) begin
+        $display("BENCH FAIL ring frame %0d never returned", id);
+        $fatal(1, "ring frame lost");
+      end
+    end
+  endtask
+
+  // the check waits a few cycles so that the count histories cover the whole frame
+  task automatic ring_read(logic [5:0] register, output logic [7:0] value, output bit ok);
+    int id;
+    id = m.ring_send(NODE_ID, ring_op(0, register), 8'(m.random_below(256)), 8'h00, 0, 1);
+    ring_wait(id);
+    ok = !m.frame_aborted[id];
+    value = m.frame_data[id];
+    if (!ok)
+      return;
+    #(6.0 * period + 0.1);
+    m.judge_read(id);
+  endtask
+
+  task automatic ring_write_finish(int id, output logic [7:0] status);
+    ring_wait(id);
+    status = m.judge_write(id);
+  endtask
+
+  task automatic ring_write(logic [5:0] register, logic [7:0] value, output logic [7:0] status);
+    int id;
+    id = m.ring_write_send(register, value, 10);
+    ring_write_finish(id, status);
+  endtask
+
+  // retries a write that finds the node busy
+  task automatic ring_write_landed(logic [5:0] register, logic [7:0] value);
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      ring_write(register, value, status);
+      if (status === ANSWERED)
+        return;
+      wait_ring(10);
+    end
+    m.fail($sformatf("write to %02h never answered", register));
+  endtask
+
+  task automatic ring_check(logic [5:0] register);
+    logic [7:0] value;
+    bit ok;
+    ring_read(register, value, ok);
+  endtask
+
+  task automatic ring_check_all();
+    for (int r = 0; r < 12; r++)
+      ring_check(6'(r));
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    m.core_reset_asserted();
+    #0.02;
+    if (key_ready !== 1'b0 || upd_ready !== 1'b0 || res_valid !== 1'b0)
+      m.fail("ready or res_valid still high right after rst_n fell");
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    m.core_reset_released();
+  endtask
+
+  task automatic core_reset(real low_ns);
+    core_reset_assert();
+    #(low_ns - 0.02);
+    core_reset_release();
+  endtask
+
+  // keys and commands offered at release must go in at the first ready edge
+  task automatic check_first_access(bit key_expected, bit command_expected);
+    int guard;
+    guard = 0;
+    while (m.first_ready_cycle < 0 && guard < 10) begin
+      @(negedge clk);
+      guard++;
+    end
+    repeat (2) @(negedge clk);
+    if (m.first_ready_cycle < 0) begin
+      m.fail("ready never rose after reset");
+      return;
+    end
+    if (key_expected && m.first_key_cycle != m.first_ready_cycle + 1)
+      m.fail($sformatf("first key after reset accepted at edge %0d, ready at edge %0d",
+                       m.first_key_cycle, m.first_ready_cycle));
+    if (command_expected && m.first_command_cycle != m.first_ready_cycle + 1)
+      m.fail($sformatf("first command after reset accepted at edge %0d, ready at edge %0d",
+                       m.first_command_cycle, m.first_ready_cycle));
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_rst_n = 1'b0;
+    m.ring_reset_asserted();
+    #0.02;
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+      m.fail("ring outputs not idle right after ring_rst_n fell");
+  endtask
+
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    m.ring_reset_released();
+  endtask
+
+  task automatic ring_reset(real low_ns);
+    ring_reset_assert();
+    #(low_ns - 0.02);
+    ring_reset_release();
+  endtask
+
+  // queued at release, so that the driver sends its first byte for the third ring edge
+  task automatic ring_first_frame();
+    int id;
+    id = m.ring_send(NODE_ID, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, 0, 1);
+    ring_wait(id);
+    if (m.frame_aborted[id] || m.frame_release_edges[id] != 2)
+      m.fail($sformatf("bench: first frame after ring reset sent at ring edge %0d",
+                       m.frame_release_edges[id] + 1));
+    else if (m.frame_status[id] !== ANSWERED || m.frame_data[id] !== ID_VALUE)
+      m.fail($sformatf("first frame after ring reset answered %02h %02h", m.frame_data[id],
+                       m.frame_status[id]));
+  endtask
+
+  // waits for every command to be taken and to act, then checks the slot count
+  task automatic wait_quiet();
+    int guard;
+    guard = 0;
+    while (m.soft_ctrl.size() > 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 20000) begin
+        $display("BENCH FAIL commands stuck, %0d waiting, upd_ready %b", m.soft_ctrl.size(),
+                 upd_ready);
+        $fatal(1, "commands stuck");
+      end
+    end
+    repeat (100) @(negedge clk);
+    m.check_slots();
+  endtask
+
+  // Takes CONTROL from upd_ready once a write that may or may not have landed has settled. No
+  // command waits for 40 cycles, so upd_ready low all that time means update_enable is 0.
+  task automatic settle_control();
+    bit seen_high;
+    if (!m.control_unresolved)
+      return;
+    seen_high = 1'b0;
+    repeat (40) begin
+      @(negedge clk);
+      seen_high = seen_high || upd_ready === 1'b1;
+    end
+    m.control_truth = seen_high;
+    m.control_settle = $realtime;
+    m.control_unresolved = 1'b0;
+    if (m.trace)
+      $display("%0.3f ns: CONTROL.update_enable taken as %b", $realtime, seen_high);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // start-up: both resets from time zero, released at random times past their minimum
+
+  task automatic start_up();
+    real core_low;
+    real ring_low;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    m.core_reset_assert_time = 0.0;
+    m.core_reset_release_time = 1.0e12;
+    m.ring_reset_release_time = 1.0e12;
+    m.control_settle = 1.0e12;
+    core_low = 60.0 + m.random_below(40) + 0.31;
+    ring_low = 30.0 + m.random_below(60) + 0.23;
+    m.key_rate = 100;
+    m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+    fork
+      begin
+        #(ring_low);
+        ring_reset_release();
+        ring_first_frame();
+      end
+      begin
+        #(core_low);
+        core_reset_release();
+        check_first_access(1'b1, 1'b1);
+      end
+    join
+    wait_quiet();
+  endtask
+
+  bit ring_traffic_on = 1'b0;
+  bit ring_traffic_busy = 1'b0;
+
+  // random reads of every register, checked against their windows
+  task automatic ring_traffic(int gap_min, int gap_max, bit clear_errors);
+    logic [7:0] value;
+    bit ok;
+    logic [7:0] status;
+    while (ring_traffic_on) begin
+      ring_traffic_busy = 1'b1;
+      if (clear_errors && m.chance(5) && m.ring_tick - m.last_write_tick > 12)
+        ring_write(REG_ERRORS, 8'h0f, status);
+      else
+        ring_read(6'(m.random_below(12)), value, ok);
+      ring_traffic_busy = 1'b0;
+      wait_ring(gap_min + m.random_below(gap_max - gap_min + 1));
+    end
+  endtask
+
+  task automatic stop_ring_traffic();
+    ring_traffic_on = 1'b0;
+    while (ring_traffic_busy)
+      @(negedge ring_clk);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    int kind;
+    int rounds;
+    int end_cycle;
+    real mlookups;
+    start_up();
+    m.key_rate = 100;
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    ring_traffic_on = 1'b1;
+    fork
+      ring_traffic(20, 60, 1'b1);
+    join_none
+    end_cycle = cycle + 40000;
+    m.measure = 1'b1;
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
+    rounds = 0;
+    while (cycle < end_cycle) begin
+      while (m.soft_ctrl.size() > 8)
+        @(negedge clk);
+      kind = m.random_below(100);
+      rounds++;
+      if (kind < 45) begin
+        m.update_round(m.random_engines(2), m.random_bits(), 4);
+      end else if (kind < 60) begin
+        m.update_round(1 << m.random_below(4), m.random_bits(), 4);
+      end else if (kind < 75) begin
+        for (int i = 0; i < 6; i++)
+          m.rewrite_in_place(m.random_below(4));
+      end else if (kind < 82) begin
+        m.emit_commit();
+      end else if (kind < 92) begin
+        m.update_round(m.random_engines(1), m.random_bits(), 3);
+        m.emit_commit();
+        m.emit_commit();
+      end else begin
+        m.emit_bad_command();
+        m.rewrite_in_place(m.random_below(4));
+      end
+    end
+    m.measure = 1'b0;
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    if (m.measure_last_cycle > m.measure_first_cycle) begin
+      mlookups = 1000.0 * real'(m.measure_last_lookups - m.measure_first_lookups) /
+                 (real'(m.measure_last_cycle - m.measure_first_cycle) * period);
+      $display("FIGURE mlookups_per_s %0.1f", mlookups);
+      $display("throughput window: %0d cycles, %0d lookups, %0d update rounds", m.measure_last_cycle -
+               m.measure_first_cycle, m.measure_last_lookups - m.measure_first_lookups, rounds);
+    end else begin
+      m.fail("no write slots in the throughput window");
+    end
+    stop_ring_traffic();
+    m.key_rate = 0;
+    wait_quiet();
+    #300;
+    ring_check_all();
+    finish_run();
+  endtask
+
+  task automatic test_full_load();
+    int version[4];
+    int valid_rules;
+    m.key_rate = 100;
+    start_up();
+    m.key_hit_percent = 85;
+
+    // the model's full table, rewritten in place under traffic, then kept through a reset
+    m.load_case("full", 1'b0);
+    wait_quiet();
+    wait_cycles(1500);
+    m.load_case("full_rewrite", 1'b1);
+    wait_quiet();
+    wait_cycles(1500);
+    #(0.37);
+    core_reset_assert();
+    m.repoint_saved();
+    #(60.0 - 0.02);
+    core_reset_release();
+    check_first_access(1'b1, 1'b1);
+    wait_quiet();
+    wait_cycles(1500);
+
+    // the model's densest table that a tree update can still change
+    #(0.21);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+    m.load_case("dense", 1'b0);
+    wait_quiet();
+    wait_cycles(1000);
+    m.load_case("dense_update", 1'b0);
+    wait_quiet();
+    wait_cycles(1500);
+    #(0.29);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+
+    // the bench's own full table, with rewrites in place
+    for (int e = 0; e < 4; e++)
+      version[e] = m.build_tree(e, 6, 4, 4, 1'b1);
+    m.flush_items();
+    for (int e = 0; e < 4; e++)
+      m.emit_root_write(e, version[e]);
+    m.emit_commit();
+    wait_quiet();
+    valid_rules = m.snapshot_count[m.current_snapshot];
+    for (int e = 0; e < 4; e++)
+      if (m.free_buckets(e) != 0)
+        $fatal(1, "bench: full load left %0d buckets free in engine %0d", m.free_buckets(e), e);
+    if (valid_rules != 1024)
+      $fatal(1, "bench: full load has %0d rules", valid_rules);
+    $display("full load: 1024 rules in 256 buckets");
+
+    for (int i = 0; i < 120; i++) begin
+      m.rewrite_in_place(i % 4);
+      if (i % 16 == 15)
+        wait_cycles(200);
+    end
+    wait_quiet();
+    ring_check_all();
+    finish_run();
+  endtask
+
+  task automatic test_commits();
+    int version[4];
+    int first;
+    int level;
+    int engine;
+    int slots_before;
+    start_up();
+    m.key_rate = 100;
+
+    // the model's chain of updates, then a second commit in the drain after two of them
+    m.load_case("base", 1'b0);
+    wait_quiet();
+    wait_cycles(300);
+    m.load_case("update", 1'b0);
+    m.emit_commit();
+    wait_quiet();
+    wait_cycles(300);
+    m.load_case("engine2", 1'b0);
+    wait_quiet();
+    wait_cycles(300);
+    m.load_case("engine1", 1'b0);
+    m.emit_commit();
+    m.emit_commit();
+    wait_quiet();
+    wait_cycles(300);
+    m.load_case("shrink", 1'b0);
+    wait_quiet();
+    wait_cycles(300);
+    #(0.37);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+
+    // one engine at a time over successive commits
+    for (int i = 0; i < 10; i++) begin
+      m.update_round(1 << (i % 4 == 3 ? m.random_below(4) : i % 4), m.random_bits(), 4);
+      if (i % 3 == 2)
+        m.emit_commit();
+      wait_cycles(m.random_below(300));
+    end
+    wait_quiet();
+
+    // commits with nothing new
+    m.emit_commit();
+    m.emit_commit();
+    m.emit_commit();
+    wait_quiet();
+
+    // a second commit in the drain must not bring back the old table
+    for (int round = 0; round < 6; round++) begin
+      for (int e = 0; e < 4; e++)
+        version[e] = round % 2 == 0 || e % 2 == 0 ? m.build_tree(e, m.random_bits(), 1, 4, 1'b0) : 0;
+      m.flush_items();
+      for (int e = 0; e < 4; e++)
+        if (version[e] != 0)
+          m.emit_root_write(e, version[e]);
+      m.emit_commit();
+      m.emit_commit();
+      if (round >= 3)
+        m.emit_commit();
+      wait_cycles(60 + m.random_below(200));
+    end
+    wait_quiet();
+
+    // root writes, commits and writes back to back in the drain
+    for (int round = 0; round < 6; round++) begin
+      m.update_round(m.random_engines(1), m.random_bits(), 4);
+      engine = m.random_below(4);
+      version[engine] = m.build_tree(engine, m.random_bits(), 1, 4, 1'b0);
+      m.flush_items();
+      m.emit_root_write(engine, version[engine]);
+      m.emit_commit();
+      m.rewrite_in_place(engine);
+      m.emit_commit();
+      engine = (engine + 1) % 4;
+      version[engine] = m.build_tree(engine, 1, 1, 2, 1'b0);
+      m.flush_items();
+      m.emit_root_write(engine, version[engine]);
+      if (round % 2 == 1)
+        m.emit_root_write(engine, version[engine]);
+      m.emit_commit();
+    end
+    wait_quiet();
+
+    // stage beats with no write in flight go in one a cycle
+    m.upd_strict = 1'b1;
+    first = m.command_ctrl.size();
+    for (int i = 0; i < 40; i++)
+      m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+    for (int e = 0; e < 4; e++)
+      for (int b = 0; b < 4; b++)
+        m.software_stage_known[e][b] = 1'b0;
+    wait_quiet();
+    for (int i = first + 1; i < first + 40; i++)
+      if (m.command_cycle[i] != m.command_cycle[i-1] + 1)
+        m.fail($sformatf("stage beats %0d and %0d accepted %0d cycles apart", i - first - 1, i - first,
+                       m.command_cycle[i] - m.command_cycle[i-1]));
+    m.upd_strict = 1'b0;
+
+    // node writes to free entries, round robin over the engines, at the full slot rate
+    for (int e = 0; e < 4; e++)
+      version[e] = m.new_version(e);
+    for (int i = 0; i < 24; i++) begin
+      engine = i % 4;
+      level = 1 + m.random_below(3);
+      first = m.allocate(engine, level, 1, version[engine], 1'b0);
+      m.queue_node(engine, level, first, node_word(1'b1, 3'(m.random_below(8)), 8'(m.random_below(256)),
+                   42'(m.random64())));
+    end
+    slots_before = m.slot_cycles.size();
+    m.record_slots = 1'b1;
+    m.flush_items();
+    wait_quiet();
+    m.record_slots = 1'b0;
+    for (int i = slots_before + 2; i < m.slot_cycles.size(); i++)
+      if (m.slot_cycles[i] - m.slot_cycles[i-1] != 9)
+        m.fail($sformatf("write slots %0d cycles apart with writes waiting", m.slot_cycles[i] -
+                       m.slot_cycles[i-1]));
+    for (int e = 0; e < 4; e++)
+      m.free_version(e, version[e]);
+
+    // in-place rewrites back to back in one engine: each stage beat waits for the write before it
+    for (int round = 0; round < 8; round++) begin
+      engine = m.random_below(4);
+      first = m.record_word.size();
+      for (int i = 0; i < 4; i++)
+        m.rewrite_in_place(engine);
+      wait_quiet();
+      for (int i = 0; i < m.version_records[m.live_version[engine]].size(); i++)
+        if (rule_valid(m.record_word[m.version_records[m.live_version[engine]][i]]))
+          m.force_keys(m.record_word[m.version_records[m.live_version[engine]][i]], 2);
+      wait_cycles(150);
+    end
+    wait_quiet();
+    finish_run();
+  endtask
+
+  task automatic test_buckets();
+    int version[4];
+    int bucket;
+    int slot;
+    rule_t word;
+    rule_t old_rules[4];
+    start_up();
+    m.key_rate = 100;
+
+    // the model's single rule and ties cases, each straight after reset
+    m.load_case("single", 1'b0);
+    wait_quiet();
+    wait_cycles(500);
+    #(0.43);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+    m.load_case("ties", 1'b0);
+    wait_quiet();
+    wait_cycles(800);
+    #(0.43);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+
+    // one rule in a bucket of power-up contents, the other words written invalid
+    for (int e = 0; e < 4; e++) begin
+      version[e] = m.new_version(e);
+      bucket = e == 0 ? 0 : m.random_below(64);
+      slot = e == 0 ? 0 : m.random_below(4);
+      void'(m.build_chain(e, bucket, version[e]));
+      for (int b = 0; b < 4; b++) begin
+        word = b == slot ? m.make_rule('0, '0, e, 1'b1) : m.junk_rule(1'b0);
+        m.set_slot(version[e], e, bucket, b, word);
+        word[177] = 1'b1;
+        m.force_keys(word, 40);
+      end
+    end
+    m.flush_items();
+    for (int e = 0; e < 4; e++)
+      m.emit_root_write(e, version[e]);
+    m.emit_commit();
+    wait_quiet();
+    wait_cycles(700);
+
+    // a freed bucket reused for fewer rules
+    for (int round = 0; round < 4; round++) begin
+      version[0] = m.new_version(1);
+      bucket = m.free_bucket(1);
+      void'(m.build_chain(1, bucket, version[0]));
+      for (int b = 0; b < 4; b++) begin
+        old_rules[b] = m.make_rule('0, '0, 1, 1'b1);
+        m.set_slot(version[0], 1, bucket, b, old_rules[b]);
+      end
+      m.flush_items();
+      m.emit_root_write(1, version[0]);
+      m.emit_commit();
+      m.update_round(4'b0010, 2, 2);
+      version[1] = m.new_version(1);
+      m.bucket_owner[1][bucket] = 0;
+      void'(m.build_chain(1, bucket, version[1]));
+      for (int b = 0; b < 4; b++) begin
+        word = old_rules[b];
+        word[177] = b == round;
+        m.set_slot(version[1], 1, bucket, b, word);
+      end
+      m.flush_items();
+      m.emit_root_write(1, version[1]);
+      m.emit_commit();
+      wait_quiet();
+      for (int b = 0; b < 4; b++)
+        m.force_keys(old_rules[b], 30);
+      wait_cycles(200);
+    end
+
+    // equal priorities inside a bucket and across engines
+    for (int round = 0; round < 4; round++) begin
+      word = m.make_rule('0, '0, 0, 1'b1);
+      for (int e = 0; e < 4; e++) begin
+        version[e] = m.new_version(e);
+        bucket = m.free_bucket(e);
+        void'(m.build_chain(e, bucket, version[e]));
+        for (int b = 0; b < 4; b++) begin
+          word[176:161] = 16'(m.random_below(65536));
+          if (m.chance(30))
+            word[160:149] = word[160:149] + 12'd1;
+          m.set_slot(version[e], e, bucket, b, word);
+        end
+      end
+      m.flush_items();
+      for (int e = 0; e < 4; e++)
+        m.emit_root_write(e, version[e]);
+      m.emit_commit();
+      wait_quiet();
+      m.force_keys(word, 60);
+      wait_cycles(100);
+    end
+
+    // wide cut counts at each level in turn, cuts past the key, wrapping child bases, invalid nodes
+    for (int round = 0; round < 8; round++) begin
+      for (int e = round % 2; e < 4; e += 2)
+        version[e] = m.build_tree(e, 4, 1, 4, 1'b0, round / 2);
+      m.flush_items();
+      for (int e = round % 2; e < 4; e += 2)
+        m.emit_root_write(e, version[e]);
+      m.emit_commit();
+      wait_quiet();
+      wait_cycles(m.random_below(300));
+    end
+    wait_quiet();
+
+    // malformed commands change nothing and set bad_command
+    for (int i = 5; i < 16; i++) begin
+      m.push_command(4'(i), 16'(m.random_below(65536)), m.random64());
+      if (i % 3 == 0)
+        m.rewrite_in_place(m.random_below(4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      m.push_command(OP_NODE, {2'(i), 4'(m.random_below(16)), 2'b00, 8'(m.random_below(256))}, m.random64());
+      m.push_command(OP_RULE, {2'(i), 3'(m.random_below(8)), 3'(4 + i), 8'(m.random_below(256))},
+                   m.random64());
+      m.rewrite_in_place(i);
+    end
+    wait_quiet();
+    #300;
+    ring_check(REG_ERRORS);
+    ring_write_landed(REG_ERRORS, 8'h04);
+    #300;
+    ring_check(REG_ERRORS);
+    ring_check(REG_WRITES);
+    ring_check(REG_WRITES + 1);
+    m.emit_bad_command();
+    wait_quiet();
+    #300;
+    ring_check(REG_ERRORS);
+    #(0.41);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+    #300;
+    ring_check(REG_ERRORS);
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] value;
+    logic [7:0] saved[12];
+    logic [7:0] status;
+    bit ok;
+    int id;
+    int other;
+    int busy_count;
+    logic [7:0] address;
+    start_up();
+    m.ring_idle_junk = 1'b1;
+    m.key_rate = 60;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    m.key_rate = 0;
+    wait_quiet();
+    #300;
+    ring_check_all();
+
+    // frames for other nodes pass unchanged, longer bursts too
+    for (int i = 0; i < 14; i++) begin
+      address = i < 8 ? 8'h01 ^ (8'h01 << i) : (i == 8 ? 8'hff : 8'(m.random_below(256)));
+      if (address == NODE_ID)
+        address = 8'h81;
+      id = m.ring_send(address, 8'(m.random_below(256)), 8'(m.random_below(256)), 8'(m.random_below(256)),
+                     m.random_below(4), 1);
+      ring_wait(id);
+    end
+    for (int extra = 1; extra < 4; extra++) begin
+      id = m.ring_send(NODE_ID, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, extra, 1);
+      ring_wait(id);
+      if (m.frame_status[id] !== ANSWERED || m.frame_data[id] !== ID_VALUE)
+        m.fail($sformatf("read with %0d extra bytes answered %02h %02h", extra, m.frame_data[id],
+                       m.frame_status[id]));
+    end
+
+    // frames one idle cycle apart
+    for (int i = 0; i < 8; i++) begin
+      id = m.ring_send(NODE_ID, ring_op(0, i % 2 ? REG_ID : REG_CONTROL), 8'(m.random_below(256)), 8'h00,
+                     0, 5);
+    end
+    ring_wait(id);
+    #(6.0 * period + 0.1);
+    for (int i = id - 7; i <= id; i++)
+      m.judge_read(i);
+
+    // missing registers and reserved operations
+    for (int r = 12; r < 64; r++) begin
+      ring_read(6'(r), value, ok);
+      if (r % 13 == 0) begin
+        ring_check(REG_ERRORS);
+        ring_write(REG_ERRORS, 8'h08, status);
+        ring_check(REG_ERRORS);
+      end
+    end
+    for (int r = 12; r < 64; r += 5)
+      ring_write(6'(r), 8'(m.random_below(256)), status);
+    for (int i = 0; i < 12; i++) begin
+      value = 8'(m.random_below(256));
+      id = m.ring_send(NODE_ID, ring_op(2 + i % 2, 6'(i < 6 ? i : m.random_below(64))), value, 8'h00, 0, 1);
+      ring_wait(id);
+      if (m.frame_status[id] !== ERROR || m.frame_data[id] !== value)
+        m.fail($sformatf("reserved operation answered %02h %02h", m.frame_data[id], m.frame_status[id]));
+      m.bad_register_flag = 1'b1;
+    end
+    ring_check(REG_ERRORS);
+    ring_write(REG_ERRORS, 8'h08, status);
+    ring_check(REG_ERRORS);
+
+    // read-only registers refuse writes
+    for (int r = 0; r < 12; r++)
+      if (!register_writable(6'(r)))
+        ring_write(6'(r), 8'(m.random_below(256)), status);
+    #300;
+    ring_check_all();
+    ring_write(REG_ERRORS, 8'h08, status);
+
+    // update_enable and the reserved CONTROL bits
+    ring_write_landed(REG_CONTROL, 8'hfe);
+    for (int i = 0; i < 6; i++)
+      m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+    #300;
+    if (m.soft_ctrl.size() != 6)
+      m.fail("commands taken while update_enable is 0");
+    ring_check(REG_CONTROL);
+    ring_check(REG_STATUS);
+    ring_write_landed(REG_CONTROL, 8'hff);
+    wait_quiet();
+    #300;
+    ring_check(REG_CONTROL);
+    ring_check(REG_STATUS);
+
+    // writes closer than the minimum spacing
+    m.upd_strict = 1'b1;
+    busy_count = 0;
+    for (int spacing = 5; spacing < 10; spacing++) begin
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        wait_ring(12);
+        id = m.ring_write_send(REG_CONTROL, 8'h00, 10);
+        other = m.ring_write_send(REG_CONTROL, 8'h01, spacing);
+        ring_write_finish(id, status);
+        ring_write_finish(other, status);
+        if (status === BUSY)
+          busy_count++;
+        if (spacing == 5 && status !== BUSY)
+          m.fail("write 5 ring cycles after the previous one was not answered busy");
+        wait_ring(12);
+        ring_check(REG_ERRORS);
+        ring_write_landed(REG_ERRORS, 8'h01);
+        ring_check(REG_ERRORS);
+        ring_write_landed(REG_CONTROL, 8'h01);
+        #200;
+      end
+    end
+    $display("busy answers below the minimum spacing: %0d of 10", busy_count);
+
+    // writes at the minimum spacing all land
+    wait_ring(12);
+    m.upd_ready_toggles = 0;
+    for (int i = 0; i < 8; i++)
+      id = m.ring_write_send(REG_CONTROL, i % 2 ? 8'h01 : 8'h00, 10);
+    for (int i = id - 7; i <= id; i++) begin
+      ring_write_finish(i, status);
+      if (status !== ANSWERED)
+        m.fail($sformatf("write %0d at the minimum spacing answered %02h", i - id + 7, status));
+    end
+    #300;
+    if (m.upd_ready_toggles != 8)
+      m.fail($sformatf("upd_ready changed %0d times for 8 writes of update_enable", m.upd_ready_toggles));
+    m.upd_strict = 1'b0;
+
+    // drain and epoch in STATUS
+    m.key_rate = 100;
+    m.status_drain_seen = 0;
+    // Commits back to back follow each other every 15 cycles, which locks them to the fixed
+    // period at which the copy of STATUS is refreshed. Random gaps longer than the drain move
+    // each sample to another point of a drain.
+    fork
+      for (int i = 0; i < 60; i++) begin
+        m.emit_commit();
+        while (m.soft_ctrl.size() > 0)
+          @(negedge clk);
+        wait_cycles(16 + m.random_below(20));
+      end
+      for (int i = 0; i < 24; i++)
+        ring_check(i % 4 == 3 ? REG_COMMITS : REG_STATUS);
+    join
+    wait_quiet();
+    if (m.status_drain_seen == 0)
+      m.fail("STATUS never showed the drain while commits ran back to back");
+    #300;
+    ring_check(REG_STATUS);
+    ring_check(REG_COMMITS);
+
+    // bad_command crosses to the ring and clears
+    m.emit_bad_command();
+    wait_quiet();
+    #300;
+    ring_check(REG_ERRORS);
+    ring_write_landed(REG_ERRORS, 8'h04);
+    #300;
+    ring_check(REG_ERRORS);
+
+    // a long core reset with the ring in use
+    m.key_rate = 70;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    m.key_rate = 0;
+    wait_cycles(40);
+    #300;
+    for (int r = 0; r < 12; r++)
+      ring_read(6'(r), saved[r], ok);
+    #(0.33);
+    core_reset_assert();
+    m.key_rate = 100;
+    m.emit_stage(1, 2, m.random64());
+    #60;
+    ring_check(REG_STATUS);
+    for (int r = 4; r < 12; r++) begin
+      ring_read(6'(r), value, ok);
+      if (value !== saved[r])
+        m.fail($sformatf("register %02h read %02h during a core reset, %02h before it", r, value,
+                       saved[r]));
+    end
+    ring_write(REG_CONTROL, 8'h00, status);
+    ring_check(REG_ERRORS);
+    ring_check(REG_STATUS);
+    core_reset_release();
+    check_first_access(1'b1, 1'b1);
+    m.key_rate = 0;
+    wait_quiet();
+    #300;
+    ring_check_all();
+    ring_write_landed(REG_ERRORS, 8'h02);
+    ring_check(REG_ERRORS);
+    m.key_rate = 100;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+
+    // test mode, in which both resets pass their synchronisers straight through
+    #(0.31);
+    fork
+      ring_reset_assert();
+      core_reset_assert();
+    join
+    scan_mode = 1'b1;
+    m.test_mode = 1'b1;
+    m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+    #(60.0 - 0.02);
+    ring_reset_release();
+    core_reset_release();
+    fork
+      ring_first_frame();
+      check_first_access(1'b1, 1'b1);
+    join
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    #(0.27);
+    core_reset_assert();
+    #60;
+    ring_write(REG_CONTROL, 8'h00, status);
+    ring_check(REG_STATUS);
+    ring_check(REG_ERRORS);
+    core_reset_release();
+    check_first_access(1'b1, 1'b0);
+    ring_write_landed(REG_ERRORS, 8'h02);
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    #(0.31);
+    fork
+      ring_reset_assert();
+      core_reset_assert();
+    join
+    scan_mode = 1'b0;
+    m.test_mode = 1'b0;
+    m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+    #(60.0 - 0.02);
+    ring_reset_release();
+    core_reset_release();
+    fork
+      ring_first_frame();
+      check_first_access(1'b1, 1'b1);
+    join
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // ring reset swept over a write to the core in flight
+  task automatic test_ring_reset();
+    int id;
+    logic [7:0] status;
+    logic [7:0] value;
+    bit ok;
+    bit variant;
+    bit enable;
+    start_up();
+    m.key_rate = 50;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    m.upd_strict = 1'b1;
+    m.background_stage_percent = 30;
+    for (int offset = 0; offset < 120; offset++) begin
+      variant = offset % 2;
+      if (variant && !m.bad_command_truth) begin
+        m.upd_strict = 1'b0;
+        m.background_stage_percent = 0;
+        m.emit_bad_command();
+        wait_quiet();
+        m.upd_strict = 1'b1;
+        m.background_stage_percent = 30;
+      end
+      while ($realtime < m.bad_command_clear_time + 120.0 || $realtime < m.last_bad_command_time + 200.0 ||
+             !m.control_known($realtime - 10.0))
+        @(negedge ring_clk);
+      m.ring_earliest_tick = m.ring_tick + 2;
+      id = m.ring_write_send(variant ? REG_ERRORS : REG_CONTROL, variant ? 8'h04 : 8'h00, 12);
+      #(m.frame_planned[id] + offset + 0.3 - $realtime);
+      ring_reset_assert();
+      m.control_settle = 1.0e12;
+      if (variant)
+        m.bad_command_clear_time = 1.0e12;
+      #(30.0 - 0.02);
+      ring_reset_release();
+      ring_first_frame();
+      ring_write_finish(id, status);
+      m.control_settle = 1.0e12;
+      #150;
+      enable = upd_ready;
+      if (variant && !enable)
+        m.fail($sformatf("write to ERRORS cut by a ring reset at %0d ns changed CONTROL", offset));
+      m.control_truth = enable;
+      m.control_settle = $realtime;
+      ring_read(REG_ERRORS, value, ok);
+      if (variant) begin
+        m.bad_command_truth = value[2];
+        m.bad_command_clear_time = $realtime;
+      end
+      if (offset % 4 == 3)
+        ring_check(REG_CONTROL);
+      if (!enable)
+        ring_write_landed(REG_CONTROL, 8'h01);
+      if (offset % 10 == 9) begin
+        m.upd_strict = 1'b0;
+        m.background_stage_percent = 0;
+        wait_quiet();
+        for (int i = 0; i < 4; i++)
+          m.rewrite_in_place(i);
+        m.update_round(1 << m.random_below(4), 2, 3);
+        wait_quiet();
+        m.upd_strict = 1'b1;
+        m.background_stage_percent = 30;
+      end
+    end
+    m.upd_strict = 1'b0;
+    m.background_stage_percent = 0;
+    finish_run();
+  endtask
+
+  // core reset swept over a write to the core in flight
+  task automatic test_core_reset();
+    int id;
+    logic [7:0] status;
+    start_up();
+    m.key_rate = 100;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    m.keep_tables_on_reset = 1'b1;
+    for (int offset = -45; offset < 115; offset++) begin
+      m.upd_strict = 1'b1;
+      m.background_stage_percent = 30;
+      while (!m.control_known($realtime - 10.0) || m.ring_tick - m.last_write_tick < 14)
+        @(negedge ring_clk);
+      m.ring_earliest_tick = m.ring_tick + 6;
+      id = m.ring_write_send(REG_CONTROL, 8'h00, 12);
+      #(m.frame_planned[id] + offset + 0.3 - $realtime);
+      core_reset_assert();
+      m.repoint_dormant();
+      #(60.0 - 0.02);
+      core_reset_release();
+      check_first_access(1'b1, 1'b1);
+      ring_write_finish(id, status);
+      #150;
+      settle_control();
+      if (!m.control_truth)
+        ring_write_landed(REG_CONTROL, 8'h01);
+      ring_check(REG_ERRORS);
+      if (offset % 4 == 0)
+        ring_check(REG_CONTROL);
+      if (m.reset_access_flag || m.reset_access_maybe)
+        ring_write_landed(REG_ERRORS, 8'h02);
+      while (m.soft_ctrl.size() > 0)
+        @(negedge clk);
+    end
+    m.upd_strict = 1'b0;
+    m.background_stage_percent = 0;
+    m.keep_tables_on_reset = 1'b0;
+    finish_run();
+  endtask
+
+  // resets of each domain alone and together after random traffic
+  task automatic test_resets();
+    int kind;
+    int id;
+    logic [7:0] status;
+    real offset;
+    start_up();
+    m.key_rate = 100;
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    for (int iteration = 0; iteration < 16; iteration++) begin
+      m.key_rate = m.random_below(4) * 33 + 1;
+      m.upd_gap_percent = m.random_below(3) * 30;
+      ring_traffic_on = 1'b1;
+      fork
+        ring_traffic(1, 30, 1'b0);
+      join_none
+      for (int i = m.random_below(4); i > 0; i--)
+        m.update_round(m.random_engines(1), m.random_bits(), 4);
+      wait_cycles(100 + m.random_below(2500));
+      kind = m.random_below(6);
+      if (kind == 1 || kind == 5) begin
+        wait_quiet();
+        wait_cycles(m.random_below(50));
+      end
+      m.key_rate = 100;
+      m.upd_gap_percent = 0;
+      if (kind != 0 && kind != 1)
+        ring_traffic_on = 1'b0;
+      #(0.07 + 0.01 * m.random_below(40));
+      case (kind)
+        0, 1: begin
+          m.keep_tables_on_reset = kind == 1;
+          core_reset_assert();
+          if (kind == 1)
+            m.repoint_dormant();
+          else
+            m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+          #(60.0 - 0.02);
+          core_reset_release();
+          check_first_access(1'b1, 1'b1);
+        end
+        2: begin
+          ring_reset(30.0);
+          ring_first_frame();
+        end
+        3: begin
+          fork
+            begin
+              ring_reset(30.0);
+              ring_first_frame();
+            end
+            begin
+              core_reset_assert();
+              m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+              #(60.0 - 0.02);
+              core_reset_release();
+              check_first_access(1'b1, 1'b1);
+            end
+          join
+        end
+        4: begin
+          offset = m.random_below(81) - 40;
+          fork
+            begin
+              if (offset > 0)
+                #(offset);
+              ring_reset(30.0);
+              ring_first_frame();
+            end
+            begin
+              if (offset < 0)
+                #(-offset);
+              core_reset_assert();
+              m.emit_stage(m.random_below(4), m.random_below(4), m.random64());
+              #(60.0 - 0.02);
+              core_reset_release();
+              check_first_access(1'b1, 1'b1);
+            end
+          join
+        end
+        default: begin
+          stop_ring_traffic();
+          id = m.ring_write_send(REG_CONTROL, 8'h00, 12);
+          while (m.frame_tick[id] < 0)
+            @(negedge ring_clk);
+          #(m.random_below(120) + 0.3);
+          m.keep_tables_on_reset = 1'b1;
+          core_reset_assert();
+          m.repoint_dormant();
+          #(60.0 - 0.02);
+          core_reset_release();
+          check_first_access(1'b1, 1'b1);
+          ring_write_finish(id, status);
+          #150;
+          settle_control();
+          if (!m.control_truth)
+            ring_write_landed(REG_CONTROL, 8'h01);
+        end
+      endcase
+      m.keep_tables_on_reset = 1'b0;
+      stop_ring_traffic();
+      if (kind != 1 && kind != 2 && kind != 5)
+        m.update_round(4'hf, m.random_bits(), 4);
+      wait_quiet();
+      #300;
+      ring_check(REG_ERRORS);
+      ring_check(REG_STATUS);
+      ring_check(REG_LOOKUPS);
+      ring_write_landed(REG_ERRORS, 8'h0f);
+    end
+    finish_run();
+  endtask
+
+  function automatic real run_length_ns(string name);
+    case (name)
+      "workload": return 60000.0;
+      "full_load": return 90000.0;
+      "ring_reset": return 120000.0;
+      "core_reset": return 120000.0;
+      "resets": return 100000.0;
+      default: return 60000.0;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "full_load": test_full_load();
+      "commits": test_commits();
+      "buckets": test_buckets();
+      "ring": test_ring();
+      "ring_reset": test_ring_reset();
+      "core_reset": test_core_reset();
+      "resets": test_resets();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $fatal(1, "unknown test");
+      end
+    endcase
+  endtask
+
+
+  // run control
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    ring_phase = 2.137 + 0.01 * (seed % 97) + 0.5 * (seed % 11);
+    m = new(test_name, seed, period);
+    m.trace = $test$plusargs("trace");
+    m.trace_ports = $test$plusargs("ports");
+    void'($value$plusargs("errors=%d", m.error_limit));
+    started = 1'b1;
+    fork
+      forever #(period / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+      begin
+        #(run_length_ns(test_name));
+        $display("BENCH FAIL watchdog: run %s still going at %0.0f ns", test_name, $realtime);
+        $fatal(1, "watchdog");
+      end
+    join_none
+    run_test();
+  end
+
+  task automatic finish_run();
+    m.key_rate = 0;
+    m.background_stage_percent = 0;
+    wait_quiet();
+    wait_cycles(LATENCY + 8);
+    if (m.expect_key.size() != 0)
+      m.fail($sformatf("%0d keys never returned", m.expect_key.size()));
+    if (m.latency_max > 0)
+      $display("FIGURE latency_cycles %0d", m.latency_max);
+    else
+      m.fail("no result to measure latency on");
+    if (m.latency_min != m.latency_max)
+      m.fail($sformatf("latency varied from %0d to %0d cycles", m.latency_min, m.latency_max));
+    $display("run %s seed %0d: %0d results checked (%0d hits), %0d table switches seen, %0d commands, %0d register reads",
+             test_name, seed, m.results_checked, m.results_hit, m.table_switches,
+             m.command_ctrl.size(), m.register_reads);
+    if (m.error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", m.error_count, test_name);
+      $fatal(1, "run failed");
+    end
+  endtask
+
+endmodule
