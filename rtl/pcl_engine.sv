@@ -179,10 +179,11 @@ module pcl_engine #(
       .gated_clk(gated_clock)
     );
 
-    always_ff @(posedge gated_clock or negedge rst_n) begin
+    // the valid bit takes the reset, so it stays on the free-running clock
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         node_valid <= 1'b0;
-      end else begin
+      end else if ((root_write | root_copy) & (epoch != 1'(side))) begin
         node_valid <= root_next[NODE_VALID];
       end
     end

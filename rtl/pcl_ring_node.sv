@@ -3,7 +3,6 @@ module pcl_ring_node #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -120,7 +119,6 @@ module pcl_ring_node #(
   // status copies
   logic       copy_request_sync;
   logic       copy_enable;
-  logic       copy_clk;
   logic [3:0] status_copy;
   logic [63:0] counts_copy;
 
@@ -142,18 +140,12 @@ module pcl_ring_node #(
 
   assign copy_enable = copy_request_sync & ~snapshot_acknowledge;
 
-  pcl_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (copy_enable),
-    .test_enable (scan_en),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk or negedge rst_n) begin
+  // the copies take the reset, so they stay on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_copy <= '0;
       counts_copy <= '0;
-    end else begin
+    end else if (copy_enable) begin
       status_copy <= snapshot_status;
       counts_copy <= snapshot_counts;
     end

@@ -318,17 +318,9 @@ module pcl_top #(
 
   // output register, edge 19
   // unlike the rest of the datapath these fields take the reset, so that they read zero
-  // from the moment res_valid falls
-  logic output_clk;
-
-  pcl_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (lookup_valid[18] | res_valid),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk or negedge core_rst_n) begin
+  // from the moment res_valid falls; they stay on the free-running clock, because a register
+  // whose reset edge can come while its clock is gated off starts unknown in simulation
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       res_valid <= 1'b0;
       res_hit <= 1'b0;
@@ -349,46 +341,19 @@ module pcl_top #(
   logic [15:0] hit_count;
   logic [15:0] write_count;
   logic [15:0] commit_count;
-  logic [3:0]  count_enable;
-  logic [3:0]  count_clk;
 
-  assign count_enable = {commit_issued, write_issued, res_hit, key_stage_valid};
-
-  for (genvar counter = 0; counter < 4; counter++) begin : g_count_gate
-    pcl_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (count_enable[counter]),
-      .test_enable (scan_en),
-      .gated_clk   (count_clk[counter])
-    );
-  end
-
-  always_ff @(posedge count_clk[0] or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       lookup_count <= '0;
-    else
-      lookup_count <= lookup_count + 16'd1;
-  end
-
-  always_ff @(posedge count_clk[1] or negedge core_rst_n) begin
-    if (!core_rst_n)
       hit_count <= '0;
-    else
-      hit_count <= hit_count + 16'd1;
-  end
-
-  always_ff @(posedge count_clk[2] or negedge core_rst_n) begin
-    if (!core_rst_n)
       write_count <= '0;
-    else
-      write_count <= write_count + 16'd1;
-  end
-
-  always_ff @(posedge count_clk[3] or negedge core_rst_n) begin
-    if (!core_rst_n)
       commit_count <= '0;
-    else
-      commit_count <= commit_count + 16'd1;
+    end else begin
+      lookup_count <= lookup_count + {15'd0, key_stage_valid};
+      hit_count <= hit_count + {15'd0, res_hit};
+      write_count <= write_count + {15'd0, write_issued};
+      commit_count <= commit_count + {15'd0, commit_issued};
+    end
   end
 
   // ring crossing, core side
@@ -444,7 +409,6 @@ module pcl_top #(
   ) u_ring_node (
     .clk                  (ring_clk),
     .rst_n                (ring_sync_rst_n),
-    .scan_en              (scan_en),
     .ring_in_valid        (ring_in_valid),
     .ring_in_data         (ring_in_data),
     .ring_out_valid       (ring_out_valid),

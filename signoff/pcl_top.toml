@@ -69,3 +69,8 @@ name = ["scan_in*", "scan_out*", "scan_en"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
