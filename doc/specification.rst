@@ -416,8 +416,8 @@ Sizes
      - 2,996
    * - ``pcl_top`` own logic
      - 14,000
-     - see the runs
-     -
+     - 3,884
+     - 1,528
 
 The first estimate was about 2.5 times the engine's logic. ``RULES_PER_BUCKET`` cannot close the
 gap: with 28 SRAMs and 1,024 entries only the value 4 fits (3 gives 768 entries with 24 SRAMs, and

@@ -56,6 +56,29 @@ record beside this file gives the paths, the cause and the fix.
      - not run
      - core 333.936 x 272.160 um, 3,743 top cells, 89% with the engines
 
+   * - ``pcl_engine`` placement 2
+     - 37484f4
+     - detailed placement and repair
+     - +71.2
+     - 0
+     - +1.2, ideal clocks
+     - not probed
+     - not run
+     - 8,631 cells at synthesis, same outline
+   * - ``pcl_top`` placement 2
+     - 37484f4
+     - global placement
+     - +69.3 (func alone +119.8)
+     - 0
+     - +0.4, ideal clocks
+     - 0.0989 (placer)
+     - not run
+     - 3,884 top cells at synthesis
+
+The second placements followed the change that put every register with an asynchronous reset on
+the free-running clock (see the README's results). The engine's worst path is still the L1
+address stage, and the top's the ``scan_en`` fan-out into the engines.
+
 Records: ``pcl_engine_first_pass.rst`` (synthesis and placement of the engine),
 ``pcl_top_grid_ir.rst`` (M8 and M9 sizing) and ``pcl_top_placement.rst`` (top floorplan and
 placement).
