@@ -41,7 +41,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_load",
+      "+test=commits",
+      "+test=buckets +verilator+rand+reset+2",
+      "+test=ring",
+      "+test=ring_reset +seed=3",
+      "+test=core_reset +seed=5",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

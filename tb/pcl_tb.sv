@@ -603,7 +603,150 @@ module pcl_tb;
       wait_cycles(150);
     end
     wait_quiet();
+    test_commits_directed();
     finish_run();
+  endtask
+
+  // a node or rule write that has issued when rst_n falls, but not yet reached its bank
+  task automatic reset_write_in_flight(int engine, int level, int cycles_after_slot);
+    int slot_seen;
+    int guard;
+    int record;
+    int entry;
+    int count;
+    rule_t word;
+    rule_t old_word;
+    count = m.version_records[m.live_version[engine]].size();
+    entry = -1;
+    if (level == 0) begin
+      record = m.version_records[m.live_version[engine]][m.random_below(count)];
+      for (int i = 0; i < count && !rule_valid(m.record_word[record]); i++)
+        record = m.version_records[m.live_version[engine]][i];
+      old_word = m.record_word[record];
+      word = m.make_rule(m.record_mask[record], m.record_value[record], engine, 1'b1);
+      word[160:149] = 12'd0;
+    end else begin
+      for (int i = 0; i < 256 && entry < 0; i++)
+        if (m.node_owner[engine][level-1][i] == m.live_version[engine] &&
+            m.shadow_node_known[engine][level-1][i] && m.shadow_node[engine][level-1][i][63])
+          entry = i;
+      if (entry < 0) begin
+        $display("bench: no valid L%0d node in engine %0d, write in flight at reset skipped", level,
+                 engine);
+        return;
+      end
+    end
+    m.reset_drop_from = m.command_ctrl.size() + m.soft_ctrl.size();
+    slot_seen = m.last_slot_cycle;
+    if (level == 0)
+      m.emit_rule_write(engine, m.record_bank[record], m.record_bucket[record], word);
+    else
+      m.emit_node_write(engine, level, entry,
+                        node_word(1'b0, 3'(m.random_below(8)), 8'(m.random_below(256)), 42'(m.random64())));
+    guard = 0;
+    while (m.last_slot_cycle == slot_seen) begin
+      @(negedge clk);
+      #0.1;
+      if (++guard > 200)
+        $fatal(1, "bench: write before the reset never took a slot");
+    end
+    #(cycles_after_slot * period);
+    core_reset_assert();
+    m.repoint_dormant();
+    #(60.0 - 0.02);
+    core_reset_release();
+    check_first_access(1'b1, 1'b1);
+    m.reset_drop_from = -1;
+    wait_quiet();
+    // had the write landed, these keys would see a priority-0 rule or an invalid node
+    if (level == 0) begin
+      m.force_keys(word, 24);
+      m.force_keys(old_word, 8);
+    end
+    for (int i = 0; i < m.version_records[m.live_version[engine]].size(); i++)
+      if (rule_valid(m.record_word[m.version_records[m.live_version[engine]][i]]))
+        m.force_keys(m.record_word[m.version_records[m.live_version[engine]][i]], 2);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_commits_directed();
+    int version[4];
+    int engine;
+    int burst;
+    int slots_before;
+    int last;
+
+    // Writes at the minimum slot spacing in one engine, to the L1, L2 and L3 banks and to all
+    // four rule banks at different entries, with nothing staged between them and a root write in
+    // the cycle after each (see burst_tree in the model). Engine 3 goes first, so that each
+    // engine's priority-0 rule wins the tie over those of the engines done before it.
+    $display("%0.0f ns: write bursts at the minimum spacing", $realtime);
+    for (int i = 0; i < 4; i++) begin
+      engine = 3 - i;
+      version[engine] = m.burst_tree(engine, burst);
+      slots_before = m.slot_cycles.size();
+      m.record_slots = 1'b1;
+      m.emit_commit();
+      wait_quiet();
+      m.record_slots = 1'b0;
+      last = m.slot_cycles.size() - 1;
+      if (last - slots_before + 1 < burst)
+        m.fail($sformatf("%0d write slots for a burst of %0d writes", last - slots_before + 1, burst));
+      else
+        for (int j = last - burst + 2; j <= last; j++)
+          if (m.slot_cycles[j] - m.slot_cycles[j-1] != 9)
+            m.fail($sformatf("burst writes in engine %0d %0d cycles apart", engine,
+                             m.slot_cycles[j] - m.slot_cycles[j-1]));
+      wait_cycles(300);
+    end
+
+    // A root write after the root copy, followed by malformed commands whose low three opcode bits
+    // are 5, the engine's root copy, and by idle cycles before the commit: only a commit's copy
+    // may write the inactive root, so the root write must still be there at the commit.
+    $display("%0.0f ns: root writes after the root copy", $realtime);
+    for (int round = 0; round < 4; round++) begin
+      engine = round % 2 == 0 ? 0 : m.random_below(4);
+      version[engine] = m.build_tree(engine, 2 + m.random_below(3), 1, 4, 1'b0);
+      m.flush_items();
+      m.emit_commit();
+      wait_quiet();
+      m.emit_root_write(engine, version[engine]);
+      m.push_command(4'd5, {2'(engine), 14'(m.random_below(16384))}, m.random64());
+      m.push_command(4'd13, {2'(engine), 14'(m.random_below(16384))}, m.random64());
+      m.push_command(4'd5, 16'(m.random_below(65536)), m.random64());
+      while (m.soft_ctrl.size() > 0)
+        @(negedge clk);
+      wait_cycles(40 + m.random_below(40));
+      m.emit_commit();
+      wait_quiet();
+      wait_cycles(200);
+    end
+
+    // Node and rule writes in flight at a core reset never land. Every engine gets a table with
+    // rules in each bucket; after each reset the roots point at it again (the banks keep their
+    // contents) and keys check that the banks hold the words from before the write.
+    $display("%0.0f ns: writes in flight at a core reset", $realtime);
+    for (int e = 0; e < 4; e++)
+      do
+        version[e] = m.build_tree(e, 2, 2, 4, 1'b0);
+      while (m.version_records[version[e]].size() == 0);
+    m.flush_items();
+    for (int e = 0; e < 4; e++)
+      m.emit_root_write(e, version[e]);
+    m.emit_commit();
+    wait_quiet();
+    wait_cycles(100);
+    m.keep_tables_on_reset = 1'b1;
+    // Counted from the edge after which key_ready is first seen low, a write enters the engine at
+    // edge 2 and reaches L1, L2, L3 or its rule bank at edge 4, 7, 10 or 13. Each reset below
+    // falls between the two.
+    reset_write_in_flight(3, 0, 7);
+    reset_write_in_flight(3, 3, 7);
+    reset_write_in_flight(m.random_below(4), 2, 5);
+    reset_write_in_flight(m.random_below(4), 1, 3);
+    reset_write_in_flight(m.random_below(3), 0, 10);
+    m.keep_tables_on_reset = 1'b0;
+    wait_quiet();
   endtask
 
   task automatic test_buckets();
@@ -912,6 +1055,27 @@ module pcl_tb;
     #300;
     ring_check(REG_ERRORS);
 
+    // The core takes a ring write once, within three clk cycles of the request that the node
+    // raises when it sends byte 3 (specification, Ring node). A bad command taken 18 ns or more
+    // after byte 3 has left must therefore outlive a clearing write to ERRORS.
+    for (int i = 0; i < 5; i++) begin
+      m.emit_bad_command();
+      wait_quiet();
+      #300;
+      id = m.ring_write_send(REG_ERRORS, 8'h04, 12);
+      ring_write_finish(id, status);
+      if (status !== ANSWERED)
+        m.fail($sformatf("clearing write to ERRORS answered %02h", status));
+      #(m.frame_start[id] + 68.0 + 4.0 * i - $realtime);
+      m.emit_bad_command();
+      wait_quiet();
+      #300;
+      ring_check(REG_ERRORS);
+    end
+    ring_write_landed(REG_ERRORS, 8'h04);
+    #300;
+    ring_check(REG_ERRORS);
+
     // a long core reset with the ring in use
     m.key_rate = 70;
     m.update_round(4'hf, 2, 3);
@@ -944,6 +1108,28 @@ module pcl_tb;
     ring_check_all();
     ring_write_landed(REG_ERRORS, 8'h02);
     ring_check(REG_ERRORS);
+    m.key_rate = 100;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+
+    // The copies keep their values through a core reset whatever the phase of the refresh
+    // handshake when rst_n falls: a sweep of the reset over about one handshake period.
+    for (int round = 0; round < 10; round++) begin
+      m.key_rate = 100;
+      wait_cycles(50 + m.random_below(50));
+      m.key_rate = 0;
+      wait_cycles(40);
+      #200;
+      ring_read(REG_LOOKUPS, saved[4], ok);
+      #(0.33 + 7.0 * round);
+      core_reset_assert();
+      #60;
+      ring_read(REG_LOOKUPS, value, ok);
+      if (value !== saved[4])
+        m.fail($sformatf("LOOKUPS_LO read %02h during a core reset, %02h before it", value, saved[4]));
+      core_reset_release();
+      check_first_access(1'b0, 1'b0);
+    end
     m.key_rate = 100;
     m.update_round(4'hf, 2, 3);
     wait_quiet();

@@ -1187,6 +1187,110 @@ package pcl_tb_model_pkg;
                    random64());
     endfunction
 
+    // A tree whose root and L1, L2 and L3 nodes are all one word N and whose four buckets each
+    // hold one valid rule R, with R[63:0] = N, in a different rule bank; the same two cut bits
+    // give entry base + i at every level. Every target word is first written invalid at the
+    // normal rate. The staging register then stays unchanged while the 16 writes that make the
+    // tree valid go at the minimum slot spacing of 9 cycles in this one engine, mixing levels,
+    // rule banks and entries, each followed in the next cycle by a root write of N to the same
+    // engine. A write that lands at another entry leaves one of its targets invalid, and the keys
+    // of that leaf miss. R matches every key with priority 0. The caller commits.
+    function int burst_tree(int engine, output int burst_writes);
+      int version;
+      int base;
+      int start;
+      int candidate;
+      int p0;
+      int p1;
+      int bucket;
+      int record;
+      bit fits;
+      node_t word;
+      node_t dead;
+      rule_t rule;
+      rule_t junk;
+      key_t mask[4];
+      key_t value[4];
+      logic [15:0] addr;
+      version = new_version(engine);
+      base = -1;
+      start = random_below(256);
+      for (int s = 0; s < 256 && base < 0; s++) begin
+        candidate = (start + s) % 256;
+        fits = 1'b1;
+        for (int i = 0; i < 4; i++)
+          for (int l = 0; l < 3; l++)
+            fits = fits && node_owner[engine][l][(candidate + i) % 256] == 0 &&
+                   bucket_owner[engine][(candidate + i) % 64] == 0;
+        if (fits)
+          base = candidate;
+      end
+      if (base < 0)
+        $fatal(1, "bench: no free entries for a burst tree in engine %0d", engine);
+      for (int i = 0; i < 4; i++) begin
+        for (int l = 0; l < 3; l++)
+          node_owner[engine][l][(base + i) % 256] = version;
+        bucket_owner[engine][(base + i) % 64] = version;
+      end
+      p0 = random_below(104);
+      do
+        p1 = random_below(104);
+      while (p1 == p0);
+      word = node_word(1'b1, 3'd2, 8'(base), {28'(random64()), 7'(p1), 7'(p0)});
+      rule = rule_word(word[31:0], word[63:32], 6'd0, 6'd0, 16'h0000, 16'hffff, 16'h0000, 16'hffff,
+                       8'(random_below(256)), 1'b1, 12'd0, 16'(random_below(65536)), 1'b1);
+      dead = node_word(1'b0, 3'(random_below(8)), 8'(random_below(256)), 42'(random64()));
+      for (int i = 0; i < 4; i++) begin
+        mask[i] = '0;
+        value[i] = '0;
+        mask[i][p0] = 1'b1;
+        mask[i][p1] = 1'b1;
+        value[i][p0] = i[0];
+        value[i][p1] = i[1];
+      end
+      // every target invalid first
+      for (int i = 0; i < 4; i++)
+        for (int level = 1; level <= 3; level++)
+          emit_node_write(engine, level, (base + i) % 256, dead);
+      for (int i = 0; i < 4; i++) begin
+        bucket = (base + i) % 64;
+        for (int b = 0; b < 4; b++) begin
+          junk = chance(50) ? junk_rule(1'b0) : make_rule(mask[i], value[i], engine, 1'b0);
+          if (b != i)
+            record = add_record(version, engine, b, bucket, mask[i], value[i], junk);
+          emit_rule_write(engine, b, bucket, junk);
+        end
+      end
+      // the burst, with nothing staged between its writes
+      if (pending_version[engine] != 0 && pending_version[engine] != version &&
+          pending_version[engine] != live_version[engine])
+        free_version(engine, pending_version[engine]);
+      pending_version[engine] = version;
+      version_root[version] = word;
+      stage_rule(engine, rule);
+      burst_writes = 0;
+      for (int i = 0; i < 4; i++) begin
+        for (int level = 1; level <= 4; level++) begin
+          if (level < 4) begin
+            addr = random32();
+            addr[15:14] = engine[1:0];
+            addr[9:8] = 2'(level);
+            addr[7:0] = 8'((base + i) % 256);
+            push_command(OP_NODE, addr, random64());
+          end else begin
+            bucket = (base + i) % 64;
+            record = add_record(version, engine, i, bucket, mask[i], value[i], rule);
+            push_command(OP_RULE, rule_address(engine, i, bucket), random64());
+          end
+          burst_writes++;
+          addr = random32();
+          addr[15:14] = engine[1:0];
+          push_command(OP_ROOT, addr, random64());
+        end
+      end
+      return version;
+    endfunction
+
     // update rounds
 
     function void update_round(int engines_mask, int bits, int rules_max);
@@ -1813,12 +1917,24 @@ package pcl_tb_model_pkg;
       push_command(OP_COMMIT, 16'(random_below(65536)), random64());
     endfunction
 
+    // Set by a directed test that has let every earlier command act and then asserts rst_n after
+    // the node or rule write at this index has issued but before it reaches its bank: a reset clears
+    // every pipeline valid bit, so that write and any later one must never land.
+    int reset_drop_from = -1;
+
     function void shadow_core_reset();
       int certain;
       int edge_number;
       edge_number = cycle;
       certain = edge_number > 100 ? command_history[(edge_number - 100) % 128] : 0;
+      if (reset_drop_from >= 0)
+        certain = command_ctrl.size();
       while (shadow_applied < certain) begin
+        if (reset_drop_from >= 0 && shadow_applied >= reset_drop_from &&
+            (command_ctrl[shadow_applied] == OP_NODE || command_ctrl[shadow_applied] == OP_RULE)) begin
+          shadow_applied++;
+          continue;
+        end
         shadow_apply(shadow_applied, 1'b1);
         shadow_applied++;
       end
