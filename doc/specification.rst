@@ -424,3 +424,42 @@ gap: with 28 SRAMs and 1,024 entries only the value 4 fits (3 gives 768 entries 
 5 gives 1,280 entries with 32 SRAMs), and a fifth rule bank adds only its registers and match,
 about 700 cells. The planned size is therefore corrected to the counted one: about 9,000 cells an
 engine before scan, tree and repair buffers, and about 12,000 placed with its 2,656 tap cells.
+
+Verification
+------------
+
+The reference model in ``model/`` builds each engine's tree from a rule set, places it in the
+banks, emits the update commands that load it, and is checked against a linear search over the
+same rules for ``RULES_PER_BUCKET`` of 3, 4 and 5. Its command streams are the test cases in
+``tests/cases``. The update ordering is checked by the Murphi models described above.
+
+The top-level testbench drives ``pcl_top`` through its ports and checks every result against a
+shadow of the table and a linear search. Its nine runs are described with it in ``tb/``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - a key every cycle with updates at the full rate and commits; throughput and the activity
+       for power
+   * - ``full_load``
+     - 1,024 entries, in-place rewrites under traffic, a tree update at the highest fill
+   * - ``commits``
+     - one-engine updates over successive commits, root writes, commits and writes back to back
+       and in the drain, back-to-back commits, writes cut by a core reset
+   * - ``buckets``
+     - partly filled and reused buckets over random power-up contents
+   * - ``ring``
+     - ring reads and writes, busy answers, writes at the minimum spacing, bad commands
+   * - ``ring_reset``
+     - ring reset at every core cycle of a ring write's handshake
+   * - ``core_reset``
+     - core resets alone, in mid-traffic, at the minimum length, during ring transfers
+   * - ``resets`` (two seeds)
+     - both resets together and apart from a random start, each followed by an access in the
+       first cycle after it ends
+
+Every run checks that each key's latency is 20 cycles. ``make xcheck`` runs a short four-state
+simulation in which no control output may be unknown after reset.
