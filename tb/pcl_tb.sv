@@ -604,6 +604,8 @@ module pcl_tb;
     end
     wait_quiet();
     test_commits_directed();
+    bank_rewrites();
+    single_cuts();
     finish_run();
   endtask
 
@@ -746,6 +748,82 @@ module pcl_tb;
     reset_write_in_flight(m.random_below(4), 1, 3);
     reset_write_in_flight(m.random_below(3), 0, 10);
     m.keep_tables_on_reset = 1'b0;
+    wait_quiet();
+  endtask
+
+  // In-place rewrites of one rule bank must leave the other banks of the bucket alone. Each
+  // engine has a one-word tree to a bucket whose bank w holds the winning rule A and bank r a
+  // rule B of the same match with a higher priority value. Keys of A must give A before and after
+  // bank r is rewritten in place with another such rule; had the write also reached bank w, they
+  // would give the new rule. Every ordered pair of banks is covered in every engine.
+  task automatic bank_rewrites();
+    int version[4];
+    int win[4];
+    int rewrite[4];
+    int pair;
+    int w;
+    int r;
+    rule_t word;
+    $display("%0.0f ns: in-place rewrites beside a winning rule", $realtime);
+    for (int round = 0; round < 12; round++) begin
+      for (int e = 0; e < 4; e++) begin
+        pair = (round + 5 * e) % 12;
+        w = pair / 3;
+        r = (w + 1 + pair % 3) % 4;
+        version[e] = m.bank_pair_tree(e, w, r, win[e], rewrite[e]);
+      end
+      m.flush_items();
+      for (int e = 0; e < 4; e++)
+        m.emit_root_write(e, version[e]);
+      m.emit_commit();
+      wait_quiet();
+      for (int e = 0; e < 4; e++)
+        m.force_keys(m.record_word[win[e]], 6);
+      wait_cycles(60);
+      for (int e = 0; e < 4; e++) begin
+        word = m.record_word[rewrite[e]];
+        word[160:149] = m.record_word[win[e]][160:149] + 12'(1 + m.random_below(1500));
+        word[176:161] = word[176:161] ^ 16'(1 + m.random_below(65535));
+        m.rewrite_record(rewrite[e], word);
+      end
+      wait_quiet();
+      for (int e = 0; e < 4; e++)
+        m.force_keys(m.record_word[win[e]], 8);
+      wait_cycles(80);
+    end
+    wait_quiet();
+  endtask
+
+  // Trees in which one node cuts on one key bit and every other node has none, so that the bit
+  // alone picks between two buckets. The cut sits in one of the six cut fields, the fields below
+  // it cutting past the key. First every engine cuts at the L2 node on key bit 23, the top bit of
+  // the destination port, in the last field, then in fields 0 to 3; then each engine at its own
+  // level on bit 23 in field 4 or 5, then random levels, bits and fields. Keys go to every rule of
+  // both leaves.
+  task automatic single_cuts();
+    int version[4];
+    int level;
+    int position;
+    int slot;
+    $display("%0.0f ns: single cut bits", $realtime);
+    for (int round = 0; round < 7; round++) begin
+      for (int e = 0; e < 4; e++) begin
+        level = round < 2 ? 2 : round == 2 ? e : m.random_below(4);
+        position = round < 3 ? 23 : round == 3 ? 8 + m.random_below(16) : m.random_below(104);
+        slot = round == 0 ? 5 : round == 1 ? e : round == 2 ? 4 + e % 2 : m.random_below(6);
+        version[e] = m.split_tree(e, level, position, slot);
+      end
+      m.flush_items();
+      for (int e = 0; e < 4; e++)
+        m.emit_root_write(e, version[e]);
+      m.emit_commit();
+      wait_quiet();
+      for (int e = 0; e < 4; e++)
+        for (int i = 0; i < m.version_records[version[e]].size(); i++)
+          if (rule_valid(m.record_word[m.version_records[version[e]][i]]))
+            m.force_keys(m.record_word[m.version_records[version[e]][i]], 6);
+      wait_cycles(150);
+    end
     wait_quiet();
   endtask
 

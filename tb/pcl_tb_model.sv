@@ -2003,6 +2003,136 @@ package pcl_tb_model_pkg;
       return version;
     endfunction
 
+    // A chain to one bucket whose rule bank win_bank holds rule A, exact on the source address,
+    // and whose bank rewrite_bank holds B, the same match with a higher priority value; the other
+    // two banks hold invalid words. The banks are written from 3 down to 0. record_win and
+    // record_rewrite are the records of A and B.
+    function int bank_pair_tree(int engine, int win_bank, int rewrite_bank, output int record_win,
+                                output int record_rewrite);
+      int version;
+      int bucket;
+      int record;
+      rule_t a;
+      rule_t b;
+      rule_t word;
+      version = new_version(engine);
+      bucket = free_bucket(engine);
+      if (bucket < 0)
+        $fatal(1, "bench: no free bucket in engine %0d", engine);
+      void'(build_chain(engine, bucket, version));
+      a = make_rule('0, '0, engine, 1'b1);
+      a[142:137] = 6'd32;
+      a[160:149] = 12'(random_below(200));
+      b = a;
+      b[160:149] = a[160:149] + 12'(1 + random_below(1500));
+      b[176:161] = a[176:161] ^ 16'(1 + random_below(65535));
+      for (int bank = 3; bank >= 0; bank--) begin
+        word = bank == win_bank ? a : bank == rewrite_bank ? b :
+               chance(50) ? junk_rule(1'b0) : make_rule('0, '0, engine, 1'b0);
+        record = add_record(version, engine, bank, bucket, '0, '0, word);
+        queue_rule(engine, bank, bucket, record);
+        if (bank == win_bank)
+          record_win = record;
+        if (bank == rewrite_bank)
+          record_rewrite = record;
+      end
+      return version;
+    endfunction
+
+    // rewrites one rule in place with the given word
+    function void rewrite_record(int record, rule_t word);
+      int engine;
+      engine = record_engine[record];
+      stage_rule(engine, word);
+      record_word[record] = word;
+      if (live_version[engine] == record_version[record])
+        void'(make_snapshot());
+      push_command(OP_RULE, rule_address(engine, record_bank[record], record_bucket[record]),
+                   random64());
+    endfunction
+
+    // A tree in which only the node at one level (0 the root, 3 an L3 node) cuts on a key bit, in
+    // its cut field slot (0 to 5); the fields below slot cut past the key and read 0, and every
+    // other node has no cut bits. The node's two children, base and base + 2^slot, lead through
+    // separate chains to two buckets, one for each value of the bit, each with 1 to 4 rules of
+    // its leaf.
+    function int split_tree(int engine, int level, int position, int slot);
+      int version;
+      int entry[5][2];
+      int limit;
+      int children;
+      int base;
+      int start;
+      int step;
+      logic [7:0] base_field;
+      logic [41:0] cuts;
+      logic [2:0] count_field;
+      node_t word;
+      key_t mask;
+      key_t value;
+      version = new_version(engine);
+      step = 1 << slot;
+      for (int l = 1; l <= 4; l++) begin
+        limit = l == 4 ? 64 : 256;
+        if (l <= level) begin
+          entry[l][0] = allocate(engine, l, 1, version, 1'b0);
+          entry[l][1] = entry[l][0];
+        end else if (l == level + 1) begin
+          entry[l][0] = -1;
+          entry[l][1] = -1;
+          start = random_below(limit);
+          for (int s = 0; s < limit && entry[l][0] < 0; s++) begin
+            base = (start + s) % limit;
+            if (l == 4 ? bucket_owner[engine][base] == 0 && bucket_owner[engine][(base + step) % limit] == 0
+                       : node_owner[engine][l-1][base] == 0 && node_owner[engine][l-1][(base + step) % limit] == 0) begin
+              entry[l][0] = base;
+              entry[l][1] = (base + step) % limit;
+            end
+          end
+          for (int c = 0; c < 2; c++)
+            if (entry[l][c] >= 0) begin
+              if (l == 4)
+                bucket_owner[engine][entry[l][c]] = version;
+              else
+                node_owner[engine][l-1][entry[l][c]] = version;
+            end
+        end else begin
+          entry[l][0] = allocate(engine, l, 1, version, 1'b0);
+          entry[l][1] = allocate(engine, l, 1, version, 1'b0);
+        end
+        if (entry[l][0] < 0 || entry[l][1] < 0)
+          $fatal(1, "bench: no free entries for a split tree in engine %0d", engine);
+      end
+      for (int l = 0; l < 4; l++) begin
+        children = l > level ? 2 : 1;
+        for (int c = 0; c < children; c++) begin
+          base = entry[l+1][c];
+          base_field = l == 3 ? {2'(random_below(4)), 6'(base)} : 8'(base);
+          cuts = 42'(random64());
+          count_field = 3'd0;
+          if (l == level) begin
+            for (int i = 0; i < slot; i++)
+              cuts[7*i +: 7] = 7'(104 + random_below(24));
+            cuts[7*slot +: 7] = 7'(position);
+            count_field = slot == 5 && chance(50) ? 3'd7 : 3'(slot + 1);
+          end
+          word = node_word(1'b1, count_field, base_field, cuts);
+          if (l == 0)
+            version_root[version] = word;
+          else
+            queue_node(engine, l, entry[l][c], word);
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        mask = '0;
+        value = '0;
+        mask[position] = 1'b1;
+        value[position] = c[0];
+        fill_bucket(version, engine, entry[4][c], mask, value, 1 + random_below(4));
+      end
+      return version;
+    endfunction
+
     function int free_bucket(int engine);
       int start;
       start = random_below(64);
