@@ -1,9 +1,10 @@
-include = "signoff/pcl_engine.limits.toml"
+include = ["signoff/pcl_engine.limits.toml", "signoff/pcl_engine.power.toml"]
 design = "designs/pcl_engine.json"
 
 [files]
 synth = "build/pcl_engine/synth/synth.v"
-def = "build/pcl_engine/placed/pcl_engine.def"
+def = "build/pcl_engine/results/asap7/pcl_engine/base/6_final.def"
+gds = "build/pcl_engine/results/asap7/pcl_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

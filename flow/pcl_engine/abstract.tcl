@@ -8,9 +8,13 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 set ::env(PCL_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# routed parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name pcl_engine_$corner -cell_name pcl_engine $::env(VIEW_DIR)/pcl_engine_$corner.lib

@@ -42,5 +42,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# clock tree
+# The tree is built with the bank clock lead in place. Timing is repaired after it, once the port
+# budgets have been taken from the new clock arrivals.
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PCL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
 # The pins are placed by the footprint script, which later steps must still see.
 export KEEP_VARS = 1

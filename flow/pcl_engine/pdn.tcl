@@ -17,8 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# M5 straps at half the core pitch cross every SRAM to take its M4 supply stripes up to M6.
+# M5 straps at a quarter of the core pitch cross every SRAM to take its M4 supply stripes up to
+# M6. The SRAMs draw most of the engine's current through their thin M4 stripes, so the straps
+# are wide and close to keep each stripe's run to a strap short.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
