@@ -82,22 +82,68 @@ $(ENGINE_BUILD)/placed/pcl_engine.def: $(ENGINE_BUILD)/sums/place.sum
 	$(ENGINE_ORFS) do-place do-3_6_place_repair_timing
 	cat $(@D)/timing.txt
 
+# engine clock tree
+# The tree builder's own options: the bank lead is set as pin latency and built as skew, and the
+# skew of the rest is bounded.
+ENGINE_CTS_ARGS := -sink_clustering_enable -latency_as_skew -max_skew 40
+ENGINE_CTS_INPUTS := $(ENGINE_RESULTS)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW)/config.mk \
+	$(addprefix $(ENGINE_FLOW)/,cts_setup.tcl cts_repair.tcl clock_report.tcl)
+
+$(ENGINE_BUILD)/sums/cts.sum: $(ENGINE_BUILD)/placed/pcl_engine.def flow-always
+	$(call sum_of,$(ENGINE_CTS_INPUTS),$(ENGINE_ORFS) $(ENGINE_CTS_ARGS))
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_BUILD)/sums/cts.sum
+	$(ENGINE_ORFS) CTS_ARGS='$(ENGINE_CTS_ARGS)' do-cts
+	cat $(ENGINE_BUILD)/reports/asap7/pcl_engine/base/clock_arrivals.txt
+
+# engine routing
+$(ENGINE_BUILD)/sums/route.sum: $(ENGINE_RESULTS)/4_cts.odb flow-always
+	$(call sum_of,$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_FLOW)/config.mk,$(ENGINE_ORFS))
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_BUILD)/sums/route.sum
+	$(ENGINE_ORFS) do-grt do-route
+
+# engine finish and GDS
+# The final report extracts the routed engine, and the GDS merge takes the SRAM layouts.
+$(ENGINE_BUILD)/sums/finish.sum: $(ENGINE_RESULTS)/5_route.odb flow-always
+	$(call sum_of,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_FLOW)/config.mk,$(ENGINE_ORFS))
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_BUILD)/sums/finish.sum
+	$(ENGINE_ORFS) do-finish do-gds
+
+# engine supply sources
+# The sources file is committed, so that sign-off reads it from a clean checkout.
+# The engine is fed where the top's M7 straps cross its pins, so the points come from the top's
+# floorplan.
+$(FLOW_ROOT)/signoff/pcl_engine.power.toml: $(FLOW_ROOT)/build/pcl_top/results/asap7/pcl_top/base/2_floorplan.odb \
+		$(ENGINE_FLOW)/sources.tcl
+	cd $(ENGINE_BUILD) && SOURCES_TOP_DB=$< SOURCES_FILE=$@ \
+		laypnr -no_init -exit $(ENGINE_FLOW)/sources.tcl > $(ENGINE_BUILD)/sources.log 2>&1 \
+		|| { tail -20 $(ENGINE_BUILD)/sources.log; exit 1; }
+
+.PHONY: pcl_engine-sources
+pcl_engine-sources: $(FLOW_ROOT)/signoff/pcl_engine.power.toml
+
 # engine views
-# The early views of the placed engine, for the top's placement. Each corner runs alone.
+# The views of the routed engine, for the top. Each corner runs alone.
 ENGINE_ORFS_VALUE = $(wordlist 2,100000,$(shell $(ENGINE_ORFS) print-$(1)))
-ENGINE_PLACED_DB := $(ENGINE_RESULTS)/3_6_place_repair_timing.odb
+ENGINE_ROUTED_DB := $(ENGINE_RESULTS)/6_final.odb
 ENGINE_VIEW_LIBS_slow = $(call ENGINE_ORFS_VALUE,SLOW_LIB_FILES)
 ENGINE_VIEW_LIBS_typical = $(call ENGINE_ORFS_VALUE,TC_NLDM_LIB_FILES) $(call ENGINE_ORFS_VALUE,ADDITIONAL_LIBS)
 ENGINE_VIEW_LIBS_fast = $(call ENGINE_ORFS_VALUE,FAST_LIB_FILES)
 
-$(ENGINE_BUILD)/views/pcl_engine_%.lib: $(ENGINE_BUILD)/placed/pcl_engine.def $(ENGINE_FLOW)/abstract.tcl
+$(ENGINE_BUILD)/views/pcl_engine_%.lib: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_FLOW)/abstract.tcl
 	mkdir -p $(@D)
-	cd $(ENGINE_BUILD) && VIEW_CORNER=$* VIEW_DB=$(ENGINE_PLACED_DB) VIEW_SDC=$(ENGINE_SDC) VIEW_DIR=$(@D) \
+	cd $(ENGINE_BUILD) && VIEW_CORNER=$* VIEW_DB=$(ENGINE_ROUTED_DB) VIEW_SDC=$(ENGINE_SDC) VIEW_DIR=$(@D) \
 		VIEW_LIBS="$(ENGINE_VIEW_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		laypnr -no_init -threads $(FLOW_THREADS) -exit $(ENGINE_FLOW)/abstract.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 
 $(ENGINE_BUILD)/views/pcl_engine.lef: $(ENGINE_BUILD)/views/pcl_engine_slow.lib
+
+$(ENGINE_BUILD)/views/pcl_engine.gds: $(ENGINE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 # engine equivalence
 # The placed netlist against the RTL, with scan held off and the stitched scan outputs taken off
@@ -152,7 +198,10 @@ pcl_engine-early: $(ENGINE_BUILD)/placed/pcl_engine.def
 .PHONY: pcl_engine-ci
 pcl_engine-ci: pcl_engine-targets pcl_engine-equivalence
 
-.PHONY: pcl_engine-synth pcl_top-synth pcl_engine-floorplan pcl_engine-place
+.PHONY: pcl_engine-synth pcl_top-synth pcl_engine-floorplan pcl_engine-place pcl_engine-cts pcl_engine-route pcl_engine-final
+pcl_engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+pcl_engine-route: $(ENGINE_RESULTS)/5_route.odb
+pcl_engine-final: $(ENGINE_RESULTS)/6_final.gds
 pcl_engine-synth: $(ENGINE_BUILD)/synth/synth.v
 pcl_top-synth: $(TOP_BUILD)/synth/synth.v
 pcl_engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -162,5 +211,5 @@ pcl_engine-place: $(ENGINE_BUILD)/placed/pcl_engine.def
 pcl_engine-equivalence: $(ENGINE_BUILD)/equivalence/pass
 
 .PHONY: pcl_engine-views
-pcl_engine-views: $(ENGINE_BUILD)/views/pcl_engine.lef \
+pcl_engine-views: $(ENGINE_BUILD)/views/pcl_engine.lef $(ENGINE_BUILD)/views/pcl_engine.gds \
 	$(addprefix $(ENGINE_BUILD)/views/pcl_engine_,slow.lib typical.lib fast.lib)

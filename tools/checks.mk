@@ -1,0 +1,104 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 900
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# inputs
+CHECKS_ENGINE_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_engine
+CHECKS_TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_top
+CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
+CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
+CHECKS_TOP := $(abspath $(CHECKS_TOP_OUT))
+CHECKS_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+CHECKS_MODES := func shift
+CHECKS_CORNERS := SS FF
+CHECKS_CLOCK_MODE := func
+
+# libraries and views, as the engine's flow names them
+CHECKS_FLOW_VALUE = $(wordlist 2,100000,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CHECKS_ROOT)/flow/pcl_engine/config.mk WORK_HOME=$(CHECKS_ROOT)/build/pcl_engine print-$(1)))
+# Each list is asked of the flow once, when a recipe first needs it.
+CHECKS_LIBS_SS = $(eval CHECKS_LIBS_SS := $(call CHECKS_FLOW_VALUE,WC_NLDM_LIB_FILES) \
+	$(call CHECKS_FLOW_VALUE,ADDITIONAL_LIBS))$(CHECKS_LIBS_SS)
+CHECKS_LIBS_FF = $(eval CHECKS_LIBS_FF := $(call CHECKS_FLOW_VALUE,BC_NLDM_LIB_FILES) \
+	$(call CHECKS_FLOW_VALUE,ADDITIONAL_LIBS))$(CHECKS_LIBS_FF)
+CHECKS_LEFS = $(eval CHECKS_LEFS := $(call CHECKS_FLOW_VALUE,TECH_LEF) $(call CHECKS_FLOW_VALUE,SC_LEF) \
+	$(call CHECKS_FLOW_VALUE,ADDITIONAL_LEFS) $(abspath $(CHECKS_ENGINE_LEF)))$(CHECKS_LEFS)
+
+# limits, from the requirements and the specification
+CHECKS_INSERTION_PS := 595
+CHECKS_SKEW_PS := 100
+CHECKS_SPREAD_BUDGET_PS := 50
+CHECKS_LEAD_BUDGET_PS := 30
+CHECKS_LEAD_CORNER := SS
+CHECKS_HOLD_PERCENT := 10
+CHECKS_HOLD_NAMES := hold[0-9]+
+CHECKS_SLVT_PERCENT := 32
+CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
+CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
+CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
+
+.PHONY: checks checks-always checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+checks-always:
+
+# flat timing sessions
+# One laypnr session for each mode and corner, run one after another, whatever make's -j, so that
+# no more than CHECKS_THREADS threads run. A session always records its exit status, which the
+# report then judges.
+CHECKS_SESSIONS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode)_$(corner)))
+checks_status = $(CHECKS_BUILD)/timing/$(1)/status
+
+define checks_session
+$(call checks_status,$(1)_$(2)): checks-always
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cd $$(@D) && SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(CHECKS_LIBS_$(2))" \
+		FLAT_TOP_NETLIST=$(CHECKS_TOP)/layout/final.v FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE)/layout/final.v \
+		FLAT_TOP_SPEF=$(CHECKS_TOP)/parasitics/$(2).spef FLAT_ENGINE_SPEF=$(CHECKS_ENGINE)/parasitics/$(2).spef \
+		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC=$(CHECKS_ROOT)/constraints/pcl_top.sdc FLAT_ROOT=$(CHECKS_ROOT) \
+		FLAT_OUT=$$(@D) FLAT_CLOCK=clk FLAT_CLOCK_PINS=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
+		timeout $(CHECKS_TIMEOUT) laypnr -no_init -threads $(CHECKS_THREADS) -exit \
+		$(CHECKS_ROOT)/checks/flat_timing.tcl > session.log 2>&1; echo $$$$? > $$@
+endef
+$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_session,$(mode),$(corner)))))
+
+checks_serial = $(if $(word 2,$(1)),$(eval $(call checks_status,$(word 2,$(1))): | \
+	$(call checks_status,$(word 1,$(1))))$(call checks_serial,$(wordlist 2,$(words $(1)),$(1))))
+$(call checks_serial,$(CHECKS_SESSIONS))
+
+# flat timing across both levels
+checks-timing: $(foreach session,$(CHECKS_SESSIONS),$(call checks_status,$(session)))
+	$(PYTHON) $(CHECKS_ROOT)/checks/flat_timing.py --sessions $(CHECKS_BUILD)/timing \
+		--modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
+		--report $(CHECKS_BUILD)/flat_timing.txt
+
+# clock arrivals of each instance and the spine
+checks-clock: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_CLOCK_MODE)_$(corner)))
+	$(PYTHON) $(CHECKS_ROOT)/checks/clock_report.py --sessions $(CHECKS_BUILD)/timing \
+		--mode $(CHECKS_CLOCK_MODE) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
+		--insertion-limit $(CHECKS_INSERTION_PS) --skew-limit $(CHECKS_SKEW_PS) \
+		--spread-budget $(CHECKS_SPREAD_BUDGET_PS) --lead-budget $(CHECKS_LEAD_BUDGET_PS) \
+		--lead-corner $(CHECKS_LEAD_CORNER) --report $(CHECKS_BUILD)/clock_report.txt
+
+# cell shares and utilization from the routed DEF of each level
+checks-hold-buffers:
+	$(PYTHON) $(CHECKS_ROOT)/checks/hold_share.py --engine-def $(CHECKS_ENGINE)/layout/final.def \
+		--top-def $(CHECKS_TOP)/layout/final.def --lef $(CHECKS_LEFS) --instances $(CHECKS_INSTANCES) \
+		--pattern '$(CHECKS_HOLD_NAMES)' --limit $(CHECKS_HOLD_PERCENT) --report $(CHECKS_BUILD)/hold_share.txt
+
+checks-slvt:
+	$(PYTHON) $(CHECKS_ROOT)/checks/slvt_share.py --engine-def $(CHECKS_ENGINE)/layout/final.def \
+		--top-def $(CHECKS_TOP)/layout/final.def --lef $(CHECKS_LEFS) --instances $(CHECKS_INSTANCES) \
+		--suffix $(CHECKS_SLVT_SUFFIX) --limit $(CHECKS_SLVT_PERCENT) --report $(CHECKS_BUILD)/slvt_share.txt
+
+checks-utilization:
+	$(PYTHON) $(CHECKS_ROOT)/checks/utilization.py --lef $(CHECKS_LEFS) \
+		--level $(CHECKS_ENGINE)/layout/final.def $(CHECKS_ENGINE_OUTLINE) pcl_engine \
+		--level $(CHECKS_TOP)/layout/final.def $(CHECKS_TOP_OUTLINE) pcl_top \
+		--report $(CHECKS_BUILD)/utilization.txt
+
+# every check, one at a time, each run even when an earlier one fails
+CHECKS_TARGETS := checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+checks:
+	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)
