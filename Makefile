@@ -7,6 +7,8 @@ all: ci
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/netsim.mk
+include tools/checks.mk
 include model/model.mk
 
 # reference model and generated test cases

@@ -36,3 +36,189 @@ project under ``build/`` or ``/tmp``, and failed as it should. None of these cop
 
 The ordering models have their own fault run: ``make model-unsafe`` lets commits issue during the
 drain and passes only when both models find the lost-table counterexample.
+
+Netlist simulation checks
+-------------------------
+
+The scan shift and the four-state check of the netlists were each run on broken copies of three
+netlists, made under ``build/netsim/faults``: the placed engine, a copy of the routed engine
+(``build/netsim/engine_routed_snapshot.v``), and the top after its clock tree, whose netlist was
+written from the layout database into ``build/netsim/top_cts/pcl_top.v`` because the flow writes
+no top netlist before routing. Every run below ended on one ``FAIL`` line, and make exited with 2.
+The numbers in the first column refer to the commands that follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - 1 scan shift, engine
+     - ``SI`` of ``bucket_address[1]`` tied low, which cuts chain 3
+     - ``chain 3: ... stops at net _00798_ after 562 flops``, from the trace
+   * - 2 scan shift, engine
+     - scan enable of ``bucket_address[0]`` tied low, so that flop loads ``D`` while the chain
+       shifts (the trace still passes)
+     - ``SCAN FAIL: 1 of 4 chains wrong``, chain 3 with its first known bit after 275 clocks
+       instead of 737 and 400 of 801 bits wrong
+   * - 3 scan shift, engine
+     - test enable of the clock gate ``g_key[10].u_gate.u_cell`` tied low
+     - ``SCAN FAIL: 3 of 4 chains wrong``, chains 1 to 3 with no known bit at their outputs
+   * - 4 scan shift, engine
+     - the ``scan_out[0]`` and ``scan_out[1]`` buffers' inputs swapped
+     - ``chain 0: scan_in[0] comes out at scan_out[1], not scan_out[0]``
+   * - 5 scan shift, top
+     - the ``scan_in[0]`` nets of ``u_engine0`` and ``u_engine2`` swapped
+     - ``chain 0: scan_in[0] comes out at scan_out[8]``, and ``does not pass u_engine0
+       (passes u_engine2)`` in the trace's record
+   * - 6 scan shift, top
+     - scan enable of the spine flop ``key_stage_epoch`` tied low
+     - ``SCAN FAIL: 1 of 18 chains wrong``, chain 16 with no known bit at its output
+   * - 7 both
+     - no netlist at the default paths (the routed top)
+     - ``scan pcl_top: FAIL, no netlist`` with the missing file's path
+   * - 8 scan shift, engine
+     - a time limit of 0.1 s
+     - ``FAIL, no result within 0.1 s``
+   * - 9 scan shift, engine
+     - the cell of ``output275`` renamed to ``BUFx2_ASAP7_75t_Q``, which no model defines
+     - the simulator stopped on the missing module, and the result line gave its message
+   * - 10 four-state, netlists
+     - ``RESETN`` of both flops of the core reset synchroniser tied high in the top (reset
+       removed)
+     - ``key_ready x upd_ready x res_valid 0 at 20.0 ns``, no update accepted, the watchdog
+       after 19,980 unknown outputs
+   * - 11 four-state, netlists
+     - ``D`` of the engine's ``res_valid`` flop forced to ``1'bx``
+     - ``result outputs x XXX XXXX 0137 with res_valid 1 at 451.0 ns``, 1,479 unknown outputs
+
+The good netlists passed the same commands without the fault: 4 chains of 736, 737, 737 and 737
+flops in the engine, 18 chains at the top, and 1,910 cycles with 1,779 results and 1,479 hits in
+the four-state check. Commands, from the project root::
+
+    E=build/pcl_engine/placed/pcl_engine.v R=build/netsim/engine_routed_snapshot.v
+    T=build/netsim/top_cts/pcl_top.v F=build/netsim/faults
+    M="make -f tools/netsim.mk"
+    mkdir -p $F
+    # 1
+    sed 's/\.SI(_00798_)/.SI(1'"'"'b0)/' $E > $F/engine_broken.v
+    $M netsim-scan-engine ENGINE_NETLIST=$F/engine_broken.v
+    # 2
+    perl -0pe 's/(\\bucket_address\[0\]\$_DFF_P_  \(.*?\.SE\()net860/${1}1'"'"'b0/s' $E \
+      > $F/engine_se_low.v
+    $M netsim-scan-engine ENGINE_NETLIST=$F/engine_se_low.v
+    # 3
+    sed 's/\.SE(net856)/.SE(1'"'"'b0)/' $E > $F/engine_gate_low.v
+    $M netsim-scan-engine ENGINE_NETLIST=$F/engine_gate_low.v
+    # 4
+    sed 's/output275 (.A(net275)/output275 (.A(net276)/; s/output276 (.A(net276)/output276 (.A(net275)/' \
+      $E > $F/engine_crossed.v
+    $M netsim-scan-engine ENGINE_NETLIST=$F/engine_crossed.v
+    # 5
+    sed 's/net420})/TMP})/; s/net436})/net420})/; s/TMP})/net436})/' $T > $F/top_crossed.v
+    $M netsim-scan-top ENGINE_NETLIST=$R TOP_ROUTED_NETLIST=$F/top_crossed.v
+    # 6
+    perl -0pe 's/(\\key_stage_epoch\$_DFF_P_  \(.*?\.SE\()net1129/${1}1'"'"'b0/s' $T > $F/top_se_low.v
+    $M netsim-scan-top ENGINE_NETLIST=$R TOP_ROUTED_NETLIST=$F/top_se_low.v
+    # 7
+    $M netsim
+    # 8
+    $M netsim-scan-engine ENGINE_NETLIST=$E NETSIM_TIMEOUT=0.1
+    # 9
+    sed '0,/BUFx2_ASAP7_75t_R output275/s//BUFx2_ASAP7_75t_Q output275/' $E > $F/engine_unknown_cell.v
+    $M netsim-scan-engine ENGINE_NETLIST=$F/engine_unknown_cell.v
+    # 10
+    perl -0pe 's/(\\u_core_reset\.u_sync\.(?:capture|q)\$_DFF_PN0_  \([^;]*?\.RESETN\()net1161/${1}1'"'"'b1/g' \
+      $T > $F/top_no_reset.v
+    $M netsim-xcheck ENGINE_NETLIST=$R TOP_ROUTED_NETLIST=$F/top_no_reset.v
+    # 11
+    perl -0pe 's/(\\res_valid\$_DFF_PN0_  \(\.CLK\(clk\),\s*\.D\()_09827_/${1}1'"'"'bx/' $E > $F/engine_x.v
+    $M netsim-xcheck ENGINE_NETLIST=$F/engine_x.v TOP_ROUTED_NETLIST=$T
+
+The net and instance names are those of the netlists of these runs, and they change with every
+layout run.
+
+Physical checks on the signed-off layouts
+-----------------------------------------
+
+The targets of the physical checks (flat timing, clock report, hold buffer share, SLVT share and
+utilization) were run on copies of two layouts under ``build/checks/fault``: the engine's routed
+netlist, DEF and SS and FF parasitics from its first full sign-off run, and the top after global
+placement. The top had no routed layout yet, so its netlist and a SPEF of estimated parasitics
+were written from ``3_3_place_gp.def`` with the platform's RC values (``estimate_parasitics
+-placement -spef_file``, the same file serving as ``SS.spef`` and ``FF.spef``). Every run below
+ended on one ``FAIL`` line and a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - flat timing
+     - the engine's ``SS.spef`` removed
+     - ``CANNOT RUN: ... the timing session ended with status 1 (Error: missing input
+       .../pcl_engine/parasitics/SS.spef)``
+   * - flat timing
+     - the engine's ``SS.spef`` cut off before the middle one of its nets
+     - ``func at SS: 24764 loaded nets unannotated by the SPEF files``
+   * - flat timing
+     - ``CHECKS_TIMEOUT=3``
+     - ``CANNOT RUN: .../func_SS: the timing session timed out``
+   * - flat timing
+     - the top with no clock tree
+     - setup and hold missed in every mode and corner but shift at FF (setup), such as ``setup
+       in func at SS: WNS -2753.5 ps``
+   * - flat timing, report
+     - in a copy of the session summaries edited to pass, the hold line of shift at FF set to
+       -3.2 ps, then to ``-3.2 ps``
+     - ``hold in shift at FF: WNS -3.2 ps, TNS -9.1 ps``, then ``CANNOT RUN: ... unparsed line``
+   * - clock report
+     - the top with no clock tree
+     - ``insertion 4470.2 ps at SS`` and ``skew 2141.5 ps over the domain at SS``, boundary skew
+       of 477 to 1,634 ps at every instance
+   * - clock report
+     - in a copy of the clock pin lists edited to pass (arrivals of 400 ps, banks at 370 ps, 10 ps
+       either way), the port registers of ``u_engine2`` moved 120 ps later at SS, then one spine
+       register's late arrival set to 650 ps at FF, then the FF list cut short
+     - ``boundary skew 139.8 ps between u_engine2 and the spine at SS``, then ``insertion 650.0 ps
+       at FF``, then ``CANNOT RUN: ... ends early, without its end line``
+   * - hold buffer share
+     - every buffer and inverter of the engine renamed ``hold`` and a number in its DEF
+     - ``hold buffers are 19.91% of the standard-cell area of pcl_engine``, 18.16% of the block
+   * - SLVT share
+     - every ``_R`` master of the engine's DEF turned ``_SL``
+     - ``SLVT cells are 87.48% of the block's standard cells, limit 32%``
+   * - utilization
+     - the engine's die made 1.08 um wider in its DEF, and in a second copy one component line
+       written ``-hold1111``
+     - ``pcl_engine die is 160.488 x 125.280 um, planned 159.408 x 125.280`` with the LEF view's
+       mismatch, and ``CANNOT RUN: ... unparsed component``
+   * - every layout check
+     - no top DEF
+     - ``CANNOT RUN: missing DEF .../pcl_top/layout/final.def``
+
+The same two layouts unedited passed the hold buffer share (7.08% in the engine, 6.46% for the
+block), the SLVT share (0.56% for the block) and utilization (engine 54.5%, top 88.7%), and the
+edited session summaries and clock pin lists passed before each fault was put in. Flat timing and
+the clock report have not passed on a real layout, since the top has no clock tree in these
+copies. The engine's own figures in the clock report were plausible: 21 ps of register spread in
+each instance and a bank lead of 26.7 ps at SS and 10.2 ps at FF. Commands, from the project root,
+with ``F=build/checks/fault`` and ``A="CHECKS_ENGINE_OUT=$F/pcl_engine CHECKS_TOP_OUT=$F/pcl_top"``::
+
+    rm $F/pcl_engine/parasitics/SS.spef; make -f tools/checks.mk checks-timing $A
+    S=$F/pcl_engine/parasitics/SS.spef; n=$(grep -c '^\*D_NET' $S)
+    cut=$(grep -n '^\*D_NET' $S | sed -n "$((n/2))p" | cut -d: -f1); head -n $((cut-1)) $S > $S.half
+    mv $S.half $S; make -f tools/checks.mk checks-timing $A CHECKS_MODES=func
+    make -f tools/checks.mk checks-timing $A CHECKS_TIMEOUT=3
+    make -f tools/checks.mk -k checks-timing checks-clock $A
+    sed -i 's/^\( *- \S* \S*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $F/pcl_engine/layout/final.def
+    make -f tools/checks.mk checks-slvt $A
+    sed -i 's/^DIEAREA ( 0 0 ) ( 159408 125280 ) ;/DIEAREA ( 0 0 ) ( 160488 125280 ) ;/' \
+      $F/pcl_engine/layout/final.def
+    make -f tools/checks.mk checks-utilization $A
+
+Each command ran on a fresh copy of the two layouts. The hold buffers were renamed by a regular
+expression over the component lines of the DEF (``^(\s*- )(\S+) ((?:BUF|INV)\w+)``), and the
+session summaries and clock pin lists were edited in a copy of ``build/checks/timing`` and judged
+by the report scripts directly.

@@ -5,7 +5,9 @@ module pcl_tb;
   import pcl_tb_model_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Both resets start high, so that their fall at time zero is an edge for the asynchronous
+  // resets and clears registers that power up at one.
+  logic rst_n = 1'b1;
   logic key_valid = 1'b0;
   logic key_ready;
   logic [103:0] key_tuple = '0;
@@ -21,7 +23,7 @@ module pcl_tb;
   logic [15:0] res_action;
   logic [15:0] res_tag;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
   logic ring_out_valid;

@@ -1,0 +1,239 @@
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc report_line {words} {
+    puts $::summary [join $words "\t"]
+}
+
+proc cell_of {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+        return ""
+    }
+    return [get_full_name $cell]
+}
+
+proc inside {name instance} {
+    string match "$instance/*" $name
+}
+
+if {[catch {
+
+# inputs
+set libraries [setting FLAT_LIBS]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set engine_netlist [setting FLAT_ENGINE_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set engine_spef [setting FLAT_ENGINE_SPEF]
+set instances [setting FLAT_INSTANCES]
+set sdc [setting FLAT_SDC]
+set root [setting FLAT_ROOT]
+set out [setting FLAT_OUT]
+set corner [setting FLAT_CORNER]
+set mode [setting SIGNOFF_MODE]
+set clock_name [setting FLAT_CLOCK]
+foreach path [concat $libraries [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc]] {
+    if {![file readable $path]} {
+        error "missing input $path"
+    }
+}
+file mkdir $out
+set summary [open $out/timing.txt w]
+set paths [open $out/paths.txt w]
+report_line [list mode $mode]
+report_line [list corner $corner]
+
+# design
+foreach library $libraries {
+    read_liberty $library
+}
+read_verilog $engine_netlist
+read_verilog $top_netlist
+if {![link_design -hier -no_black_boxes pcl_top]} {
+    error "pcl_top does not link from the netlists and libraries"
+}
+foreach instance $instances {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq "" || [get_property $cell ref_name] ne "pcl_engine"} {
+        error "no pcl_engine instance $instance in $top_netlist"
+    }
+}
+
+# parasitics
+proc read_parasitics {} {
+    read_spef $::top_spef
+    foreach instance $::instances {
+        read_spef -path $instance $::engine_spef
+    }
+}
+read_parasitics
+
+# constraints
+# The sign-off procedures that the SDC sources propagate the clocks and set reference pins only
+# once they see a built tree.
+set ::clock_tree_built 1
+set here [pwd]
+cd $root
+read_sdc $sdc
+cd $here
+set_propagated_clock [all_clocks]
+
+# The top's constraints never see the engine's banks, so the engine's 10% derate for their
+# single typical view is repeated here.
+set banks [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $banks
+set_timing_derate -late 1.10 -cell_delay $banks
+
+# The SDC's set_load comes after the parasitics, and a load set after the SPEF is timed wrongly
+# until the SPEF is read again.
+read_parasitics
+
+# annotation
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set list none
+set unannotated 0
+set partial 0
+foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set list whole
+        continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set list partial
+        continue
+    }
+    if {$line eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet $line]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $line]
+    }
+    if {$driver eq ""} {
+        error "unannotated driver $line not found in the design"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        continue
+    }
+    if {$list eq "partial"} {
+        incr partial
+    } else {
+        incr unannotated
+    }
+    puts $paths "unannotated ($list): $line"
+}
+report_line [list unannotated $unannotated]
+report_line [list partially_unannotated $partial]
+
+# constraint gaps
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+report_line [list unconstrained $unconstrained]
+puts $paths $text
+
+# A clock gate whose enable is held can stop the clock in the timer, which leaves its registers
+# unclocked and out of every figure below.
+with_output_to_variable text { check_setup -verbose -no_clock }
+set unclocked 0
+regexp {There (?:are|is) (\d+) unclocked register} $text -> unclocked
+report_line [list unclocked $unclocked]
+puts $paths $text
+
+# slack
+foreach {check side} {setup max hold min} {
+    report_line [list $check [format %.1f [worst_slack -$side]] [format %.1f [total_negative_slack -$side]]]
+}
+
+# boundary paths
+foreach instance $instances {
+    set cell [get_cells $instance]
+    set engine_inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set engine_inputs [lsearch -all -inline -not -exact $engine_inputs [get_pins $instance/$clock_name]]
+    set engine_outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach {side pins} [list in $engine_inputs out $engine_outputs] {
+        foreach {check delay} {setup max hold min} {
+            set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                report_line [list crossing $instance $side $check none]
+                continue
+            }
+            set worst [lindex $ends 0]
+            report_line [list crossing $instance $side $check [format %.1f [get_property $worst slack]] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+            puts $paths "\n$instance $side $check"
+            puts $paths [with_output_to_variable text {
+                report_checks -through $pins -path_delay $delay -format full_clock_expanded -digits 1
+            }]
+        }
+    }
+}
+
+# clock pins
+# Each register and bank clock pin of the domain, with the port registers that face each engine
+# across its boundary on the key, update and result ports.
+if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
+    set sinks {}
+    foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
+        dict set sinks [cell_of $pin] $pin
+    }
+    set ports {}
+    foreach instance $instances {
+        set engine_inputs [get_pins "$instance/key_* $instance/upd_*"]
+        set engine_outputs [get_pins $instance/res_*]
+        foreach {pins engine_end} [list $engine_inputs endpoint $engine_outputs startpoint] {
+            set ends [find_timing_paths -through $pins -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 4 -unique_paths_to_endpoint]
+            foreach end $ends {
+                foreach point {startpoint endpoint} {
+                    set cell [cell_of [get_property $end $point]]
+                    if {![dict exists $sinks $cell]} {
+                        continue
+                    }
+                    if {[inside $cell $instance] == ($point eq $engine_end)} {
+                        dict set ports $cell $instance 1
+                    }
+                }
+            }
+        }
+    }
+    set dump [open $out/clock_pins.tsv w]
+    puts $dump [join {pin group kind early late ports} "\t"]
+    dict for {cell pin} $sinks {
+        set group spine
+        foreach instance $instances {
+            if {[inside $cell $instance]} {
+                set group $instance
+            }
+        }
+        set kind register
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set kind bank
+        }
+        set facing -
+        if {[dict exists $ports $cell]} {
+            set facing [join [dict keys [dict get $ports $cell]] ,]
+        }
+        puts $dump [join [list [get_full_name $pin] $group $kind \
+            [format %.2f [get_property $pin arrival_min_rise]] \
+            [format %.2f [get_property $pin arrival_max_rise]] $facing] "\t"]
+    }
+    puts $dump end
+    close $dump
+}
+
+report_line end
+close $summary
+close $paths
+
+} message]} {
+    puts "Error: $message"
+    exit 1
+}
+exit 0
