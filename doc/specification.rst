@@ -383,6 +383,21 @@ The engine's clock pin sits at the exact middle of its port edge, so the north a
 sit at the same distance from the spine's centre tap, in both orientations. ``ring_clk`` serves
 only the ring node and the ring side of its crossings, near the west end of the ring channel.
 
+The top's trunk is placed by script, not by the tree builder. Its buffers stand at most 50 um
+apart on the path from ``clk`` east along the middle of the south channel and north up the spine
+axis to the tap, which lies on the axis midway between the four engine clock pins. Each branch
+leaves the tap with its own buffer and has a second one halfway to its engine pin, so the four
+branches are alike in cells and in length. The trunk and branch nets are routed at twice the
+normal spacing.
+
+A head buffer at the tap drives two nets, one to the spine's clock gates and one to its plain
+registers, and the tree builder makes a tree on each of them, on the output of every clock gate
+and on ``ring_clk``. The registers behind one clock gate, or behind none, form a group. Each group
+is delayed by buffers at its entry until its mean arrival at SS matches that of the latest group,
+and the head is then delayed until the spine's mean arrival at SS is the engine pin arrival plus
+the engine's own insertion. That insertion is taken midway between the earliest and the latest
+sink that the engine's timing view gives.
+
 Power
 -----
 

@@ -74,11 +74,29 @@ record beside this file gives the paths, the cause and the fix.
      - 0.0989 (placer)
      - not run
      - 3,884 top cells at synthesis
+   * - ``pcl_top`` clock trees 1
+     - 43c57b1 and the new top flow
+     - clock trees and repair
+     - +25.1
+     - 0
+     - -58.6, gated spine registers 124 ps late
+     -
+     -
+     - hold repair stopped at its limit of 1,462 buffers
+   * - ``pcl_top`` route 1
+     - 43c57b1 and the new top flow
+     - detailed route, extracted
+     - +114.8 (sign-off +116.9)
+     - 0
+     - +11.2 (sign-off +11.3)
+     - 0 (6.4% usage)
+     - 0 (router)
+     - 6,181 cells, 923.1 um2, of which 1,100 hold cells (7.5%)
 
 The second placements followed the change that put every register with an asynchronous reset on
 the free-running clock (see the README's results). The engine's worst path is still the L1
 address stage, and the top's the ``scan_en`` fan-out into the engines.
 
 Records: ``pcl_engine_first_pass.rst`` (synthesis and placement of the engine),
-``pcl_top_grid_ir.rst`` (M8 and M9 sizing) and ``pcl_top_placement.rst`` (top floorplan and
-placement).
+``pcl_top_grid_ir.rst`` (M8 and M9 sizing), ``pcl_top_placement.rst`` (top floorplan and
+placement) and ``pcl_top_clock_route.rst`` (scan, clock trees and routing of the top).

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pcl_top/synth/synth.v"
+def = "build/pcl_top/final/pcl_top.def"
+gds = "build/pcl_top/final/pcl_top.gds"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ export DESIGN_NAME = pcl_top
 export PLATFORM = asap7
 
 # synthesis
-# The engines are black boxes in the netlist and come in as the placed engine's views.
+# The engines are black boxes in the netlist and come in as the engine's views.
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/synth.v
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/pcl_top.sdc
 
@@ -11,12 +11,15 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(WORK_HOME)/../pcl_engine/views/pcl_engine.lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/../pcl_engine/views/pcl_engine_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/../pcl_engine/views/pcl_engine_fast.lib
+# The engine's timing views carry its clock insertion, added to the placed engine's views until
+# the routed engine gives its own.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/views/pcl_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/views/pcl_engine_fast.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
@@ -27,10 +30,33 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_report.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock trees
+# The trunk script builds clk's trunk, tap and engine branches, and names the nets that the tree
+# builder takes. Repair waits for the constraints to be read again on the built tree, because the
+# port budgets count from the mean clock arrival at the registers.
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
+export TOP_CLOCK_SDC = $(DESIGN_DIR)/../../constraints/pcl_top.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_hold.tcl
+
+# finish
+# The engine's GDS is merged once its routed layout gives one. The drop is judged at sign-off
+# from the bumps, so the flow's own analysis, fed over every top strap, is left out.
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(wildcard $(WORK_HOME)/../pcl_engine/views/pcl_engine.gds)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # The pins are placed by the footprint script, which later steps must still see.
 export KEEP_VARS = 1

@@ -88,3 +88,11 @@ proc pcl_engine_places {} {
     u_engine2 $east $south MY \
     u_engine3 $east $north MY]
 }
+
+# clock distribution, in um and ps
+# The engine's own tree, pin to sinks, is budgeted until the routed engine's views give it. The
+# fast figure scales the slow one by the ratio of the kit's clock buffer delays at FF and SS.
+set ::pcl_plan(trunk_step) 50.0
+set ::pcl_plan(engine_insertion_slow) 250.0
+set ::pcl_plan(engine_insertion_fast) 150.0
+set ::pcl_plan(engine_clock_pin_ff) 2.0

@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] clock_measure.tcl]
+
+lassign [clock_sinks] engine_pins spine_registers ring_registers
+
+# delay buffers
+# A buffer goes in ahead of an entry pin of the tree, on the net that fed it.
+set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::delay_count 0
+proc add_delay {entry prefix} {
+    set block [ord::get_db_block]
+    set inst [$entry getInst]
+    lassign [$inst getLocation] x y
+    set name ${prefix}_$::delay_count
+    incr ::delay_count
+    set buffer [odb::dbInst_create $block $::delay_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    set input [$entry getNet]
+    $entry disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $entry connect $output
+}
+
+# The entry of a register's group: the clock gate above it, or the head of the plain registers.
+proc group_entry {pin} {
+    set block [ord::get_db_block]
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver findITerm CLK]
+        }
+        if {[$driver getName] eq "clk_spine_registers"} {
+            return [$driver findITerm A]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc mean_of {pins clock} {
+    return [lindex [spread $pins $clock slow] 1]
+}
+
+# Adds buffers ahead of an entry until the pins' mean arrival at the slow corner is within half a
+# buffer of the aim, and returns the buffers added.
+proc delay_to {entry pins clock aim prefix} {
+    set mean [mean_of $pins $clock]
+    set step 0.0
+    set added 0
+    while {$added < 32 && $aim - $mean > $step / 2} {
+        add_delay $entry $prefix
+        estimate_parasitics -placement
+        set later [mean_of $pins $clock]
+        set step [expr {$later - $mean}]
+        set mean $later
+        incr added
+    }
+    return $added
+}
+
+set block [ord::get_db_block]
+set tap [[[$block findInst clk_spine_head] findITerm A] getNet]
+unset_dont_touch [get_nets [$tap getName]]
+estimate_parasitics -placement
+
+# groups behind the gates
+# Each group of spine registers, behind one clock gate or none, is delayed to the latest group.
+set groups [dict create]
+foreach pin $spine_registers {
+    set entry [group_entry $pin]
+    if {$entry eq ""} {
+        error "clock_repair: [get_full_name $pin] lies on no group of the spine tree"
+    }
+    dict lappend groups $entry $pin
+}
+set latest 0.0
+dict for {entry pins} $groups {
+    set latest [expr {max($latest, [mean_of $pins clk])}]
+}
+set group_buffers 0
+dict for {entry pins} $groups {
+    incr group_buffers [delay_to $entry $pins clk $latest clk_spine_delay]
+}
+
+# spine delay
+# The spine's registers must reach the tap delay plus the engine's own insertion, so that spine
+# and engine port registers are clocked together.
+set pin_slew [get_property [lindex $engine_pins 0] slew_max_rise]
+set aim [expr {[lindex [spread $engine_pins clk slow] 1] + [engine_insertion slow $pin_slew]}]
+set chain [delay_to [[$block findInst clk_spine_head] findITerm A] $spine_registers clk $aim clk_spine_delay]
+
+# ring_clk delay
+# In shift mode scan_en is timed from both clocks. ring_clk's tree is delayed until its registers'
+# mean arrival at SS is the spine's, or every clk register would miss hold on scan_en launched
+# from ring_clk.
+set loads {}
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] != 1} {
+    error "clock_repair: ring_clk drives [llength $loads] pins, not the one root of its tree"
+}
+set ring_chain [delay_to [lindex $loads 0] $ring_registers ring_clk [mean_of $spine_registers clk] ring_clk_delay]
+
+global_connect
+set_dont_touch [get_nets [$tap getName]]
+foreach inst [$block getInsts] {
+    if {[string match clk_spine_* [$inst getName]] || [string match ring_clk_delay_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# clock report
+set report [open $::env(REPORTS_DIR)/4_clock_trunk.txt a]
+puts $report [format "spine groups: %d, %d buffers to the latest at %.1f ps" [dict size $groups] $group_buffers $latest]
+puts $report [format "spine delay: %d buffers, aim %.1f ps at the slow corner" $chain $aim]
+puts $report [format "ring_clk delay: %d buffers" $ring_chain]
+close $report
+write_clock_report $::env(REPORTS_DIR)/4_clock_trunk.txt $engine_pins $spine_registers $ring_registers
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(TOP_CLOCK_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# The flow constraints leave scan_en free. Mode func holds it low, as sign-off does, and the
+# case is taken off again before the constraints are written for the next stage.
+set report [open $::env(REPORTS_DIR)/4_cts_timing.txt w]
+foreach mode {flow func} {
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    puts $report [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_wns_slow_ps %.1f" $mode \
+        [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+        [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+    report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack \
+        > $::env(REPORTS_DIR)/4_cts_setup_$mode.txt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack \
+        > $::env(REPORTS_DIR)/4_cts_hold_$mode.txt
+}
+unset_case_analysis [get_ports scan_en]
+close $report
+report_clock_skew -include_internal_latency > $::env(REPORTS_DIR)/4_cts_skew.txt

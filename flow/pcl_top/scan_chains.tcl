@@ -1,0 +1,107 @@
+# first placement
+# The pins are placed already, so the flow skips this step. A plain global placement gives the
+# flops a place, so that the chains can follow it.
+global_placement -skip_io -density [place_density_with_lb_addon]
+
+# clock of each scan flop
+# The clock pin is traced back through clock gates and buffers to its port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    # a chain must never end on the first stage of a synchroniser
+    if {[string match *sync.capture* $name]} {
+        error "scan_chains: synchroniser stage $name is a scan flop"
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $port]} {
+        error "scan_chains: $name is clocked from '$port'"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $port [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
+}
+
+proc port_net {block name} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "scan_chains: no net on port $name"
+    }
+    return [$term getNet]
+}
+
+# chains
+# Chain 16 holds the clk flops and chain 17 the ring_clk flops. Each starts at its port at the
+# spine's foot, runs north through the west half of its flops and comes back south through the
+# east half. Every stage inverts, as the scan flops have only QN.
+set ties {}
+foreach {chain clock} {16 clk 17 ring_clk} {
+    set flops [dict get $domains $clock]
+    if {[llength $flops] < 2} {
+        error "scan_chains: [llength $flops] scan flops on $clock"
+    }
+    set flops [lsort -real -index 0 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set order [concat [lsort -real -index 1 [lrange $flops 0 $half-1]] \
+        [lsort -real -decreasing -index 1 [lrange $flops $half end]]]
+
+    set previous [port_net $block scan_in\[$chain\]]
+    foreach flop $order {
+        set input [[lindex $flop 2] findITerm SI]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $previous
+        set previous [[[lindex $flop 2] findITerm QN] getNet]
+    }
+
+    # the buffer that held the port low now repeats the last stage
+    set output [port_net $block scan_out\[$chain\]]
+    set driver ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        error "scan_chains: scan_out\[$chain\] has no buffer to reuse"
+    }
+    lappend ties [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+    puts "scan_chains: chain $chain has [llength $order] flops on $clock"
+}
+
+# the tie cell that held the ports low
+foreach tie [lsort -unique $ties] {
+    if {[llength [$tie getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+        odb::dbNet_destroy $tie
+    }
+}
