@@ -20,8 +20,11 @@ ifndef ENGINE_BUILD
 include $(FLOW_ROOT)/tools/flow.mk
 endif
 
-# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. The weak
+# cells are barred by family, so that the hold buffers (HB*xp67) stay free: hold repair on the
+# long clock paths of the top took a tenth of the cell area in plain buffers.
+TOP_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                $(foreach family,A2O1A1I A2O1A1O1I AOI FILLER HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR,$(family)*xp*_ASAP7*) \
                 DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -82,13 +85,106 @@ pcl_top-grid-ir: $(foreach tool,laypnr openroad,$(foreach case,$(GRID_CASES),$(G
 pcl_top-grid-ir-options: $(foreach tool,laypnr openroad,$(foreach case,$(GRID_OPTIONS),$(GRID_IR)/$(tool)/$(case).log))
 	$(call GRID_SUMMARY,$^)
 
-# floorplan, grid and global placement
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(ENGINE_LEF) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/config.mk
+# engine views for the top
+# The engine is built apart, so its views are read here and never made: no rule of this file
+# leads into the engine's flow. The top times the engine by copies that carry the engine's clock
+# insertion (see engine_views.tcl).
+TOP_VIEWS := $(TOP_WORK)/views
+ENGINE_VIEWS := $(FLOW_ROOT)/build/pcl_engine/views
+
+$(TOP_WORK)/sums/views.sum: flow-always
+	$(call sum_of,$(wildcard $(ENGINE_VIEWS)/pcl_engine_slow.lib $(ENGINE_VIEWS)/pcl_engine_fast.lib) \
+		$(TOP_FLOW)/engine_views.tcl $(TOP_FLOW)/plan.tcl,)
+
+$(TOP_VIEWS)/pcl_engine_%.lib: $(TOP_WORK)/sums/views.sum
+	@test -f $(ENGINE_VIEWS)/pcl_engine_$*.lib || { echo "no $(ENGINE_VIEWS)/pcl_engine_$*.lib: make pcl_engine-views first"; exit 1; }
+	tclsh $(TOP_FLOW)/engine_views.tcl $* $(ENGINE_VIEWS)/pcl_engine_$*.lib $@
+
+# stage sums
+# Each stage reruns when the content of the stage before it, of its own scripts, of its own
+# settings in config.mk or of the flow's command line changes. The timed stages also follow the
+# engine's views. $(call top_settings,NAMES) gives the lines of config.mk that set the named
+# variables, and top_other_settings all other lines.
+top_settings = $(subst $$,,$(shell grep -E '^export ($(subst $(eval) ,|,$(strip $(1)))) ' $(TOP_FLOW)/config.mk))
+top_other_settings = $(subst $$,,$(shell grep -v -E '^export ($(subst $(eval) ,|,$(strip $(1)))) ' $(TOP_FLOW)/config.mk \
+	| grep '^export'))
+
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) \
+	$(TOP_VIEWS)/pcl_engine_slow.lib $(TOP_VIEWS)/pcl_engine_fast.lib \
+	$(addprefix $(TOP_FLOW)/,plan.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl pdn_check.tcl bumps.tcl)
+TOP_PLACE_SETTINGS := POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PLACE_DENSITY GPL_TIMING_DRIVEN \
+	GPL_ROUTABILITY_DRIVEN
+TOP_CTS_SETTINGS := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	TOP_CLOCK_SDC CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER TNS_END_PERCENT
+TOP_GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR
+TOP_ROUTE_SETTINGS := PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION
+TOP_FINISH_SETTINGS := POST_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+TOP_LATER_SETTINGS := $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_ROUTE_SETTINGS) \
+	$(TOP_FINISH_SETTINGS)
+
+$(TOP_WORK)/sums/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) flow-always
+	$(call sum_of,$(TOP_FLOORPLAN_INPUTS) $(wildcard $(ENGINE_LEF)),$(shell laypnr -version) $(TOP_ORFS) \
+		$(call top_other_settings,$(TOP_LATER_SETTINGS)))
+
+$(TOP_WORK)/sums/place.sum: $(TOP_RESULTS)/2_floorplan.odb flow-always
+	$(call sum_of,$< $(TOP_VIEWS)/pcl_engine_slow.lib $(TOP_VIEWS)/pcl_engine_fast.lib \
+		$(addprefix $(TOP_FLOW)/,scan_chains.tcl place_report.tcl), \
+		$(TOP_ORFS) $(call top_settings,$(TOP_PLACE_SETTINGS)))
+
+$(TOP_WORK)/sums/cts.sum: $(TOP_RESULTS)/3_place.odb flow-always
+	$(call sum_of,$< $(TOP_SDC) $(TOP_VIEWS)/pcl_engine_slow.lib $(TOP_VIEWS)/pcl_engine_fast.lib \
+		$(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_repair.tcl clock_measure.tcl plan.tcl), \
+		$(TOP_ORFS) $(call top_settings,$(TOP_CTS_SETTINGS)))
+
+$(TOP_WORK)/sums/grt.sum: $(TOP_RESULTS)/4_cts.odb flow-always
+	$(call sum_of,$< $(addprefix $(TOP_FLOW)/,route_hold.tcl route_report.tcl) $(FLOW_ROOT)/tools/laypnr_top_parts.tcl, \
+		$(TOP_ORFS) $(call top_settings,$(TOP_GRT_SETTINGS)))
+
+$(TOP_WORK)/sums/route.sum: $(TOP_RESULTS)/5_1_grt.odb flow-always
+	$(call sum_of,$<,$(TOP_ORFS) $(call top_settings,$(TOP_ROUTE_SETTINGS)))
+
+$(TOP_WORK)/sums/finish.sum: $(TOP_RESULTS)/5_route.odb flow-always
+	$(call sum_of,$< $(wildcard $(ENGINE_VIEWS)/pcl_engine.gds) $(addprefix $(TOP_FLOW)/,final_report.tcl clock_measure.tcl), \
+		$(TOP_ORFS) $(call top_settings,$(TOP_FINISH_SETTINGS)))
+
+# floorplan and grid
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/sums/floorplan.sum
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+# placement
+# The first target stops after global placement, as the CI flow does. The second goes on through
+# detailed placement to the database that the clock tree starts from.
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_WORK)/sums/place.sum
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cat $(TOP_REPORTS)/3_3_place_gp_timing.txt
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock trees
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/sums/cts.sum
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	cat $(TOP_REPORTS)/4_clock_trunk.txt $(TOP_REPORTS)/4_cts_timing.txt
+
+# global route
+# The layout tool's own settings for the top come in through the hook of this stage.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/sums/grt.sum
+	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/tools/laypnr_top_parts.tcl do-5_1_grt
+	cat $(TOP_REPORTS)/5_1_grt_timing.txt
+
+# detailed route and fill
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/sums/route.sum
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, GDS and the views for sign-off
+TOP_FINAL := $(TOP_WORK)/final
+$(TOP_FINAL)/pcl_top.def: $(TOP_WORK)/sums/finish.sum
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/pcl_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(@D)/pcl_top.v
+	cp $(TOP_RESULTS)/6_final.def $@
+	cat $(TOP_REPORTS)/6_final_timing.txt $(TOP_REPORTS)/6_clock_report.txt
 
 $(TOP_REPORTS)/3_3_place_gp.png: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(ENGINE_LEF) \
@@ -96,7 +192,20 @@ $(TOP_REPORTS)/3_3_place_gp.png: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW)/pic
 		openroad -no_init $(TOP_FLOW)/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1 \
 		|| { tail -20 $(TOP_REPORTS)/picture.log; exit 1; }
 
-.PHONY: pcl_top-floorplan pcl_top-place pcl_top-picture
+$(TOP_FINAL)/pcl_top.png: $(TOP_FINAL)/pcl_top.def $(TOP_FLOW)/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(ENGINE_LEF) \
+		PICTURE_DEF=$< PICTURE=$@ \
+		openroad -no_init $(TOP_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 \
+		|| { tail -20 $(@D)/picture.log; exit 1; }
+
+.PHONY: pcl_top-floorplan pcl_top-place pcl_top-picture pcl_top-detail-place pcl_top-cts pcl_top-grt \
+	pcl_top-route pcl_top-finish pcl_top-routed-picture
 pcl_top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 pcl_top-place: $(TOP_RESULTS)/3_3_place_gp.odb
 pcl_top-picture: $(TOP_REPORTS)/3_3_place_gp.png
+pcl_top-detail-place: $(TOP_RESULTS)/3_place.odb
+pcl_top-cts: $(TOP_RESULTS)/4_cts.odb
+pcl_top-grt: $(TOP_RESULTS)/5_1_grt.odb
+pcl_top-route: $(TOP_RESULTS)/5_route.odb
+pcl_top-finish: $(TOP_FINAL)/pcl_top.def
+pcl_top-routed-picture: $(TOP_FINAL)/pcl_top.png

@@ -1,0 +1,4 @@
+# laypnr's repair sharpens nets into and over the engines against switching neighbours. No limit
+# of the design asks for that, and at global route it added 1,134 buffers, so the cure is off.
+# The setting is kept in the database for the later stages.
+set_signoff_parts -noise_cures 0
