@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: all ci test-model lock early signoff-bench cases help
+.PHONY: all ci test-model lock early signoff-bench cases help signoff
 
 all: ci
 
@@ -26,7 +26,7 @@ lock:
 
 signoff-bench:
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.bench \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/$$level.bench \
 	    || exit 1; \
 	done
 
@@ -34,3 +34,15 @@ early: pcl_engine-early pcl_top-early
 
 ci:
 	bash .ci/run
+
+# Every level from the sources to GDS, then the sign-off command on each, one at a time, and the
+# project's own checks on what they read. Each step runs even where an earlier one failed, and
+# the target fails if any did.
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory pcl_engine-views pcl_top-finish || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -k netsim checks || failed=1; \
+	exit $$failed
