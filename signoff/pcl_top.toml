@@ -1,4 +1,4 @@
-include = "signoff/pcl_top.limits.toml"
+include = ["signoff/pcl_top.limits.toml", "signoff/pcl_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -25,6 +25,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "pcl_engine"
 lef = "build/pcl_engine/views/pcl_engine.lef"
+gds = "build/pcl_engine/views/pcl_engine.gds"
 lib = { slow = "build/pcl_engine/views/pcl_engine_slow.lib", typical = "build/pcl_engine/views/pcl_engine_typical.lib", fast = "build/pcl_engine/views/pcl_engine_fast.lib" }
 
 [[inserted]]
