@@ -209,3 +209,13 @@ pcl_top-grt: $(TOP_RESULTS)/5_1_grt.odb
 pcl_top-route: $(TOP_RESULTS)/5_route.odb
 pcl_top-finish: $(TOP_FINAL)/pcl_top.def
 pcl_top-routed-picture: $(TOP_FINAL)/pcl_top.png
+
+# top supply sources
+# The floorplan's grid check writes the points of the M9 straps under each bump pad. The copy in
+# signoff/ is committed, so that sign-off reads it from a clean checkout.
+$(FLOW_ROOT)/signoff/pcl_top.power.toml: $(TOP_RESULTS)/2_floorplan.odb
+	{ echo "# written by flow/pcl_top/pdn_check.tcl from the top floorplan; do not edit"; \
+	  cat $(TOP_RESULTS)/power_sources.toml; } > $@
+
+.PHONY: pcl_top-sources
+pcl_top-sources: $(FLOW_ROOT)/signoff/pcl_top.power.toml
