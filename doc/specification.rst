@@ -415,6 +415,12 @@ The static drop limit of 3% of the 0.7 V supply is shared as 0.5% (3.5 mV) insid
 8 um pitch, for a worst drop of 1.48% on VSS with the bump arrays shifted by 10 um. The run and
 its options are recorded with the runs.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 13c4739. Later RTL changes need a reason from a report, a review or
+a failing test.
+
 Sizes
 -----
 
