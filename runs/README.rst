@@ -100,3 +100,9 @@ address stage, and the top's the ``scan_en`` fan-out into the engines.
 Records: ``pcl_engine_first_pass.rst`` (synthesis and placement of the engine),
 ``pcl_top_grid_ir.rst`` (M8 and M9 sizing), ``pcl_top_placement.rst`` (top floorplan and
 placement) and ``pcl_top_clock_route.rst`` (scan, clock trees and routing of the top).
+
+``pcl_engine_route.rst`` records the engine's clock tree, routing, IR sources and its full sign-off
+run (SIGNOFF PASS, 2305d75), and ``pcl_top_clock_route.rst`` the top's scan, trunk and routing.
+The top's first full sign-off run (35569fc) passed 25 checks and failed structure, crossings, IR
+on VSS (3.77%) and DRC rule M4.W.3. Die and core areas: engine 159.408 x 125.280 um and
+155.088 x 120.960 um, top 336.096 x 274.320 um and 333.936 x 272.160 um.
