@@ -446,6 +446,10 @@ gap: with 28 SRAMs and 1,024 entries only the value 4 fits (3 gives 768 entries 
 about 700 cells. The planned size is therefore corrected to the counted one: about 9,000 cells an
 engine before scan, tree and repair buffers, and about 12,000 placed with its 2,656 tap cells.
 
+The sign-off limits set ``cells`` at twice the corrected plan, 18,000 for the engine and 8,000 for
+the top, so that synthesis settings can move the count. The size check holds the synthesized
+count, buffers and tie cells aside, to 1.5 times that figure.
+
 Verification
 ------------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 18000
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 8.0, fakeram7_64x256 = 11.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 20000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 8000
 
 [[timing.clock]]
 name = "clk"
@@ -62,3 +62,7 @@ min = 875
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 27
+
+[[goal]]
+figure = "die_area_um2"
+max = 92500
