@@ -63,7 +63,7 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/sums/synth.sum
 
 # engine floorplan
 ENGINE_FLOORPLAN_INPUTS := $(ENGINE_BUILD)/synth/synth.v $(ENGINE_SDC) $(ENGINE_FLOW)/config.mk \
-	$(addprefix $(ENGINE_FLOW)/,sdc_check.tcl dont_use.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+	$(addprefix $(ENGINE_FLOW)/,sdc_check.tcl dont_use.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl pdn_vias.tcl)
 
 $(ENGINE_BUILD)/sums/floorplan.sum: $(ENGINE_BUILD)/synth/synth.v flow-always
 	$(call sum_of,$(ENGINE_FLOORPLAN_INPUTS),$(shell laypnr -version) $(ENGINE_ORFS))
@@ -132,9 +132,27 @@ ENGINE_VIEW_LIBS_slow = $(call ENGINE_ORFS_VALUE,SLOW_LIB_FILES)
 ENGINE_VIEW_LIBS_typical = $(call ENGINE_ORFS_VALUE,TC_NLDM_LIB_FILES) $(call ENGINE_ORFS_VALUE,ADDITIONAL_LIBS)
 ENGINE_VIEW_LIBS_fast = $(call ENGINE_ORFS_VALUE,FAST_LIB_FILES)
 
+# The views are timed on the sign-off command's own extraction of the routed engine, which it
+# writes for each corner when run on its parasitics alone.
+ENGINE_EXTRACTION := $(ENGINE_BUILD)/extraction
+ENGINE_SPEF_slow := SS
+ENGINE_SPEF_typical := TT
+ENGINE_SPEF_fast := FF
+
+$(ENGINE_EXTRACTION)/parasitics/SS.spef: $(ENGINE_RESULTS)/6_final.gds
+	cd $(FLOW_ROOT) && signoff run signoff/pcl_engine.toml --only parasitics --out $(ENGINE_EXTRACTION) \
+		> $(ENGINE_BUILD)/extraction.log 2>&1 || { tail -20 $(ENGINE_BUILD)/extraction.log; exit 1; }
+	grep -q '^PASS  parasitics' $(ENGINE_BUILD)/extraction.log || { tail -20 $(ENGINE_BUILD)/extraction.log; exit 1; }
+
+$(ENGINE_EXTRACTION)/parasitics/TT.spef $(ENGINE_EXTRACTION)/parasitics/FF.spef: $(ENGINE_EXTRACTION)/parasitics/SS.spef
+	test -s $@
+
+$(foreach corner,slow typical fast,$(eval $(ENGINE_BUILD)/views/pcl_engine_$(corner).lib: \
+	$(ENGINE_EXTRACTION)/parasitics/$(ENGINE_SPEF_$(corner)).spef))
 $(ENGINE_BUILD)/views/pcl_engine_%.lib: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_FLOW)/abstract.tcl
 	mkdir -p $(@D)
 	cd $(ENGINE_BUILD) && VIEW_CORNER=$* VIEW_DB=$(ENGINE_ROUTED_DB) VIEW_SDC=$(ENGINE_SDC) VIEW_DIR=$(@D) \
+		VIEW_SPEF=$(ENGINE_EXTRACTION)/parasitics/$(ENGINE_SPEF_$*).spef \
 		VIEW_LIBS="$(ENGINE_VIEW_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		laypnr -no_init -threads $(FLOW_THREADS) -exit $(ENGINE_FLOW)/abstract.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }

@@ -93,12 +93,14 @@ TOP_VIEWS := $(TOP_WORK)/views
 ENGINE_VIEWS := $(FLOW_ROOT)/build/pcl_engine/views
 
 $(TOP_WORK)/sums/views.sum: flow-always
-	$(call sum_of,$(wildcard $(ENGINE_VIEWS)/pcl_engine_slow.lib $(ENGINE_VIEWS)/pcl_engine_fast.lib) \
+	$(call sum_of,$(wildcard $(ENGINE_VIEWS)/pcl_engine_slow.lib $(ENGINE_VIEWS)/pcl_engine_fast.lib \
+		$(ENGINE_VIEWS)/pcl_engine_slow_clock.txt $(ENGINE_VIEWS)/pcl_engine_fast_clock.txt) \
 		$(TOP_FLOW)/engine_views.tcl $(TOP_FLOW)/plan.tcl,)
 
 $(TOP_VIEWS)/pcl_engine_%.lib: $(TOP_WORK)/sums/views.sum
 	@test -f $(ENGINE_VIEWS)/pcl_engine_$*.lib || { echo "no $(ENGINE_VIEWS)/pcl_engine_$*.lib: make pcl_engine-views first"; exit 1; }
 	tclsh $(TOP_FLOW)/engine_views.tcl $* $(ENGINE_VIEWS)/pcl_engine_$*.lib $@
+	cp $(ENGINE_VIEWS)/pcl_engine_$*_clock.txt $(@D)/
 
 # stage sums
 # Each stage reruns when the content of the stage before it, of its own scripts, of its own

@@ -58,7 +58,7 @@ fi; \
 result=$$(grep -m1 '^$(3)' $(2)); \
 if [ $$status -ne 0 ] || [ -z "$$result" ] || grep -q '$(4)' $(2); then \
   reason=$$(grep -m1 -i '$(4)\|error\|fatal' $(2) | sed 's/^[A-Z]*: [^ ]*:[0-9]*: //'); \
-  echo "$(1): FAIL, $${reason:-exit status $$status, no result} ($(2))"; exit 1; \
+  printf "%s\n" "$(1): FAIL, $${reason:-exit status $$status, no result} ($(2))"; exit 1; \
 fi
 endef
 
@@ -70,7 +70,7 @@ $(call netsim_need,scan $(1),$(3)); \
 if ! $(PYTHON) $(NETSIM_ROOT)/tb/scan_chains.py --top $(1) $(4) --json $$dir/chains.json \
      --plusargs $$dir/chains.f $(3) > $$dir/trace.log 2>&1; then \
   reason=$$(grep -m1 '^scan_chains:' $$dir/trace.log || tail -n 1 $$dir/trace.log); \
-  echo "scan $(1): FAIL, $$reason ($$dir/trace.log)"; \
+  printf "%s\n" "scan $(1): FAIL, $$reason ($$dir/trace.log)"; \
   exit 1; \
 fi; \
 cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) tb/$(2).sv tb/pcl_scan_shift.sv $(3) \
@@ -78,7 +78,8 @@ cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) tb/$(2).sv tb/pcl_scan_shift.sv $(
 $(call netsim_verdict,scan $(1),$$dir/scan.log,SCAN PASS,SCAN FAIL); \
 lengths=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $$dir/scan.log | tr '\n' ' '); \
 summary=$$(echo $$result | sed 's/^SCAN PASS: //'); \
-echo "scan $(1): pass, $$summary, lengths $${lengths}in $(NETSIM_SECONDS) s"
+off=$$(sed -n 's/^\([0-9]*\) flops off the chains$$/\1/p' $$dir/trace.log); \
+echo "scan $(1): pass, $$summary, lengths $${lengths% }, $${off:-?} flops off the chains, in $(NETSIM_SECONDS) s"
 endef
 
 # chain 4k + i runs through chain i of engine k, and chains 16 and 17 through no engine
@@ -88,14 +89,35 @@ NETSIM_TOP_THROUGH := $(foreach chain,0 1 2 3,--through $(chain)=u_engine0) \
                       $(foreach chain,12 13 14 15,--through $(chain)=u_engine3) \
                       --through 16= --through 17=
 
-.PHONY: netsim netsim-scan-engine netsim-scan-top netsim-xcheck
+# The stages of the two reset synchronisers are the only flops of the top off the chains.
+NETSIM_TOP_OFF_CHAIN := $(foreach sync,u_core_reset u_ring_reset,$(foreach stage,capture q,\
+                          --off-chain $(sync).u_sync.$(stage)))
+
+# placed netlists
+# The top flow writes its netlist only when it finishes, so the placed top's netlist is written
+# here from the placement database. The placed engine stands in its four places.
+TOP_PLACED_NETLIST := $(NETSIM_DIR)/pcl_top_placed.v
+ENGINE_PLACED_NETLIST := $(NETSIM_ROOT)/build/pcl_engine/placed/pcl_engine.v
+
+$(TOP_PLACED_NETLIST): $(TOP_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_verilog -remove_cells TAPCELL_ASAP7_75t_R %s\n' $< $@ > $(@D)/write_placed.tcl
+	@laypnr -no_init -threads 1 -exit $(@D)/write_placed.tcl > $(@D)/write_placed.log 2>&1 \
+	  || { tail -20 $(@D)/write_placed.log; exit 1; }
+
+.PHONY: netsim netsim-scan-engine netsim-scan-top netsim-scan-placed netsim-xcheck
 
 netsim-scan-engine: $(NETSIM_CELLS)/stamp
 	$(call netsim_scan,pcl_engine,pcl_engine_scan_tb,$(ENGINE_NETLIST),--chains 4)
 
 netsim-scan-top: $(NETSIM_CELLS)/stamp
 	$(call netsim_scan,pcl_top,pcl_top_scan_tb,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST),\
-	  --chains 18 --clock 17=ring_clk $(NETSIM_TOP_THROUGH))
+	  --chains 18 --clock 17=ring_clk $(NETSIM_TOP_THROUGH) $(NETSIM_TOP_OFF_CHAIN))
+
+netsim-scan-placed: $(TOP_PLACED_NETLIST)
+	@$(MAKE) --no-print-directory netsim-scan-engine ENGINE_NETLIST=$(ENGINE_PLACED_NETLIST)
+	@$(MAKE) --no-print-directory netsim-scan-top ENGINE_NETLIST=$(ENGINE_PLACED_NETLIST) \
+	  TOP_ROUTED_NETLIST=$(TOP_PLACED_NETLIST)
 
 # four-state reset check
 # The RTL check's bench, run on the top netlist with the engine netlist in its four places.
