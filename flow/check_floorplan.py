@@ -1,8 +1,9 @@
 """Holds a placed engine and its flow settings to the floorplan and scan targets.
 
 Checked: starting utilization, keep-outs around the SRAMs, pin side and grouping, macro
-orientation and edges, the scan chains, the routing layers, and the share of SLVT cells. Exits 1 with a line for each
-target that is missed.
+orientation and edges, the scan chains (through the scan multiplexers of the flops with an
+asynchronous reset) and the flops off them, the routing layers, and the share of SLVT cells.
+Exits 1 with a line for each target that is missed.
 """
 
 import argparse
@@ -224,8 +225,19 @@ def main():
                 drivers[net] = (inst, pin)
             else:
                 readers[net].append((inst, pin))
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
-    si_net = {inst: net_of[(inst, "SI")] for inst in flops if (inst, "SI") in net_of}
+    flops = {name for name, c in components.items() if c["master"].startswith(("DFF", "SDF"))}
+    enable = pins.get("scan_en", {}).get("net")
+    si_net = {}
+    for inst in flops:
+        if components[inst]["master"].startswith("SDFH"):
+            if (inst, "SI") in net_of:
+                si_net[inst] = net_of[(inst, "SI")]
+            continue
+        mux, problem = scan_mux(inst, enable, drivers, readers, net_of, components)
+        if problem:
+            missed.append(f"flop {inst} {problem}")
+        elif (mux, "A2") in net_of:
+            si_net[inst] = net_of[(mux, "A2")]
     qn_net = {inst: net_of[(inst, "QN")] for inst in flops if (inst, "QN") in net_of}
     next_of = {}
     for inst, net in si_net.items():
@@ -262,8 +274,10 @@ def main():
         end_net = pins.get(f"scan_out[{chain}]", {}).get("net")
         if not end_net or not reaches(qn_net.get(last), end_net, nets, net_of, components):
             missed.append(f"chain {chain} does not end at scan_out[{chain}]")
-    if flops - on_chain:
-        missed.append(f"{len(flops - on_chain)} scan flops on no chain")
+    off_chain = sorted(flops - on_chain)
+    print(f"flops off the chains: {len(off_chain)}")
+    if off_chain:
+        missed.append(f"{len(off_chain)} flops on no chain, such as {off_chain[0]}")
     if lengths and max(lengths) - min(lengths) > max(lengths) // 50 + 1:
         missed.append(f"chains are unbalanced: {lengths}")
     print(f"chains: {lengths}")
@@ -290,6 +304,55 @@ def source_through_buffers(net, drivers, net_of, components):
         if not components[inst]["master"].startswith(REPEATERS):
             return source
         net = net_of.get((inst, "A"))
+    return None
+
+
+def scan_mux(flop, enable, drivers, readers, net_of, components):
+    """The scan multiplexer ahead of a flop's D pin, and what is wrong with it, if anything.
+
+    The AO22 must pass A2 while scan_en is high and B2 while it is low, and drive this D pin
+    alone, through buffers.
+    """
+    net = net_of.get((flop, "D"))
+    for _ in range(64):
+        source = drivers.get(net)
+        if source is None or not components[source[0]]["master"].startswith(("BUF", "HB")):
+            break
+        net = net_of.get((source[0], "A"))
+    if source is None or not components[source[0]]["master"].startswith("AO22") or source[1] != "Y":
+        return None, "has no scan multiplexer ahead of D"
+    mux = source[0]
+    if enable is None or polarity(net_of.get((mux, "A1")), enable, drivers, net_of, components) != 0:
+        return mux, f"has a multiplexer {mux} whose A1 is not scan_en"
+    if polarity(net_of.get((mux, "B1")), enable, drivers, net_of, components) != 1:
+        return mux, f"has a multiplexer {mux} whose B1 is not the inverse of scan_en"
+    loads = []
+    frontier = [net_of.get((mux, "Y"))]
+    while frontier:
+        current = frontier.pop()
+        for inst, pin in readers.get(current, []):
+            if inst != "PIN" and pin == "A" and components[inst]["master"].startswith(("BUF", "HB")):
+                frontier.append(net_of.get((inst, "Y")))
+            else:
+                loads.append((inst, pin))
+    if loads != [(flop, "D")]:
+        return mux, f"has a multiplexer {mux} that also drives {len(loads) - 1} other pins"
+    return mux, None
+
+
+def polarity(net, target, drivers, net_of, components):
+    """The count of inversions, modulo 2, from the target net to a net through repeaters, or None."""
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return None
+        if net == target:
+            return inversions % 2
+        source = drivers.get(net)
+        if source is None or not components[source[0]]["master"].startswith(REPEATERS):
+            return None
+        inversions += components[source[0]]["master"].startswith("INV")
+        net = net_of.get((source[0], "A"))
     return None
 
 

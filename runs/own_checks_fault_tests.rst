@@ -222,3 +222,52 @@ Each command ran on a fresh copy of the two layouts. The hold buffers were renam
 expression over the component lines of the DEF (``^(\s*- )(\S+) ((?:BUF|INV)\w+)``), and the
 session summaries and clock pin lists were edited in a copy of ``build/checks/timing`` and judged
 by the report scripts directly.
+
+Full scan checks
+----------------
+
+The flops with an asynchronous reset went onto the chains behind an AO22 scan multiplexer each,
+and the two chain checks now follow the chains through these multiplexers and count the flops off
+them. The engine's floorplan and scan targets (``flow/check_floorplan.py``) allow none off the
+chains, and the scan trace of the netlist simulation (``tb/scan_chains.py``) allows none in the
+engine and only the four reset synchroniser stages in the top. The trace also requires the first
+stage of every synchroniser to be followed on its chain by its own second stage. The inputs were
+the placed engine DEF and the netlist written from the top's global placement, copied to ``/tmp``
+and edited by a short script, with the placed engine netlist in the four engine places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - floorplan and scan targets, chains through the multiplexers
+     - ``( res_valid$_DFF_PN0__scan_mux A2 )`` taken off its net in the engine DEF
+     - ``chain 3 does not end at scan_out[3]`` and ``9 flops on no chain``, exit 1
+   * - floorplan and scan targets, multiplexer select
+     - A1 and B1 of ``epoch$_DFF_PN0__scan_mux`` swapped in the engine DEF
+     - ``flop epoch$_DFF_PN0_ has a multiplexer epoch$_DFF_PN0__scan_mux whose A1 is not
+       scan_en``, with the chain cut there and 30 flops on no chain, exit 1
+   * - floorplan and scan targets, flops off the chains
+     - ``live[6]`` skipped in the engine DEF: its multiplexer's A2 left open, and the next flop's
+       SI moved onto the net that fed it
+     - ``flops off the chains: 1``, ``1 flops on no chain, such as live\[6\]$_DFF_PN0_``, exit 1
+   * - scan trace of the top, chains through the multiplexers
+     - ``.A2()`` on the multiplexer of ``g_side[0].side_upd_valid[0]`` in the top netlist
+     - ``scan pcl_top: FAIL, ... chain from scan_in[16] stops at net _00824_ after 342 flops``
+   * - scan trace of the top, flops off the chains
+     - the same flop skipped: its multiplexer's A2 tied low, and the next flop's SI moved onto the
+       net that fed it
+     - ``5 flops off the chains`` and ``scan pcl_top: FAIL, scan_chains: 1 flops on no chain, such
+       as pcl_top/\g_side[0].side_upd_valid[0]$_DFF_PP0_``
+   * - scan trace of the top, synchroniser stages in order
+     - ``u_ring_node.u_core_reset_sync.capture`` moved to the end of chain 17
+     - ``chain 17: the first synchroniser stage u_ring_node.u_core_reset_sync.capture is followed
+       by scan_out[17], not by its second stage``
+
+The same files unedited passed: the engine targets with chains of 749, 749, 749 and 749 flops and
+none off them, and the trace of the top with 18 chains, 13,508 flops and the four reset
+synchroniser stages off them. The top's trace runs in ``make netsim-scan-top``, which CI does not
+run, because CI does not place the top. While these were tried, the failure lines of the netsim
+targets lost their end at an escaped instance name (the shell's ``echo`` read ``\c``), so they are
+now printed with ``printf``.

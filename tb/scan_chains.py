@@ -1,8 +1,9 @@
 """Traces the scan chains of a gate netlist for the scan shift bench.
 
-A chain runs from scan_in[i] through buffers, inverters, scan flops (by their SI pin) and the
-scan ports of instances of modules defined in the same files, to a scan_out port. Every scan flop
-must sit on exactly one chain, and every chain on one clock edge.
+A chain runs from scan_in[i] through buffers, inverters, scan flops (by their SI pin), scan
+multiplexers (by A2, ahead of the D pin of a flop with an asynchronous reset) and the scan ports
+of instances of modules defined in the same files, to a scan_out port. Every flop must sit on
+exactly one chain, except those named with --off-chain, and every chain on one clock edge.
 """
 
 import argparse
@@ -20,6 +21,8 @@ TOKEN = re.compile(r"""
 """, re.X | re.S)
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+FLOP = re.compile(r"(DFF|SDF)")
+SCAN_ENABLE = "scan_en"
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg"}
 
 
@@ -379,6 +382,40 @@ class Tracer:
         return (view.masters[instance] not in self.design.modules and (instance, "SI") in view.pins
                 and ((instance, "QN") in view.pins or (instance, "Q") in view.pins))
 
+    def is_flop(self, view, instance):
+        return (view.masters[instance] not in self.design.modules
+                and FLOP.match(view.masters[instance]) is not None)
+
+    def mux_flop(self, view, instance):
+        """The flop behind a scan multiplexer entered at A2, or None for any other AO22.
+
+        The multiplexer must pass A2 while scan_en is high and B2 while it is low, and its output
+        must reach the D pin of exactly one flop through buffers alone.
+        """
+        enable = self.clock_of(view, view.pins.get((instance, "A1"), "unconnected"))
+        enable_low = self.clock_of(view, view.pins.get((instance, "B1"), "unconnected"))
+        if enable != ("port", SCAN_ENABLE, 0):
+            return None
+        if enable_low != ("port", SCAN_ENABLE, 1):
+            raise NetlistError(f"{view.module.name}: scan multiplexer {instance} takes B1 from "
+                               f"{enable_low[1]}, not the inverse of {SCAN_ENABLE}")
+        loads = []
+        stack = [view.pins.get((instance, "Y"))]
+        while stack:
+            net = stack.pop()
+            if net is None:
+                continue
+            for load, pin in view.loads.get(net, []):
+                if cell_kind(view.masters[load]) == "buffer" and pin.split("[")[0] == "A":
+                    stack.append(self.follow(view, load, pin))
+                else:
+                    loads.append((load, pin))
+        if len(loads) != 1 or loads[0][1] != "D" or not self.is_flop(view, loads[0][0]):
+            names = ", ".join(f"{load}.{pin}" for load, pin in loads[:4]) or "nothing"
+            raise NetlistError(f"{view.module.name}: scan multiplexer {instance} drives {names}, "
+                               f"not the D pin of one flop")
+        return loads[0][0]
+
     def follow(self, view, instance, pin):
         """The net on the far side of a buffer, inverter or assign bit entered at pin."""
         if view.masters[instance] == "assign":
@@ -409,6 +446,10 @@ class Tracer:
                         stack.append((target, parity ^ (kind == "inverter")))
                 elif pin == "SI" and self.is_scan_flop(view, instance):
                     ends.append(("flop", instance, parity))
+                elif pin == "A2" and master.startswith("AO22"):
+                    flop = self.mux_flop(view, instance)
+                    if flop is not None:
+                        ends.append(("flop", flop, parity))
         return ends
 
     def clock_of(self, view, net):
@@ -509,10 +550,22 @@ class Tracer:
                 raise NetlistError(f"{module_name}: {instance}.{inner['exit']} is unconnected")
 
     def unchained(self, module_name):
-        """Scan flops of a module that no traced chain reached."""
+        """Flops of a module that no traced chain reached."""
         view = self.design.view(module_name)
-        return sorted(instance for instance in view.masters if self.is_scan_flop(view, instance)
+        return sorted(instance for instance in view.masters if self.is_flop(view, instance)
                       and (module_name, instance) not in self.seen)
+
+    def modules_below(self, module_name):
+        found = [module_name]
+        for master in sorted(set(self.design.view(module_name).masters.values())):
+            if master in self.design.modules and master not in found:
+                found += [name for name in self.modules_below(master) if name not in found]
+        return found
+
+
+def register_name(instance):
+    """An instance name without its escape and the suffix that synthesis gives a flop."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance.lstrip("\\"))
 
 
 def clock_text(clock):
@@ -531,6 +584,8 @@ def main():
     parser.add_argument("--default-clock", default="clk")
     parser.add_argument("--through", action="append", default=[], metavar="CHAIN=INSTANCE",
                         help="an instance that the chain must pass")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="REGISTER",
+                        help="a flop of the top module that stays off the chains")
     parser.add_argument("--json")
     parser.add_argument("--plusargs")
     arguments = parser.parse_args()
@@ -580,6 +635,14 @@ def main():
                               f"not {finish}")
             if not segment["flops"]:
                 errors.append(f"chain {chain}: no flops between {start} and {segment['exit']}")
+            names = [register_name(flop[-1]) for flop in segment["flops"]]
+            for index, name in enumerate(names):
+                if not name.endswith("sync.capture"):
+                    continue
+                following = names[index + 1] if index + 1 < len(names) else segment["exit"]
+                if following != name[:-len("capture")] + "q":
+                    errors.append(f"chain {chain}: the first synchroniser stage {name} is "
+                                  f"followed by {following}, not by its second stage")
             wanted = expected_clock.get(chain, arguments.default_clock)
             if clocks != [("port", wanted, 0)]:
                 clocked = ", ".join(record["clocks"]) or "nothing"
@@ -592,12 +655,17 @@ def main():
             if chain in through and others:
                 errors.append(f"chain {chain}: also passes {', '.join(others)}")
 
-        reached = {arguments.top} | {name for name, _ in tracer.segments}
-        for name in sorted(reached):
-            missing = tracer.unchained(name)
-            if missing:
-                errors.append(f"{name}: {len(missing)} scan flops on no chain, "
-                              f"such as {missing[0]}")
+        off_chain = []
+        for name in tracer.modules_below(arguments.top):
+            off_chain += [(name, instance) for instance in tracer.unchained(name)]
+        allowed = set(arguments.off_chain)
+        unlisted = [f"{name}/{instance}" for name, instance in off_chain
+                    if name != arguments.top or register_name(instance) not in allowed]
+        if unlisted:
+            errors.append(f"{len(unlisted)} flops on no chain, such as {unlisted[0]}")
+        kept = {register_name(instance) for name, instance in off_chain if name == arguments.top}
+        for register in sorted(allowed - kept):
+            errors.append(f"{register} is listed off the chains, but is not a flop off them")
     except (NetlistError, OSError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
@@ -608,9 +676,13 @@ def main():
               f"{', '.join(record['clocks'])}")
     total = sum(record["length"] for record in chains)
     print(f"{len(chains)} chains, {total} flops")
+    print(f"{len(off_chain)} flops off the chains"
+          + "".join(f"\n  {name}/{instance}" for name, instance in off_chain))
     if arguments.json:
         with open(arguments.json, "w") as stream:
-            json.dump({"top": arguments.top, "chains": chains, "errors": errors}, stream, indent=1)
+            json.dump({"top": arguments.top, "chains": chains,
+                       "off_chain": [f"{name}/{instance}" for name, instance in off_chain],
+                       "errors": errors}, stream, indent=1)
     for error in errors:
         print(f"scan_chains: {error}", file=sys.stderr)
     if errors:

@@ -14,9 +14,20 @@ set lane 5.0
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        set scan_input [$inst findITerm SI]
+    } elseif {[string match DFFASRHQN* $master]} {
+        set mux [$block findInst [$inst getName]_scan_mux]
+        if {$mux eq "NULL"} {
+            error "scan_chains: [$inst getName] has no scan multiplexer"
+        }
+        set scan_input [$mux findITerm A2]
+    } else {
+        continue
+    }
     lassign [$inst getLocation] x y
-    lappend flops [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
+    lappend flops [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst $scan_input]
 }
 if {[llength $flops] < $chains} {
     error "scan_chains: only [llength $flops] scan flops"
@@ -63,7 +74,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [port_net $block scan_in\[$chain\]]
     foreach flop $order {
         set inst [lindex $flop 2]
-        set input [$inst findITerm SI]
+        set input [lindex $flop 3]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }

@@ -34,18 +34,30 @@ proc clock_port {net} {
 set block [ord::get_db_block]
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
     set name [$inst getName]
-    # a chain must never end on the first stage of a synchroniser
-    if {[string match *sync.capture* $name]} {
-        error "scan_chains: synchroniser stage $name is a scan flop"
+    set reset_stage [regexp {^u_(core|ring)_reset\.} $name]
+    if {[string match SDFH* $master]} {
+        set scan_input [$inst findITerm SI]
+    } elseif {[string match DFFASRHQN* $master]} {
+        if {$reset_stage} continue
+        set mux [$block findInst ${name}_scan_mux]
+        if {$mux eq "NULL"} {
+            error "scan_chains: $name has no scan multiplexer"
+        }
+        set scan_input [$mux findITerm A2]
+    } else {
+        continue
+    }
+    if {$reset_stage} {
+        error "scan_chains: reset synchroniser stage $name is a scan flop"
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $port]} {
         error "scan_chains: $name is clocked from '$port'"
     }
     lassign [$inst getLocation] x y
-    dict lappend domains $port [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
+    dict lappend domains $port [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst $scan_input]
 }
 
 proc port_net {block name} {
@@ -71,9 +83,35 @@ foreach {chain clock} {16 clk 17 ring_clk} {
     set order [concat [lsort -real -index 1 [lrange $flops 0 $half-1]] \
         [lsort -real -decreasing -index 1 [lrange $flops $half end]]]
 
+    # Every stage of a synchroniser but the last must feed the next stage and nothing else, so
+    # each first stage is followed on the chain by its own second stage and never ends a chain.
+    set stages [dict create]
+    foreach flop $order {
+        set name [[lindex $flop 2] getName]
+        if {[regexp {^(.*sync)\.q\$} $name -> sync]} {
+            dict set stages $sync $flop
+        }
+    }
+    set paired {}
+    foreach flop $order {
+        set name [[lindex $flop 2] getName]
+        if {[regexp {^(.*sync)\.q\$} $name -> sync]} continue
+        lappend paired $flop
+        if {[regexp {^(.*sync)\.capture\$} $name -> sync]} {
+            if {![dict exists $stages $sync]} {
+                error "scan_chains: $name has no second stage on chain $chain"
+            }
+            lappend paired [dict get $stages $sync]
+        }
+    }
+    if {[llength $paired] != [llength $order]} {
+        error "scan_chains: a synchroniser on chain $chain lost a stage"
+    }
+    set order $paired
+
     set previous [port_net $block scan_in\[$chain\]]
     foreach flop $order {
-        set input [[lindex $flop 2] findITerm SI]
+        set input [lindex $flop 3]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }

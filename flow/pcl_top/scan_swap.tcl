@@ -1,7 +1,6 @@
 # scan flops of the spine
 # Each plain flip-flop is made anew as the scan flip-flop of the same drive and threshold, with its
-# shift enable on scan_en. Flops with an asynchronous reset have no scan twin in the kit, so they
-# keep their cell and stay off the chains, the synchronisers among them.
+# shift enable on scan_en.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable [$block findNet scan_en]
@@ -27,6 +26,45 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan_swap: $swapped flip-flops now scan flip-flops"
+
+# scan multiplexers
+# The kit has no scan flop with an asynchronous reset, so each such flop keeps its cell and gets
+# an AO22 ahead of D that takes the scan input (A2) while scan_en is high. In shift, scan_mode
+# holds the reset pins at the reset port, which the tester keeps high. The stages of the two reset
+# synchronisers stay off the chains, as scan_mode bypasses their output in test mode.
+set mux_master [$db findMaster AO22x1_ASAP7_75t_R]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
+set enable_low [odb::dbNet_create $block scan_en_n]
+set inverter [odb::dbInst_create $block $inverter_master scan_en_inverter]
+[$inverter findITerm A] connect $enable
+[$inverter findITerm Y] connect $enable_low
+
+set muxed 0
+set kept {}
+foreach inst [$block getInsts] {
+    if {![string match DFFASRHQNx1_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^u_(core|ring)_reset\.} $name]} {
+        lappend kept $name
+        continue
+    }
+    set data [$inst findITerm D]
+    set functional [$data getNet]
+    set mux [odb::dbInst_create $block $mux_master ${name}_scan_mux]
+    set muxed_net [odb::dbNet_create $block ${name}_scan_d]
+    $data disconnect
+    [$mux findITerm A1] connect $enable
+    [$mux findITerm B1] connect $enable_low
+    [$mux findITerm B2] connect $functional
+    [$mux findITerm Y] connect $muxed_net
+    $data connect $muxed_net
+    incr muxed
+}
+if {[llength $kept] != 4} {
+    error "scan_swap: [llength $kept] reset synchroniser stages, not 4: $kept"
+}
+puts "scan_swap: $muxed flip-flops with an asynchronous reset behind a scan multiplexer"
+puts "scan_swap: off the chains: [lsort $kept]"
 
 # engine chains
 # Engine k shifts out on scan_out[4k+i]. Synthesis tied every scan_out port low through a buffer
