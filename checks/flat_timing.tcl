@@ -151,6 +151,15 @@ foreach {check side} {setup max hold min} {
     report_line [list $check [format %.1f [worst_slack -$side]] [format %.1f [total_negative_slack -$side]]]
 }
 
+# worst endpoints and paths of the whole design
+foreach delay {max min} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -group_path_count 20 -format end -digits 1
+        report_checks -path_delay $delay -group_path_count 2 -format full_clock_expanded -digits 1
+    }
+    puts $paths "\nworst $delay\n$text"
+}
+
 # boundary paths
 foreach instance $instances {
     set cell [get_cells $instance]
@@ -168,9 +177,10 @@ foreach instance $instances {
             report_line [list crossing $instance $side $check [format %.1f [get_property $worst slack]] \
                 [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
             puts $paths "\n$instance $side $check"
-            puts $paths [with_output_to_variable text {
+            with_output_to_variable text {
                 report_checks -through $pins -path_delay $delay -format full_clock_expanded -digits 1
-            }]
+            }
+            puts $paths $text
         }
     }
 }

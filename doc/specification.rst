@@ -216,6 +216,32 @@ its synchroniser within 3 ``clk`` cycles. That is 43 ns, so a write answered wit
 is never taken by the core after it leaves reset. ``ring_rst_n`` must stay low for at least 30 ns,
 which covers the ring synchroniser and the node's two pipeline stages.
 
+In mode ``shift`` the tester holds ``rst_n`` and ``ring_rst_n`` high, and ``scan_mode`` passes
+them straight to every reset pin. Every flop is then on a scan chain in its own clock domain, except
+the four stages of the two reset synchronisers. The kit has no scan flop with an asynchronous
+reset, so each flop with one keeps its cell and takes its scan input through an AO22 ahead of D,
+which selects it while ``scan_en`` is high. Each engine has four chains on ``clk``, and the top has
+chain 16 on ``clk`` and chain 17 on ``ring_clk``. On a chain, the first stage of every data
+synchroniser is followed by its own second stage, so that it feeds no other flop and never ends a
+chain.
+
+The reset synchroniser stages stay off the chains because ``scan_mode`` bypasses their output in
+test mode, so what they hold reaches no logic during test.
+
+.. list-table:: Flops off the scan chains
+   :header-rows: 1
+
+   * - Flop
+     - Clock
+   * - ``u_core_reset.u_sync.capture``
+     - ``clk``
+   * - ``u_core_reset.u_sync.q``
+     - ``clk``
+   * - ``u_ring_reset.u_sync.capture``
+     - ``ring_clk``
+   * - ``u_ring_reset.u_sync.q``
+     - ``ring_clk``
+
 Floorplan
 ---------
 
@@ -395,8 +421,12 @@ registers, and the tree builder makes a tree on each of them, on the output of e
 and on ``ring_clk``. The registers behind one clock gate, or behind none, form a group. Each group
 is delayed by buffers at its entry until its mean arrival at SS matches that of the latest group,
 and the head is then delayed until the spine's mean arrival at SS is the engine pin arrival plus
-the engine's own insertion. That insertion is taken midway between the earliest and the latest
-sink that the engine's timing view gives.
+the engine's own insertion. That insertion is the mean of the early and late arrival at the
+engine's registers, from its clock pin, at the slew that the branch delivers there. It is measured
+on the routed engine with the sign-off command's own extraction, at each input slew of the view's
+tables, in the same session that writes the engine's timing view of that corner, so the view's
+clock tree arcs and the figure agree. The flow's own extraction gave about 60 ps less insertion
+at SS, because its via resistances are lower, and a spine balanced to it arrived 66 ps early.
 
 Power
 -----

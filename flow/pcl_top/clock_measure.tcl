@@ -45,9 +45,34 @@ proc engine_tree {corner slew kind} {
     return [lindex $values end]
 }
 
-# midway between the engine's earliest and latest sink
+# mean arrival at the engine's registers, as the routed engine's sign-off extraction gives it
 proc engine_insertion {corner slew} {
-    return [expr {([engine_tree $corner $slew min] + [engine_tree $corner $slew max]) / 2}]
+    set file_name $::env(WORK_HOME)/views/pcl_engine_${corner}_clock.txt
+    if {![file readable $file_name]} {
+        error "no engine clock insertion $file_name"
+    }
+    set file [open $file_name]
+    set rows {}
+    foreach line [lrange [split [read $file] "\n"] 1 end] {
+        if {$line eq "end"} {
+            break
+        }
+        lassign [split $line "\t"] row_slew count early late mean
+        lappend rows [list $row_slew $mean]
+    }
+    close $file
+    if {[llength $rows] < 2} {
+        error "engine clock insertion $file_name has no table"
+    }
+    for {set i 0} {$i + 1 < [llength $rows]} {incr i} {
+        lassign [lindex $rows $i] low low_mean
+        lassign [lindex $rows $i+1] high high_mean
+        if {$slew <= $high} {
+            set share [expr {max(0.0, ($slew - $low) / double($high - $low))}]
+            return [expr {$low_mean + $share * ($high_mean - $low_mean)}]
+        }
+    }
+    return [lindex $rows end 1]
 }
 
 # clock arrival at the engine pins and the engines' sinks behind them, and the spread of the
