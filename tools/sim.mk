@@ -16,7 +16,8 @@ BENCH_FILES := tb/pcl_tb_pkg.sv tb/pcl_tb_model.sv tb/pcl_tb.sv
 # one entry a run, plusargs joined by commas as the sign-off names them
 BENCH_RUNS ?= test=workload test=full_load test=commits test=buckets,verilator+rand+reset+2 \
               test=ring test=ring_reset,seed=3 test=core_reset,seed=5 \
-              test=resets,seed=1,verilator+rand+reset+2 test=resets,seed=2,verilator+rand+reset+2
+              test=resets,seed=1,verilator+rand+reset+2 test=resets,seed=2,verilator+rand+reset+2 \
+              test=reserved,seed=4
 comma := ,
 
 $(BENCH_DIR)/pcl_tb: $(addprefix $(SIM_ROOT)/,$(BENCH_FILES)) $(addprefix $(SIM_ROOT)/,$(SIM_RTL))
