@@ -60,7 +60,8 @@
       "+test=ring_reset +seed=3",
       "+test=core_reset +seed=5",
       "+test=resets +seed=1 +verilator+rand+reset+2",
-      "+test=resets +seed=2 +verilator+rand+reset+2"
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=reserved +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

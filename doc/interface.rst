@@ -367,6 +367,11 @@ Fields not listed are ignored. A command with opcode 5 to 15, a node write with 
 write to a bank number of ``RULES_PER_BUCKET`` or more is accepted, has no effect and sets the
 ``bad_command`` error flag. It takes no slot, waits for nothing and is not counted in ``WRITES``.
 
+``upd_addr[13:11]`` belong to no command and are reserved. Software writes them as zero, but the
+design does not read them. A command with any of them set acts exactly as the same command with
+them clear: it writes the same word, takes the same slot, is counted the same way, and sets
+``bad_command`` only if it is malformed as described above.
+
 The staging register is not cleared by reset, and its contents after power-up are unknown.
 Software stages every beat that a following write uses.
 

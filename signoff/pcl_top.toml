@@ -34,6 +34,97 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location"
 
+[[allow]]
+what = "unread_input"
+names = ["upd_addr[11]", "upd_addr[12]", "upd_addr[13]"]
+reason = "upd_addr[13:11] are reserved in every update command, and the interface has the design ignore them"
+
+# reset synchronisers
+# In func the bypass mux is an OA222 that takes rst_n on two pins (a consensus term against
+# glitches). The check reduces its pins one at a time, so it reads the mux as passing rst_n even
+# with scan_mode held low. Only the two flops of each synchroniser can be verified as a chain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.*"]
+stages = 2
+modes = ["func"]
+reason = "rst_n clears both flops of the core reset synchroniser, whose first stage takes a constant 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.*"]
+stages = 2
+modes = ["func"]
+reason = "ring_rst_n clears both flops of the ring reset synchroniser, whose first stage takes a constant 1"
+
+# the core reset state, read by the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_sync.q", "rst_n"]
+to = ["u_ring_node.u_core_reset_sync.capture"]
+stages = 2
+gated_by = ["scan_en"]
+reason = "the core reset enters the ring domain as a level through u_core_reset_sync, so that the node refuses writes while the core is in reset; scan_en selects the scan input of the mux ahead of each stage"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released by u_core_reset two clk edges late; the OA222 bypass mux holds rst_n on two pins, which the check cannot reduce under scan_mode low, so every core register, the ring node's core reset synchroniser and the engines' rst_n pins are listed here without a structural check"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released by u_ring_reset two ring_clk edges late; the bypass mux has the same OA222 form as the core's, so every ring node register is listed here without a structural check"
+
+# test mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode high bypasses both reset synchronisers, so the tester drives every reset pin straight from the port and holds the resets steady around each shift and capture"
+
+# ring write handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.write_request", "u_crossing.write_acknowledge"]
+stages = 2
+gated_by = ["scan_en"]
+reason = "four-phase write request and acknowledge between the ring node and the core, each through a two-flop synchroniser; scan_en selects the scan input of the mux ahead of each stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_address", "u_ring_node.write_data"]
+to = ["update_enable", "bad_command_flag"]
+reason = "held address and data, which load only while no request is in flight; the core takes them with control_write or errors_write, both from the synchronised request"
+
+# status and counts snapshot
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.snapshot_request", "u_ring_node.snapshot_acknowledge"]
+stages = 2
+gated_by = ["scan_en"]
+reason = "four-phase snapshot request and acknowledge between the core and the ring node, each through a two-flop synchroniser; scan_en selects the scan input of the mux ahead of each stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.snapshot_status", "u_crossing.snapshot_counts"]
+to = ["u_ring_node.status_copy", "u_ring_node.counts_copy"]
+reason = "held copy of the status and counts, which the core loads only while no request is out; the ring node copies it with copy_enable, from the synchronised request"
+
+# The count wrap takes about a million clk cycles (65,536 commits at one per drain), 30 s of
+# simulation. It stands outside design.json, so that gatesim, which runs every bench run on both
+# netlists from four starts, and the bench check's time budget leave it out. Coverage and mutants
+# still run it.
+[[extra_bench]]
+top = "pcl_tb"
+files = ["tb/pcl_tb_pkg.sv", "tb/pcl_tb_model.sv", "tb/pcl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=count_wrap"]
+
 # The locked budgets name mode func. In shift the same ports keep their func budgets, which are
 # far inside the 10 ns period.
 [[timing.port]]

@@ -1489,6 +1489,159 @@ module pcl_tb;
     finish_run();
   endtask
 
+  // every command with upd_addr[13:11] set, which the interface document reserves and the
+  // design ignores: tables, counts and error flags must be those of the same commands with them clear
+  task automatic test_reserved();
+    logic [7:0] value;
+    bit ok;
+    start_up();
+    m.key_rate = 100;
+
+    m.reserved_fill = 1;
+    m.load_case("base", 1'b0);
+    wait_quiet();
+    wait_cycles(1500);
+
+    m.reserved_fill = 2;
+    m.load_case("update", 1'b0);
+    wait_quiet();
+    wait_cycles(1500);
+
+    // the bench's own tables start from a core reset, as its allocator does not know the cases
+    #(0.37);
+    core_reset(60.0);
+    check_first_access(1'b1, 1'b0);
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    for (int i = 0; i < 8; i++)
+      m.rewrite_in_place(m.random_below(4));
+    m.update_round(1 << m.random_below(4), 2, 3);
+    wait_quiet();
+    wait_cycles(800);
+
+    // well-formed commands leave bad_command clear and count as usual
+    #300;
+    ring_read(REG_ERRORS, value, ok);
+    if (ok && value[2] !== 1'b0)
+      m.fail($sformatf("ERRORS read %02h: bad_command set by well-formed commands with upd_addr[13:11] set",
+                       value));
+    ring_check(REG_WRITES);
+    ring_check(REG_WRITES + 1);
+    ring_check(REG_COMMITS);
+    ring_check(REG_COMMITS + 1);
+
+    // malformed commands stay malformed
+    for (int i = 0; i < 6; i++)
+      m.emit_bad_command();
+    m.rewrite_in_place(m.random_below(4));
+    wait_quiet();
+    #300;
+    ring_read(REG_ERRORS, value, ok);
+    if (ok && value[2] !== 1'b1)
+      m.fail($sformatf("ERRORS read %02h: malformed commands with upd_addr[13:11] set left bad_command clear",
+                       value));
+    ring_write_landed(REG_ERRORS, 8'h04);
+    ring_check(REG_WRITES);
+    ring_check(REG_WRITES + 1);
+    m.reserved_fill = 0;
+    finish_run();
+  endtask
+
+  // reads both bytes of a count with the core quiet, so the value must equal the model's count
+  // modulo 65,536
+  task automatic read_count(logic [5:0] register, string name, longint count,
+                            output logic [15:0] value);
+    logic [7:0] low;
+    logic [7:0] high;
+    bit low_ok;
+    bit high_ok;
+    ring_read(register, low, low_ok);
+    ring_read(register + 6'd1, high, high_ok);
+    value = {high, low};
+    if (!low_ok || !high_ok)
+      m.fail($sformatf("%s: read aborted", name));
+    else if (value !== 16'(count))
+      m.fail($sformatf("%s read %04h after %0d counted, expected %04h", name, value, count, 16'(count)));
+    else
+      $display("%s read %04h after %0d counted", name, value, count);
+  endtask
+
+  task automatic check_wrapped(string name, logic [15:0] first, logic [15:0] second);
+    if (!(first > 16'hff00 && second < 16'h0100))
+      m.fail($sformatf("%s went from %04h to %04h, not through the wrap", name, first, second));
+  endtask
+
+  // keys until the model's count of lookups (hits clear) or hits (hits set) reaches target
+  task automatic keys_until(bit hits, int target);
+    m.key_rate = 100;
+    while ((hits ? m.hits_since_reset : m.lookups_since_reset) < target)
+      @(negedge clk);
+    m.key_rate = 0;
+    wait_cycles(LATENCY + 8);
+    #300;
+  endtask
+
+  // each of the four counts driven past 65,535 and read through the ring on both sides of the wrap
+  task automatic test_count_wrap();
+    localparam int WRAP = 65536;
+    node_t word;
+    logic [15:0] writes_before;
+    logic [15:0] writes_after;
+    logic [15:0] commits_before;
+    logic [15:0] commits_after;
+    logic [15:0] lookups_before;
+    logic [15:0] lookups_after;
+    logic [15:0] hits_before;
+    logic [15:0] hits_after;
+    int pairs;
+    start_up();
+    m.key_rate = 0;
+
+    // writes and commits: one node write and one commit every 16 cycles or so, into empty roots,
+    // so that nothing the writes touch is reachable
+    word = m.random64();
+    pairs = 0;
+    while (m.commits_since_reset < WRAP + 24 || m.writes_since_reset < WRAP + 24) begin
+      while (m.soft_ctrl.size() > 6)
+        @(negedge clk);
+      m.emit_node_write(pairs % 4, 1 + (pairs / 4) % 3, m.random_below(256), word);
+      m.emit_commit();
+      pairs++;
+      if (pairs == WRAP - 8) begin
+        wait_quiet();
+        #300;
+        read_count(REG_WRITES, "WRITES", m.writes_since_reset, writes_before);
+        read_count(REG_COMMITS, "COMMITS", m.commits_since_reset, commits_before);
+      end
+    end
+    wait_quiet();
+    #300;
+    read_count(REG_WRITES, "WRITES", m.writes_since_reset, writes_after);
+    read_count(REG_COMMITS, "COMMITS", m.commits_since_reset, commits_after);
+    check_wrapped("WRITES", writes_before, writes_after);
+    check_wrapped("COMMITS", commits_before, commits_after);
+
+    // lookups and hits on a live table
+    m.key_hit_percent = 97;
+    m.key_near_percent = 0;
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    keys_until(1'b0, WRAP - 64);
+    read_count(REG_LOOKUPS, "LOOKUPS", m.lookups_since_reset, lookups_before);
+    keys_until(1'b1, WRAP - 64);
+    read_count(REG_HITS, "HITS", m.hits_since_reset, hits_before);
+    keys_until(1'b1, WRAP + 64);
+    read_count(REG_HITS, "HITS", m.hits_since_reset, hits_after);
+    read_count(REG_LOOKUPS, "LOOKUPS", m.lookups_since_reset, lookups_after);
+    check_wrapped("HITS", hits_before, hits_after);
+
+    // fewer keys hit than go in, so LOOKUPS is well past its wrap by now
+    if (m.lookups_since_reset < WRAP || lookups_after >= lookups_before)
+      m.fail($sformatf("LOOKUPS went from %04h to %04h, not through the wrap", lookups_before,
+                       lookups_after));
+    finish_run();
+  endtask
+
   function automatic real run_length_ns(string name);
     case (name)
       "workload": return 60000.0;
@@ -1496,6 +1649,7 @@ module pcl_tb;
       "ring_reset": return 120000.0;
       "core_reset": return 120000.0;
       "resets": return 100000.0;
+      "count_wrap": return 2000000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -1510,6 +1664,8 @@ module pcl_tb;
       "ring_reset": test_ring_reset();
       "core_reset": test_core_reset();
       "resets": test_resets();
+      "reserved": test_reserved();
+      "count_wrap": test_count_wrap();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");

@@ -640,7 +640,15 @@ package pcl_tb_model_pkg;
       push_tagged(ctrl, addr, data, current_snapshot);
     endfunction
 
+    // 1 sets every reserved upd_addr bit (13:11) of the commands that follow, 2 a random nonzero
+    // pattern, 0 leaves them as the caller made them
+    int reserved_fill = 0;
+
     function void push_tagged(logic [3:0] ctrl, logic [15:0] addr, logic [63:0] data, int ruleset);
+      if (reserved_fill == 1)
+        addr[13:11] = 3'b111;
+      else if (reserved_fill == 2)
+        addr[13:11] = 3'(1 + random_below(7));
       soft_ctrl.push_back(ctrl);
       soft_addr.push_back(addr);
       soft_data.push_back(data);
