@@ -39,6 +39,40 @@ add_pdn_stripe -grid top -layer M7 -width $::pcl_grid(m7_width) -pitch $::pcl_gr
   -spacing [expr { $::pcl_grid(m7_pitch) / 2 - $::pcl_grid(m7_width) }] \
   -offset [pcl_strap_offset $centre_x $::pcl_grid(m7_pitch)] -starts_with POWER \
   -extend_to_boundary
+
+# engine centre lines
+# The IR check loads each engine pin at its midpoint, where the M7 pattern above has a strap of one
+# net 0.864 um away and the other net's straps 4.5 and 6.3 um away. Each engine column gets a strap
+# of the far net mirrored about that line, and one of each net just outside the pair. No signal
+# uses M7 over the engines.
+set m7_first [expr { [$core_box xMin] / double($dbu) + [pcl_strap_offset $centre_x $::pcl_grid(m7_pitch)] }]
+set m7_half_pitch [expr { $::pcl_grid(m7_pitch) / 2 }]
+set m7_outer_step [expr { $::pcl_grid(m7_width) + 0.2 }]
+set engine_columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == $::pcl_plan(engine) } {
+    set box [$inst getBBox]
+    lappend engine_columns [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
+}
+foreach column [lsort -integer -unique $engine_columns] {
+  set engine_centre [expr { $column / double($dbu) }]
+  set step [expr { round(($engine_centre - $m7_first) / $m7_half_pitch) }]
+  set near_x [expr { $m7_first + $step * $m7_half_pitch }]
+  set near_net [expr { $step % 2 == 0 ? "VDD" : "VSS" }]
+  set far_net [expr { $step % 2 == 0 ? "VSS" : "VDD" }]
+  set side [expr { $near_x > $engine_centre ? 1 : -1 }]
+  set added [list $far_net [expr { 2 * $engine_centre - $near_x }] \
+    $near_net [expr { 2 * $engine_centre - $near_x - $side * $m7_outer_step }] \
+    $far_net [expr { $near_x + $side * $m7_outer_step }]]
+  foreach {net x} $added {
+    add_pdn_stripe -grid top -layer M7 -width $::pcl_grid(m7_width) -pitch $::pcl_grid(m7_pitch) \
+      -offset [format %.3f [expr { $x - [$core_box xMin] / double($dbu) }]] -nets $net \
+      -number_of_straps 1 -extend_to_boundary
+    utl::info FLW 906 [format "engine column at %.3f um: %s strap added at %.3f um" $engine_centre $net $x]
+  }
+}
+
 add_pdn_stripe -grid top -layer M8 -width $::pcl_grid(m8_width) -pitch $::pcl_grid(m8_pitch) \
   -spacing [expr { $::pcl_grid(m8_pitch) / 2 - $::pcl_grid(m8_width) }] \
   -offset [pcl_strap_offset $centre_y $::pcl_grid(m8_pitch)] -starts_with POWER \
