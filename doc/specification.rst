@@ -375,6 +375,16 @@ extracted parasitics across both levels, with the engine placed in both orientat
 budgets of the requirements (key 500 ps, update 400 ps, result 450 ps, ring 40% of its period)
 count from the mean clock arrival at the port registers in the same way.
 
+The engine carries the hold margin of every path across its boundary. It is hardened once and
+placed in both orientations, so its one abstract must hold whichever side of the spine it sits
+on, and a margin kept inside it holds in every instance. Its inputs hold against data that
+changes at the mean clock edge, its outputs stay stable for 50 ps after it, and the engine's
+flow repairs hold with a margin of 15 ps, because flat timing reads hold inside a partition a few
+picoseconds worse than the partition alone. The top then needs only its own margin on the spine's
+paths and its ports, which its flow repairs to 15 ps against the engine's views. The spine's
+registers are clocked at the engines' mean register arrival, within the 50 ps spread, in both
+orientations, as the mirrored engines have the same branch and the same insertion.
+
 Clocking
 --------
 

@@ -3,18 +3,18 @@ pcl_engine,bench_latency_cycles,20
 pcl_engine,bench_mlookups_per_s,914.8
 pcl_engine,bench_workload_end_ns,41142
 pcl_engine,bench_workload_start_ns,684
-pcl_engine,cell_area_um2,1911.88
+pcl_engine,cell_area_um2,1966.94
 pcl_engine,core_area_um2,18759.4
 pcl_engine,die_area_um2,19970.6
 pcl_engine,excepted_endpoints,0
 pcl_engine,exceptions,1
-pcl_engine,hold_slack_ns,0.014094
+pcl_engine,hold_slack_ns,0.012164
 pcl_engine,period_ns,1
-pcl_engine,power_mw,94.1911
-pcl_engine,setup_slack_ns,0.154529
+pcl_engine,power_mw,94.4174
+pcl_engine,setup_slack_ns,0.103285
 pcl_engine,synth_cells,8631
 pcl_engine,timed_endpoints,17642
-pcl_engine,wire_length_um,130254
+pcl_engine,wire_length_um,133540
 pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
