@@ -12,6 +12,7 @@ CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
 CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
 CHECKS_TOP := $(abspath $(CHECKS_TOP_OUT))
 CHECKS_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+CHECKS_MIRRORED_PAIRS := u_engine0:u_engine2 u_engine1:u_engine3
 CHECKS_MODES := func shift
 CHECKS_CORNERS := SS FF
 CHECKS_CLOCK_MODE := func
@@ -40,7 +41,8 @@ CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
 
-.PHONY: checks checks-always checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+.PHONY: checks checks-always checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
+	instance-clock-report
 checks-always:
 
 # flat timing sessions
@@ -80,6 +82,14 @@ checks-clock: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_C
 		--insertion-limit $(CHECKS_INSERTION_PS) --skew-limit $(CHECKS_SKEW_PS) \
 		--spread-budget $(CHECKS_SPREAD_BUDGET_PS) --lead-budget $(CHECKS_LEAD_BUDGET_PS) \
 		--lead-corner $(CHECKS_LEAD_CORNER) --report $(CHECKS_BUILD)/clock_report.txt
+
+# insertion and boundary skew of each instance, with a copy kept in runs
+instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_CLOCK_MODE)_$(corner)))
+	$(PYTHON) $(CHECKS_ROOT)/checks/instance_clock_report.py --sessions $(CHECKS_BUILD)/timing \
+		--mode $(CHECKS_CLOCK_MODE) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
+		$(foreach pair,$(CHECKS_MIRRORED_PAIRS),--pairs $(subst :, ,$(pair))) \
+		--report $(CHECKS_BUILD)/instance_clock_report.txt
+	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # cell shares and utilization from the routed DEF of each level
 checks-hold-buffers:
