@@ -44,5 +44,5 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory -k netsim checks || failed=1; \
+	$(MAKE) --no-print-directory -k netsim checks instance-clock-report || failed=1; \
 	exit $$failed

@@ -21,6 +21,19 @@ proc inside {name instance} {
     string match "$instance/*" $name
 }
 
+proc group_of {cell} {
+    foreach instance $::instances {
+        if {[inside $cell $instance]} {
+            return $instance
+        }
+    }
+    return spine
+}
+
+proc arrivals {pin} {
+    list [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]]
+}
+
 if {[catch {
 
 # inputs
@@ -194,10 +207,11 @@ if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
         dict set sinks [cell_of $pin] $pin
     }
     set ports {}
+    set boundary {}
     foreach instance $instances {
         set engine_inputs [get_pins "$instance/key_* $instance/upd_*"]
         set engine_outputs [get_pins $instance/res_*]
-        foreach {pins engine_end} [list $engine_inputs endpoint $engine_outputs startpoint] {
+        foreach {pins engine_end side} [list $engine_inputs endpoint in $engine_outputs startpoint out] {
             set ends [find_timing_paths -through $pins -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 4 -unique_paths_to_endpoint]
             foreach end $ends {
@@ -208,6 +222,7 @@ if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
                     }
                     if {[inside $cell $instance] == ($point eq $engine_end)} {
                         dict set ports $cell $instance 1
+                        dict set boundary [list $instance $side $cell] 1
                     }
                 }
             }
@@ -216,12 +231,7 @@ if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
     set dump [open $out/clock_pins.tsv w]
     puts $dump [join {pin group kind early late ports} "\t"]
     dict for {cell pin} $sinks {
-        set group spine
-        foreach instance $instances {
-            if {[inside $cell $instance]} {
-                set group $instance
-            }
-        }
+        set group [group_of $cell]
         set kind register
         if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
             set kind bank
@@ -230,9 +240,24 @@ if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
         if {[dict exists $ports $cell]} {
             set facing [join [dict keys [dict get $ports $cell]] ,]
         }
-        puts $dump [join [list [get_full_name $pin] $group $kind \
-            [format %.2f [get_property $pin arrival_min_rise]] \
-            [format %.2f [get_property $pin arrival_max_rise]] $facing] "\t"]
+        puts $dump [join [concat [list [get_full_name $pin] $group $kind] [arrivals $pin] [list $facing]] "\t"]
+    }
+    puts $dump end
+    close $dump
+
+    # instance clock pins and port registers by side
+    # The timer gives a hierarchical pin the arrival of its net's driver, so the top's wire to the
+    # engine's clk port counts in the engine's own share.
+    set dump [open $out/instance_clock.tsv w]
+    puts $dump [join {instance side group pin early late} "\t"]
+    foreach instance $instances {
+        set pin [get_pins $instance/$clock_name]
+        puts $dump [join [concat [list $instance clk $instance [get_full_name $pin]] [arrivals $pin]] "\t"]
+    }
+    foreach key [lsort [dict keys $boundary]] {
+        lassign $key instance side cell
+        set pin [dict get $sinks $cell]
+        puts $dump [join [concat [list $instance $side [group_of $cell] [get_full_name $pin]] [arrivals $pin]] "\t"]
     }
     puts $dump end
     close $dump

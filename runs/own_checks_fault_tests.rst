@@ -271,3 +271,37 @@ synchroniser stages off them. The top's trace runs in ``make netsim-scan-top``, 
 run, because CI does not place the top. While these were tried, the failure lines of the netsim
 targets lost their end at an escaped instance name (the shell's ``echo`` read ``\c``), so they are
 now printed with ``printf``.
+
+Instance clock report
+---------------------
+
+The instance clock report was judged directly by its script on copies of the two ``func``
+sessions of the signed-off engine and the routed top, made under ``build/checks/fault``. Each
+faulty run ended on ``CANNOT RUN`` and ``FAIL`` with exit 1, and the unedited copy passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - the ``late`` column cut from ``instance_clock.tsv`` at FF
+     - ``.../cut/func_FF/instance_clock.tsv: unexpected header 'instance\tside\tgroup\tpin\tlate'``
+   * - a corner TT asked for, with no session
+     - ``.../timing/func_TT: the timing session did not run``
+   * - the early arrival of ``u_engine1/clk`` written ``217.75ps`` at SS
+     - ``.../parse/func_SS/instance_clock.tsv:3: unparsed line``
+   * - the ``clk`` pin line of ``u_engine3`` deleted at FF
+     - ``.../noclk/func_FF/instance_clock.tsv has no clk pin arrival for u_engine3``
+
+Commands, from the project root, with the sessions copied to ``$F/timing``::
+
+    F=build/checks/fault
+    R="python3 checks/instance_clock_report.py --mode func --instances u_engine0 u_engine1
+      u_engine2 u_engine3 --pairs u_engine0 u_engine2 --pairs u_engine1 u_engine3"
+    cp -r $F/timing $F/cut; cut -f1-4,6 $F/timing/func_FF/instance_clock.tsv > $F/cut/func_FF/instance_clock.tsv
+    $R --sessions $F/cut --corners SS FF --report $F/cut.txt
+    $R --sessions $F/timing --corners SS FF TT --report $F/corner.txt
+    cp -r $F/timing $F/parse; sed -i '3s/\t217\.75\t/\t217.75ps\t/' $F/parse/func_SS/instance_clock.tsv
+    $R --sessions $F/parse --corners SS FF --report $F/parse.txt
+    cp -r $F/timing $F/noclk; sed -i '/^u_engine3\tclk\t/d' $F/noclk/func_FF/instance_clock.tsv
+    $R --sessions $F/noclk --corners SS FF --report $F/noclk.txt
