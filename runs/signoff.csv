@@ -19,16 +19,16 @@ pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
 pcl_top,bench_workload_start_ns,684
-pcl_top,cell_area_um2,923.06
+pcl_top,cell_area_um2,966.289
 pcl_top,core_area_um2,90884
 pcl_top,die_area_um2,92197.9
 pcl_top,excepted_endpoints,1388
 pcl_top,exceptions,9
-pcl_top,hold_slack_ns,0.011319
+pcl_top,hold_slack_ns,0.006607
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,381.231
-pcl_top,setup_slack_ns,0.116867
+pcl_top,power_mw,382.215
+pcl_top,setup_slack_ns,0.043539
 pcl_top,synth_cells,3884
 pcl_top,timed_endpoints,9124
-pcl_top,wire_length_um,107950
+pcl_top,wire_length_um,108297
