@@ -1,0 +1,181 @@
+# Hand-off views of both levels, written from the routed databases into build/handoff with a
+# manifest of sizes and sums. Each view is written one corner, or one mode, to a session.
+
+HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF_TOP := $(HANDOFF)/pcl_top
+HANDOFF_ENGINE := $(HANDOFF)/pcl_engine
+HANDOFF_FLOW := $(FLOW_ROOT)/flow/handoff
+HANDOFF_EXTRACTION := $(FLOW_ROOT)/build/handoff-extraction
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SPEF_slow := SS
+HANDOFF_SPEF_typical := TT
+HANDOFF_SPEF_fast := FF
+TOP_ROUTED_DB := $(TOP_RESULTS)/6_final.odb
+HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
+
+# Each library list is asked of the top's flow once, when a recipe first needs it.
+HANDOFF_TOP_VALUE = $(filter %.lib %.lib.gz,$(shell $(TOP_ORFS) print-$(1)))
+HANDOFF_CELLS_slow = $(eval HANDOFF_CELLS_slow := $(call HANDOFF_TOP_VALUE,WC_NLDM_LIB_FILES))$(HANDOFF_CELLS_slow)
+HANDOFF_CELLS_typical = $(eval HANDOFF_CELLS_typical := $(call HANDOFF_TOP_VALUE,TC_NLDM_LIB_FILES))$(HANDOFF_CELLS_typical)
+HANDOFF_CELLS_fast = $(eval HANDOFF_CELLS_fast := $(call HANDOFF_TOP_VALUE,BC_NLDM_LIB_FILES))$(HANDOFF_CELLS_fast)
+HANDOFF_SRAM_LIBS = $(eval HANDOFF_SRAM_LIBS := $(call ENGINE_ORFS_VALUE,ADDITIONAL_LIBS))$(HANDOFF_SRAM_LIBS)
+
+.PHONY: handoff handoff-views handoff-always pcl_top-abstract-timing
+handoff-always:
+
+# engine
+# The views and the extraction that the top's closure used, copied as they are. Missing ones are
+# made by the engine's own rules. A copy is rewritten only when its content differs.
+HANDOFF_ENGINE_COPIES := \
+	pcl_engine.gds=views/pcl_engine.gds \
+	pcl_engine.lef=views/pcl_engine.lef \
+	pcl_engine.v=extraction/layout/final.v \
+	pcl_engine.pg.v=extraction/layout/final.pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),pcl_engine_$(corner).lib=views/pcl_engine_$(corner).lib \
+		pcl_engine_$(corner).spef=extraction/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
+
+define handoff_engine_copy
+$(HANDOFF_ENGINE)/$(1): $(ENGINE_RESULTS)/6_final.odb handoff-always
+	test -s $(ENGINE_BUILD)/$(2) || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pcl_engine-views
+	test -s $(ENGINE_BUILD)/$(2)
+	mkdir -p $$(@D)
+	cmp -s $(ENGINE_BUILD)/$(2) $$@ || cp $(ENGINE_BUILD)/$(2) $$@
+endef
+$(foreach copy,$(HANDOFF_ENGINE_COPIES),$(eval $(call handoff_engine_copy,$(word 1,$(subst =, ,$(copy))),$(word 2,$(subst =, ,$(copy))))))
+
+$(HANDOFF_ENGINE)/pcl_engine_%.sdc: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_SDC) $(HANDOFF_FLOW)/modes.tcl \
+		$(HANDOFF_ENGINE)/pcl_engine_slow.spef
+	cd $(@D) && MODE_NAME=$* MODE_DB=$(ENGINE_RESULTS)/6_final.odb MODE_SDC=$(ENGINE_SDC) MODE_OUT=$@ \
+		MODE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_slow.spef MODE_LIBS="$(HANDOFF_CELLS_slow) $(HANDOFF_SRAM_LIBS)" \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/modes.tcl > $(@D)/pcl_engine_$*.sdc.log 2>&1 \
+		|| { tail -20 $(@D)/pcl_engine_$*.sdc.log; rm -f $@; exit 1; }
+	test -s $@
+
+# top extraction
+# The sign-off command's extraction of the routed top, run on its parasitics alone.
+$(HANDOFF_EXTRACTION)/pcl_top/parasitics/SS.spef: $(TOP_ROUTED_DB)
+	test -s $(TOP_FINAL)/pcl_top.def && test -s $(TOP_FINAL)/pcl_top.gds
+	mkdir -p $(HANDOFF_EXTRACTION)
+	cd $(FLOW_ROOT) && signoff run signoff/pcl_top.toml --only parasitics --out $(HANDOFF_EXTRACTION)/pcl_top \
+		> $(HANDOFF_EXTRACTION)/pcl_top.log 2>&1 || { tail -20 $(HANDOFF_EXTRACTION)/pcl_top.log; exit 1; }
+	grep -q '^PASS  parasitics' $(HANDOFF_EXTRACTION)/pcl_top.log || { tail -20 $(HANDOFF_EXTRACTION)/pcl_top.log; exit 1; }
+
+$(HANDOFF_EXTRACTION)/pcl_top/parasitics/TT.spef $(HANDOFF_EXTRACTION)/pcl_top/parasitics/FF.spef \
+$(HANDOFF_EXTRACTION)/pcl_top/layout/final.v: $(HANDOFF_EXTRACTION)/pcl_top/parasitics/SS.spef
+	test -s $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TOP)/pcl_top_$(corner).spef: \
+	$(HANDOFF_EXTRACTION)/pcl_top/parasitics/$(HANDOFF_SPEF_$(corner)).spef))
+$(HANDOFF_TOP)/pcl_top_%.spef:
+	mkdir -p $(@D)
+	cp $< $@
+
+# top layout and netlists
+# The flow's final GDS already holds the four engines.
+$(HANDOFF_TOP)/pcl_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/pcl_top.v: $(TOP_ROUTED_DB) $(HANDOFF_FLOW)/netlists.tcl
+	mkdir -p $(@D)
+	cd $(@D) && NETLIST_DB=$(TOP_ROUTED_DB) NETLIST_DIR=$(@D) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/netlists.tcl \
+		> $(@D)/netlists.log 2>&1 || { tail -20 $(@D)/netlists.log; rm -f $@ $(@D)/pcl_top.pg.v; exit 1; }
+	test -s $@
+
+$(HANDOFF_TOP)/pcl_top.pg.v: $(HANDOFF_TOP)/pcl_top.v
+	test -s $@
+
+# top modes
+# The sign-off constraints as each mode reads them on the built tree, driving cell included.
+$(HANDOFF_TOP)/pcl_top_%.sdc: $(TOP_ROUTED_DB) $(TOP_SDC) $(HANDOFF_FLOW)/modes.tcl $(HANDOFF_TOP)/pcl_top_slow.spef \
+		$(HANDOFF_ENGINE)/pcl_engine_slow.lib
+	cd $(@D) && MODE_NAME=$* MODE_DB=$(TOP_ROUTED_DB) MODE_SDC=$(TOP_SDC) MODE_OUT=$@ \
+		MODE_SPEF=$(HANDOFF_TOP)/pcl_top_slow.spef MODE_LIBS="$(HANDOFF_CELLS_slow) $(HANDOFF_ENGINE)/pcl_engine_slow.lib" \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/modes.tcl > $(@D)/pcl_top_$*.sdc.log 2>&1 \
+		|| { tail -20 $(@D)/pcl_top_$*.sdc.log; rm -f $@; exit 1; }
+	test -s $@
+
+# top abstract
+# Timed through the engines' own views of the same corner, so the model carries the whole clock
+# insertion from the clk and ring_clk pins.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TOP)/pcl_top_$(corner).lib: \
+	$(HANDOFF_TOP)/pcl_top_$(corner).spef $(HANDOFF_ENGINE)/pcl_engine_$(corner).lib))
+$(HANDOFF_TOP)/pcl_top_%.lib: $(TOP_ROUTED_DB) $(TOP_SDC) $(HANDOFF_FLOW)/abstract.tcl
+	mkdir -p $(@D)
+	cd $(@D) && VIEW_CORNER=$* VIEW_DB=$(TOP_ROUTED_DB) VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(@D) \
+		VIEW_SPEF=$(HANDOFF_TOP)/pcl_top_$*.spef VIEW_LIBS="$(HANDOFF_CELLS_$*) $(HANDOFF_ENGINE)/pcl_engine_$*.lib" \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/abstract.tcl > $(@D)/pcl_top_$*.lib.log 2>&1 \
+		|| { tail -20 $(@D)/pcl_top_$*.lib.log; rm -f $@; exit 1; }
+	test -s $@
+
+$(HANDOFF_TOP)/pcl_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/pcl_top_$(corner)_clock.txt): \
+		$(HANDOFF_TOP)/pcl_top_slow.lib $(HANDOFF_TOP)/pcl_top_typical.lib $(HANDOFF_TOP)/pcl_top_fast.lib
+	test -s $@
+
+# manifest
+# Every expected file, with the corner or mode that it belongs to.
+HANDOFF_FILES := \
+	pcl_top/pcl_top.gds=- pcl_top/pcl_top.v=- pcl_top/pcl_top.pg.v=- pcl_top/pcl_top.lef=- \
+	$(foreach corner,$(HANDOFF_CORNERS),pcl_top/pcl_top_$(corner).spef=$(HANDOFF_SPEF_$(corner)) \
+		pcl_top/pcl_top_$(corner).lib=$(HANDOFF_SPEF_$(corner)) pcl_top/pcl_top_$(corner)_clock.txt=$(HANDOFF_SPEF_$(corner))) \
+	$(foreach mode,$(HANDOFF_MODES),pcl_top/pcl_top_$(mode).sdc=$(mode)) \
+	pcl_engine/pcl_engine.gds=- pcl_engine/pcl_engine.v=- pcl_engine/pcl_engine.pg.v=- pcl_engine/pcl_engine.lef=- \
+	$(foreach corner,$(HANDOFF_CORNERS),pcl_engine/pcl_engine_$(corner).spef=$(HANDOFF_SPEF_$(corner)) \
+		pcl_engine/pcl_engine_$(corner).lib=$(HANDOFF_SPEF_$(corner))) \
+	$(foreach mode,$(HANDOFF_MODES),pcl_engine/pcl_engine_$(mode).sdc=$(mode))
+
+$(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(word 1,$(subst =, ,$(file))))) \
+		$(HANDOFF_FLOW)/manifest.py handoff-always
+	$(PYTHON) $(HANDOFF_FLOW)/manifest.py --root $(HANDOFF) --repository $(FLOW_ROOT) --out $@ $(HANDOFF_FILES)
+
+# The sessions run one after another, whatever make's -j, so that no more than FLOW_THREADS
+# threads run.
+handoff-views: $(HANDOFF)/MANIFEST.tsv
+
+handoff:
+	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) handoff-views
+
+# abstract timing
+# The top's own timing model in a wrapper, against its port budgets at SS and FF, beside flat
+# timing of both levels on the sign-off extraction.
+HANDOFF_TIMING := $(FLOW_ROOT)/build/handoff-timing
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_CORNER_SS := slow
+HANDOFF_CORNER_FF := fast
+
+$(HANDOFF_TIMING)/pcl_top_wrapper.v: $(HANDOFF_TOP)/pcl_top.v $(HANDOFF_FLOW)/wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_FLOW)/wrapper.py $< $@
+
+define handoff_timing
+$(HANDOFF_TIMING)/flat_$(1).tsv: $(HANDOFF_EXTRACTION)/pcl_top/layout/final.v $(HANDOFF_FLOW)/port_slack.tcl \
+		$(HANDOFF_ENGINE)/pcl_engine.v
+	mkdir -p $$(@D)
+	cd $$(@D) && PORTS_SETUP=flat PORTS_OUT=$$@ PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(1))) $$(HANDOFF_SRAM_LIBS)" \
+		PORTS_TOP_NETLIST=$(HANDOFF_EXTRACTION)/pcl_top/layout/final.v PORTS_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
+		PORTS_TOP_SPEF=$(HANDOFF_EXTRACTION)/pcl_top/parasitics/$(1).spef \
+		PORTS_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(1)).spef PORTS_SDC=$(TOP_SDC) \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > flat_$(1).log 2>&1 \
+		|| { tail -20 flat_$(1).log; rm -f $$@; exit 1; }
+	grep -q '^end$$$$' $$@
+
+# The model's ports take the slew that the SDC's driving cell gives the clk port in flat timing.
+$(HANDOFF_TIMING)/abstract_$(1).tsv: $(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib $(HANDOFF_TIMING)/pcl_top_wrapper.v \
+		$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt $(HANDOFF_FLOW)/port_slack.tcl $(HANDOFF_TIMING)/flat_$(1).tsv
+	cd $$(@D) && PORTS_SETUP=abstract PORTS_OUT=$$@ PORTS_LIB=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib \
+		PORTS_WRAPPER=$(HANDOFF_TIMING)/pcl_top_wrapper.v PORTS_CLOCKS=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt \
+		PORTS_INPUT_SLEW=$$$$(awk -F'\t' '$$$$1 == "input_slew" {print $$$$2}' $(HANDOFF_TIMING)/flat_$(1).tsv) \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > abstract_$(1).log 2>&1 \
+		|| { tail -20 abstract_$(1).log; rm -f $$@; exit 1; }
+	grep -q '^end$$$$' $$@
+endef
+$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(eval $(call handoff_timing,$(corner))))
+
+$(HANDOFF_TIMING)/comparison.txt: $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING)/flat_$(corner).tsv \
+		$(HANDOFF_TIMING)/abstract_$(corner).tsv) $(HANDOFF_FLOW)/compare_ports.py
+	$(PYTHON) $(HANDOFF_FLOW)/compare_ports.py --dir $(HANDOFF_TIMING) --corners $(HANDOFF_TIMING_CORNERS) --out $@
+	cat $@
+
+pcl_top-abstract-timing:
+	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_TIMING)/comparison.txt
