@@ -7,8 +7,10 @@ all: ci
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/handoff.mk
 include tools/netsim.mk
 include tools/checks.mk
+include flow/pictures.mk
 include model/model.mk
 
 # reference model and generated test cases

@@ -1,0 +1,80 @@
+"""Write the hand-off manifest: every expected file with its size, sum, corner or mode, and commit.
+
+Each argument is PATH=TAG, with PATH under --root and TAG the corner or mode ('-' for neither).
+A missing or empty file, or any other file in the folder, fails the manifest.
+"""
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def commit_of(repository):
+    head = subprocess.run(["git", "-C", repository, "rev-parse", "HEAD"], check=True,
+                          capture_output=True, text=True).stdout.strip()
+    changes = subprocess.run(["git", "-C", repository, "status", "--porcelain"], check=True,
+                             capture_output=True, text=True).stdout.strip()
+    return head + ("-dirty" if changes else "")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", required=True)
+parser.add_argument("--repository", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("files", nargs="+")
+args = parser.parse_args()
+
+expected = {}
+for item in args.files:
+    path, separator, tag = item.partition("=")
+    if not separator or not path or not tag:
+        sys.exit(f"manifest: bad entry {item!r}, expected PATH=TAG")
+    expected[path] = tag
+
+problems = []
+for path in expected:
+    full = os.path.join(args.root, path)
+    if not os.path.isfile(full):
+        problems.append(f"missing {path}")
+    elif os.path.getsize(full) == 0:
+        problems.append(f"empty {path}")
+
+# logs and the manifest itself may stand beside the views
+found = set()
+for folder, _, names in os.walk(args.root):
+    for name in names:
+        relative = os.path.relpath(os.path.join(folder, name), args.root)
+        if not relative.endswith(".log") and relative != os.path.relpath(args.out, args.root):
+            found.add(relative)
+for path in sorted(found - set(expected)):
+    problems.append(f"unexpected {path}")
+
+if problems:
+    for problem in problems:
+        print(f"manifest: {problem}", file=sys.stderr)
+    sys.exit(1)
+
+commit = commit_of(args.repository)
+total = 0
+rows = []
+for path in sorted(expected):
+    full = os.path.join(args.root, path)
+    size = os.path.getsize(full)
+    total += size
+    rows.append([path, str(size), digest(full), expected[path], commit])
+
+with open(args.out + ".new", "w") as out:
+    out.write("\t".join(["file", "bytes", "sha256", "corner_or_mode", "commit"]) + "\n")
+    for row in rows:
+        out.write("\t".join(row) + "\n")
+os.replace(args.out + ".new", args.out)
+print(f"manifest: {len(rows)} files, {total} bytes, commit {commit}")

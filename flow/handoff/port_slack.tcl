@@ -1,0 +1,157 @@
+# Worst setup and hold slack of each port group of pcl_top in mode func, either flat (both
+# netlists with the sign-off extraction) or on the top's own timing model in a wrapper.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+set out $::env(PORTS_OUT)
+file mkdir [file dirname $out]
+
+if {$::env(PORTS_SETUP) eq "flat"} {
+    foreach library $::env(PORTS_LIBS) {
+        read_liberty $library
+    }
+    read_verilog $::env(PORTS_ENGINE_NETLIST)
+    read_verilog $::env(PORTS_TOP_NETLIST)
+    link_design -hier pcl_top
+
+    proc read_parasitics {} {
+        read_spef $::env(PORTS_TOP_SPEF)
+        foreach instance {u_engine0 u_engine1 u_engine2 u_engine3} {
+            read_spef -path $instance $::env(PORTS_ENGINE_SPEF)
+        }
+    }
+    read_parasitics
+    read_sdc $::env(PORTS_SDC)
+    set_propagated_clock [all_clocks]
+
+    # The SRAMs have a typical view only, and take the engine's 10% derate.
+    set banks [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+    set_timing_derate -early 0.90 -cell_delay $banks
+    set_timing_derate -late 1.10 -cell_delay $banks
+
+    # a load set after the SPEF is timed wrongly until the SPEF is read again
+    read_parasitics
+
+    # Flat, the budgets count from a register inside the engines as well as the top's own.
+    foreach clock {clk ring_clk} {
+        set pin [lindex [at_mean_arrival $clock] end]
+        set reference($clock) [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    set slew [get_property [get_ports clk] slew_max_rise]
+} else {
+    read_liberty $::env(PORTS_LIB)
+    read_verilog $::env(PORTS_WRAPPER)
+    link_design pcl_top_wrapper
+
+    # The budgets count from the arrival at the reference register that the abstract's session
+    # recorded for each clock: late for the max delays, early for the min.
+    set slew $::env(PORTS_INPUT_SLEW)
+    set clocks [open $::env(PORTS_CLOCKS)]
+    foreach line [split [read $clocks] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] == 8 && [lindex $fields 0] ne "clock"} {
+            lassign $fields clock registers early late mean pin reference_early reference_late
+            set arrival($clock,min) $reference_early
+            set arrival($clock,max) $reference_late
+            set reference($clock) [list $pin $reference_early $reference_late]
+        }
+    }
+    close $clocks
+    foreach clock {clk ring_clk} {
+        if {![info exists arrival($clock,max)]} {
+            error "$::env(PORTS_CLOCKS) has no reference arrival for $clock"
+        }
+    }
+
+    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+    foreach clock {clk ring_clk} {
+        set_clock_uncertainty -setup 30 [get_clocks $clock]
+        set_clock_uncertainty -hold 8 [get_clocks $clock]
+    }
+    # With an ideal clock the model takes its insertion off every clock arc, so the clocks are
+    # propagated as the chip will have them. The model is written without derates, so the top's
+    # own derates go on its arcs here, as the chip's constraints would put them.
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    set_input_transition $slew [all_inputs]
+    set_load 4 [all_outputs]
+
+    proc budget {direction clock max ports} {
+        upvar #0 arrival arrival
+        set cmd set_${direction}_delay
+        if {$direction eq "input"} {
+            $cmd -clock $clock -max [expr {$max + $arrival($clock,max)}] [get_ports $ports]
+            $cmd -clock $clock -min $arrival($clock,min) [get_ports $ports]
+        } else {
+            $cmd -clock $clock -max [expr {$max - $arrival($clock,min)}] [get_ports $ports]
+            $cmd -clock $clock -min [expr {-$arrival($clock,max)}] [get_ports $ports]
+        }
+    }
+    budget input clk 500 {key_valid key_tuple* key_tag*}
+    budget output clk 500 key_ready
+    budget output clk 450 res_*
+    budget input clk 400 {upd_valid upd_data* upd_addr* upd_ctrl*}
+    budget output clk 400 upd_ready
+    budget input ring_clk 4000 {ring_in_valid ring_in_data*}
+    budget output ring_clk 4000 {ring_out_valid ring_out_data*}
+    budget input clk 300 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+        scan_in[15] scan_in[16]}
+    budget output clk 300 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+        scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+        scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
+    budget input ring_clk 3000 {scan_in[17]}
+    budget output ring_clk 3000 {scan_out[17]}
+
+    # resets, bounded to one core period as in the SDC
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# port groups
+set groups {
+    key_in      from {key_valid key_tuple* key_tag*}
+    key_ready   to   key_ready
+    res         to   res_*
+    upd_in      from {upd_valid upd_data* upd_addr* upd_ctrl*}
+    upd_ready   to   upd_ready
+    ring_in     from {ring_in_valid ring_in_data*}
+    ring_out    to   {ring_out_valid ring_out_data*}
+    scan_in     from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                      scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+                      scan_in[14] scan_in[15] scan_in[16]}
+    scan_out    to   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                      scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                      scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
+    ring_scan_in  from {scan_in[17]}
+    ring_scan_out to   {scan_out[17]}
+    resets      from {rst_n ring_rst_n}
+}
+
+set table [open $out w]
+puts $table [join {group check slack port} "\t"]
+foreach {group side ports} $groups {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -$side [get_ports $ports] -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            puts $table [join [list $group $check none -] "\t"]
+            continue
+        }
+        set worst [lindex $ends 0]
+        set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
+        puts $table [join [list $group $check [format %.1f [get_property $worst slack]] \
+            [get_full_name [get_property $worst $point]]] "\t"]
+        report_checks -$side [get_ports $ports] -path_delay $delay -format full_clock_expanded -digits 1
+    }
+}
+foreach clock {clk ring_clk} {
+    lassign $reference($clock) pin early late
+    puts $table [join [list reference $clock [format %.1f $early] [format %.1f $late] $pin] "\t"]
+}
+puts $table [join [list input_slew [format %.1f $slew]] "\t"]
+puts $table end
+close $table
