@@ -103,3 +103,50 @@ last column names the test or run that covers each finding, and its state.
      - The held address and data have no reset and change only while no request is in flight.
        After a ring reset the node waits until it has seen the core's acknowledge low.
      - bench run ``ring_reset`` (ring reset at every core cycle of the handshake)
+   * - 12
+     - The spine's registers were clocked 65 to 67 ps before the engines' at SS, so register
+       spread was 99.4 ps against the planned 50 and skew 99.4 ps against the 100 ps limit.
+     - high
+     - The engine's views are timed on the sign-off extraction, and the top balances its spine
+       to the engine's register insertion measured in the same session (specification, Clocking).
+     - per-instance clock report and the clock report of the own checks at SS and FF (spread
+       39.2 and 28.1 ps, skew 65.2 and 38.9 ps); record in the runs, Closure of both levels
+   * - 13
+     - Flat hold missed by 3.9 ps at FF at the result ports in func and shift, and by 0.6 ps on
+       ``scan_en`` into an engine in shift.
+     - high
+     - The clock balance of row 12, and a hold margin of 15 ps in the top's flow. The engine
+       carries the margin of its boundary (specification, Port budgets).
+     - flat timing of the own checks at SS and FF in func and shift (hold +5.0 ps at FF, setup
+       +53.5 ps at SS)
+   * - 14
+     - The top's VSS drop was 3.77% against its 2.5% share while VDD passed on the same mesh.
+     - high
+     - The engines' pins are loaded on their centre line, where only VDD had a close M7 strap.
+       Three M7 straps on each engine column bring both nets there.
+     - IR check of the top's sign-off (VDD 1.37%, VSS 1.83%) and the engine's (0.464%, 0.472%)
+   * - 15
+     - 20,005 markers of M4.W.3 at the top, on the 96 nm M4 landings of the engine's SRAM
+       supply vias, which stand alone where the SRAMs have no layout.
+     - medium
+     - One cut a crossing with a 24 nm landing on the 24 nm grid.
+     - DRC of the top's sign-off (no marker of M4.W.3)
+   * - 16
+     - 348 crossings of the top had no listed scheme.
+     - medium
+     - Each group is listed with its scheme and reason: reset synchronisers, core reset state
+       into ``ring_clk``, the write and snapshot handshakes with their held data.
+     - crossings check of the top's sign-off (14 of 14)
+   * - 17
+     - ``upd_addr[13:11]`` are read by no logic.
+     - low
+     - They are reserved and ignored (interface, update commands), and allowed with that reason.
+     - structure check of the top's sign-off; bench run ``reserved``
+   * - 18
+     - 462 flops with an asynchronous reset were off the scan chains, against the requirement of
+       full scan.
+     - high
+     - Each takes its scan input through an AO22 ahead of D. Only the four reset synchroniser
+       stages stay off (specification, Resets).
+     - scan shift through every chain of the routed netlists; the floorplan and scan check of
+       CI holds the engine's count off the chains at 0
