@@ -110,7 +110,7 @@ last column names the test or run that covers each finding, and its state.
      - The engine's views are timed on the sign-off extraction, and the top balances its spine
        to the engine's register insertion measured in the same session (specification, Clocking).
      - per-instance clock report and the clock report of the own checks at SS and FF (spread
-       39.2 and 28.1 ps, skew 65.2 and 38.9 ps); record in the runs, Closure of both levels
+       39.2 and 28.2 ps, skew 65.2 and 38.9 ps); record in the runs, Closure of both levels
    * - 13
      - Flat hold missed by 3.9 ps at FF at the result ports in func and shift, and by 0.6 ps on
        ``scan_en`` into an engine in shift.

@@ -56,7 +56,7 @@ top balances its spine to that register mean at the slew that its branch deliver
    * - Register arrival spread, budget 50 ps
      - 99.4
      - 39.2
-     - 28.1
+     - 28.2
    * - Engine port registers minus spine port registers
      - +65.3 to +66.7
      - -16.0 to -18.6

@@ -1,0 +1,430 @@
+PCL integration
+===============
+
+``pcl_top`` is a hard block that classifies IPv4 5-tuple keys at one key a cycle on a 1.0 GHz
+``clk``. It is built in ASAP7 and holds four instances of the hardened partition ``pcl_engine``
+around a central spine. The chip places ``pcl_top`` twice, once for each classifier. Each placement
+is a complete classifier with its own ports, clocks, resets, ring node, scan chains and supply grid,
+and the two placements are independent. The function, the ports and the command formats are
+given in the PCL specification and the PCL interface.
+
+Figures are taken from the runs named beside them. These are the full sign-off runs of
+``pcl_engine`` at commit 8d9a57a and of ``pcl_top`` at eedbb0f, with the engines timed by their
+views, and the project's own checks (flat timing, clock reports, scan shift and the cell shares),
+which ran at 81fb5d7 on the outputs of those two runs.
+
+Outline
+-------
+
+Coordinates are in um from the lower-left corner of the die, with the block placed R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 336.096 x 274.320 um (92,197.9 um2)
+   * - Core
+     - 333.936 x 272.160 um, from (1.080, 1.080)
+   * - Engines
+     - ``u_engine0`` (1.080, 11.904) R0, ``u_engine1`` (1.080, 147.936) R0, ``u_engine2``
+       (175.608, 11.904) MY, ``u_engine3`` (175.608, 147.936) MY, each 159.408 x 125.280 um
+   * - Spine
+     - 15.120 um wide, on the axis x = 168.048
+   * - Signal routing
+     - M1 to M7
+   * - Supply
+     - M7 straps and the M8 and M9 meshes over the whole die. The pins are the M9 straps, 41 of
+       VDD and 41 of VSS, each 1.6 um wide and the full height of the die.
+
+The block contains no pads or bumps. M8 and M9 carry only the block's supply, and chip wiring over
+the block was neither planned nor checked. The derivation of the outline is given in the PCL
+specification, section Floorplan.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.240 um rectangle at the die edge. South and north pins are two M5
+tracks apart (0.096 um), and west pins four M4 tracks apart (0.192 um). Within a bus the bits rise
+in index with x on the south and north edges and with y on the west edge. The east edge has no pins.
+The places below are pin centres from the final DEF of the routed top, as signed off at eedbb0f.
+
+.. csv-table::
+   :header: "Edge", "Layer", "Ports", "Pins", "Span (um)"
+
+   "south", "M5", "``clk``", "1", "x = 2.076"
+   "south", "M5", "``key_ready``", "1", "x = 156.252"
+   "south", "M5", "``key_tag``", "16", "x = 156.348 to 157.788"
+   "south", "M5", "``key_tuple``", "104", "x = 157.884 to 167.772"
+   "south", "M5", "``key_valid``, ``rst_n``, ``scan_en``", "3", "x = 167.868 to 168.060"
+   "south", "M5", "``scan_in``", "18", "x = 168.156 to 169.788"
+   "south", "M5", "``scan_mode``", "1", "x = 169.884"
+   "south", "M5", "``scan_out``", "18", "x = 169.980 to 171.612"
+   "south", "M5", "``upd_addr``, ``upd_ctrl``", "20", "x = 171.708 to 173.532"
+   "south", "M5", "``upd_data``", "64", "x = 173.628 to 179.676"
+   "south", "M5", "``upd_ready``, ``upd_valid``", "2", "x = 179.772 to 179.868"
+   "north", "M5", "``res_action``", "16", "x = 165.900 to 167.340"
+   "north", "M5", "``res_hit``, ``res_priority``", "13", "x = 167.436 to 168.588"
+   "north", "M5", "``res_tag``, ``res_valid``", "17", "x = 168.684 to 170.220"
+   "west", "M4", "``ring_clk``", "1", "y = 140.748"
+   "west", "M4", "``ring_in_data``, ``ring_in_valid``", "9", "y = 140.940 to 142.476"
+   "west", "M4", "``ring_out_data``, ``ring_out_valid``", "9", "y = 142.668 to 144.204"
+   "west", "M4", "``ring_rst_n``", "1", "y = 144.396"
+
+The key, update, reset and scan pins sit at the spine's foot, the result pins at its head, and the
+ring pins at the channel between the west engines. ``clk`` is on the south edge at the west corner.
+
+Clocks
+------
+
+.. csv-table::
+   :header: "Clock", "Mode ``func``", "Mode ``shift``", "Serves"
+
+   "``clk``", "1.0 GHz", "100 MHz", "key, update and result ports, engines, chains 0 to 16"
+   "``ring_clk``", "100 MHz", "100 MHz", "ring ports, ring node, ring side, chain 17"
+
+Both clocks have 30 ps of setup and 8 ps of hold uncertainty, and timing uses 5% early and late
+derates on cells and wires. The two clocks are asynchronous. Paths between their registers are
+bounded to 1,000 ps with no hold check, and the chip must not time them as related.
+
+``clk`` enters at the south-west corner. A trunk of eight ``BUFx12f_ASAP7_75t_L`` stages about 43 um
+apart runs east along the south channel and north up the spine axis to a tap at (168.05, 142.57),
+midway between the engines' clock pins. Four branches of two stages each go from the tap to the
+engine clock pins, and a head buffer at the tap drives the spine's own trees. The trunk and branch
+nets are routed at twice the normal spacing. ``ring_clk`` enters on the west edge and has its own
+tree, delayed by 17 buffers so that its registers' mean arrival at SS matches the spine's.
+
+The port budgets count from the mean clock arrival at the block's port registers, so the chip should
+balance its registers that face the block against those port registers, which lie behind the block's
+clock pins by the mean arrivals below. The hand-off Liberty views carry that insertion. The figures
+count from the clock pins, with the driving cell that the constraints assume.
+
+.. csv-table:: Clock arrival in ps
+   :header: "Corner", "``clk``, mean at port registers", "``ring_clk``, mean at registers",
+            "``clk``, latest sink", "``clk``, skew over the domain"
+
+   "SS", "528.7", "521.1", "582.4", "65.2"
+   "TT", "394.3", "387.1", "not measured", "not measured"
+   "FF", "317.0", "307.7", "348.1", "38.9"
+
+The mean arrivals come from the sign-off of ``pcl_top`` at eedbb0f, with the engines timed by their
+views. There the 332 ``clk`` port registers lie within 15.2 ps of their mean at SS, against a limit
+of 50 ps. The latest sink and the skew come from the flat clock report on the extracted parasitics
+of both levels (``make checks-clock``, own checks at 81fb5d7). The latest sink is a spine register
+behind the delayed head (``key_stage_tag[1]``), and it meets the 595 ps insertion limit with only
+12.6 ps to spare at SS. The skew covers every register and SRAM clock pin of the domain, against a
+limit of 100 ps. The spine's registers arrive 16 to 19 ps after the engines' at SS and 10 to 11 ps
+after them at FF, because the top's flow estimates its own clock wires with placement parasitics
+while the check reads the sign-off extraction. The register arrival spread over the spine and the
+four engines is 39.2 ps at SS, against its 50 ps budget. Inside each engine the SRAM clock pins lead
+the registers by 27.7 ps at SS and 12.5 ps at FF.
+
+Port timing
+-----------
+
+A budget is the share of the cycle left to the chip's side of a port. For an input it is the latest
+arrival at the pin, and for an output the time that the chip needs after the pin. Both count from
+the mean clock arrival at the block's port registers. Every minimum is 0, so the chip must hold each
+input until that edge, and the block holds each output until it. The constraints assume that a
+``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 4 fF. Every output is driven
+by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, maximum and minimum
+     - Register in the block
+   * - ``key_valid``, ``key_tuple``, ``key_tag``
+     - ``clk``
+     - input 500 ps, 0
+     - key input register at the spine's foot, whose clock gate ``key_valid`` and ``key_ready``
+       enable
+   * - ``key_ready``
+     - ``clk``
+     - output 500 ps, 0
+     - sequencer
+   * - ``upd_valid``, ``upd_ctrl``, ``upd_addr``, ``upd_data``
+     - ``clk``
+     - input 400 ps, 0
+     - the sequencer's two-place command queue
+   * - ``upd_ready``
+     - ``clk``
+     - output 400 ps, 0
+     - sequencer
+   * - ``res_*``
+     - ``clk``
+     - output 450 ps, 0
+     - result output register at the spine's head
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_*``
+     - ``ring_clk``
+     - 40% of the period (4 ns), 0
+     - ring node input and output registers
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``
+     - ``clk``
+     - 30% of the period (300 ps in ``func``, 3 ns in ``shift``), 0
+     - first and last flop of a chain, and in ``shift`` also the ``ring_clk`` flops for
+       ``scan_en``
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``ring_clk``
+     - 30% of the period (3 ns), 0
+     - first and last flop of chain 17
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most one ``clk`` period to the reset pins (1 ns in ``func``, 10 ns in ``shift``), no
+       hold check
+     - two-flop reset synchroniser of each domain
+   * - ``scan_mode``
+     - static
+     - held at 0 in ``func`` and at 1 in ``shift``
+     - reset synchroniser bypass
+
+A key accepted at edge 0 gives its result at edge 20, and every key has the same latency. The bits
+``upd_addr[13:11]`` are reserved and read by no logic. In the sign-off of ``pcl_top`` at eedbb0f the
+worst setup slack of the block was +43.5 ps at SS (``upd_ctrl`` into the sequencer's command
+queue) and the worst hold slack +6.6 ps at FF (``ring_in_data`` into the ring node), with the
+engines timed by their views. Flat timing across both levels (own checks at 81fb5d7) met setup by
+53.5 ps at SS and hold by 5.0 ps at FF in both modes, and both worst paths run from the update
+inputs into the command queue.
+
+Control ring
+------------
+
+The ring is 8 bits wide on ``ring_clk``. The node repeats every byte two ``ring_clk`` cycles after
+it arrives, valid included, and answers the frames addressed to it in place, so it never stalls the
+ring. Write frames to the node must start at least 10 ``ring_clk`` cycles apart. The frames and
+registers are given in the PCL interface, section Control ring.
+
+The layout is built with the node address 0x01 (parameter ``NODE_ID``), so both placements answer to
+the same address. They must therefore sit on different rings, or one of them needs a layout built
+with another ``NODE_ID``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchroniser in
+their own domain. Both clocks must run while a reset is asserted. A reset of one domain leaves the
+other working.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 60 ns
+     - every pipeline valid bit, the valid bit of both roots in every engine, the epoch, the
+       sequencer, the counters, the core error flag, and ``CONTROL`` to 0x01. ``key_ready``,
+       ``upd_ready`` and ``res_valid`` are low while it is asserted.
+     - SRAM contents and the staging registers
+   * - ``ring_rst_n``
+     - 30 ns
+     - the ring output (``ring_out_valid`` low, ``ring_out_data`` zero), the ring-domain error
+       flags and the ring-domain register copies. The ring input is ignored.
+     - the core domain, where lookups and updates go on
+
+``key_ready`` and ``upd_ready`` rise at the third or fourth ``clk`` edge after ``rst_n`` rises. A
+frame whose first byte arrives at the third ``ring_clk`` edge after ``ring_rst_n`` rises, or later,
+is forwarded and answered. The minimum lengths are derived in the PCL specification, section Resets.
+
+Scan
+----
+
+The block has 18 chains. Chains 4e to 4e+3 lie in engine e (``u_engine0`` to ``u_engine3``), chain
+16 holds the spine's ``clk`` flops and chain 17 the ``ring_clk`` flops. Every functional flop is on
+a chain, except the four stages of the two reset synchronisers (``u_core_reset.u_sync.capture`` and
+``u_core_reset.u_sync.q`` on ``clk``, ``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q``
+on ``ring_clk``). In mode ``shift`` their output is bypassed, so what they hold reaches no logic.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 15, four in each engine
+     - ``clk``
+     - 749 each
+   * - 16, spine
+     - ``clk``
+     - 1,409
+   * - 17, ring node and crossing
+     - ``ring_clk``
+     - 115
+   * - all 18
+     -
+     - 13,508
+
+The lengths come from the scan shift of the routed netlists (``make netsim``, own checks at
+81fb5d7), in which every chain shifted intact. The kit has no scan flop with an asynchronous reset,
+so each flop with one takes its scan input through an AO22 ahead of D, selected by ``scan_en``.
+Chains 16 and 17 follow the top's clock domains and are not balanced with the engines' chains.
+
+In mode ``func`` the chip holds ``scan_mode`` and ``scan_en`` low. For test, ``scan_mode`` is held
+high, which bypasses both reset synchronisers, so ``rst_n`` and ``ring_rst_n`` reach the flops
+directly and must be held high while shifting. ``scan_en`` high shifts the chains and also enables
+every clock gate. Both clocks run at 100 MHz in mode ``shift``. Every stage of a chain inverts,
+because the kit's scan flops have only an inverted output. The equivalence checks compared the
+netlists with the RTL with ``scan_en`` at 0 only.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 and M6 straps in the spine and channels, M7 straps of 0.544
+um at a 10.8 um pitch over the whole die that join the engines' M6 supply pins, and the M8 and M9
+meshes. Each engine column has three more M7 straps near the engine's centre line, one of VDD and
+two of VSS, so that both nets reach the middle of the engine's supply pins from both sides. The M8
+straps run east to west and the M9 straps south to north, each 1.6 um wide at an 8 um pitch that
+holds one VDD and one VSS strap. A VDD strap of M7 and of M9 lies on the spine axis and
+one of M8 on the die's middle line (y = 137.160).
+
+The IR check assumes the chip's bumps above the block on two 40 um arrays. The VDD array is centred
+on the die, with pad centres at (8.048 + 40i, 17.160 + 40j), and the VSS array is offset by 20 um in
+x and in y, at (28.048 + 40i, -2.840 + 40j). Each bump lands on a 16 um pad, and 63 VDD and 64 VSS
+pads lie wholly or partly over the die. The supply enters at the points of the M9 straps under each
+pad, 525 for VDD and 480 for VSS. Both placements rely on the same pattern, so their origins should
+differ by a multiple of 40 um in x and in y. A shift of the arrays by 10 um was checked only in the
+grid-only IR run, which gave a worst drop of 1.48% before the engines' power was known.
+
+The static drop limit of 3% of the 0.7 V supply is shared between the levels, since their drops add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``pcl_engine``
+     - 0.5% (3.5 mV)
+     - VDD 0.464% (3.25 mV), VSS 0.472% (3.31 mV)
+     - ``pcl_engine`` full sign-off, 8d9a57a
+   * - ``pcl_top``
+     - 2.5% (17.5 mV)
+     - VDD 1.37% (9.58 mV at ``u_engine1``), VSS 1.83% (12.8 mV at ``u_engine3``)
+     - ``pcl_top`` full sign-off, eedbb0f
+   * - Sum
+     - 3.0% (21 mV)
+     - VDD 1.83%, VSS 2.30%, added from the two levels and not measured as one figure
+     -
+
+.. list-table:: Power at TT, workload run
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+   * - ``pcl_engine``
+     - 94.4 mW, of which 87.8 mW in its seven SRAMs
+     - ``pcl_engine`` full sign-off, 8d9a57a
+   * - ``pcl_top``, whole block
+     - 382.2 mW, of which 377.7 mW in the four engines at 94.42 mW each
+     - ``pcl_top`` full sign-off, eedbb0f
+
+The power comes from the activity of the testbench's workload run (a key every cycle with updates
+and commits at the full rate), counted from 684 to 41,142 ns at 1.0 GHz. The simulation has no cell
+delays, so glitch power is left out. The drop is static, with ideal supplies at the source points.
+
+SRAMs
+-----
+
+Each engine holds seven SRAMs: the three node banks (``fakeram_256x64``) and the four rule banks
+(``fakeram7_64x256``), 28 in the block. Their timing views are typical only, and timing uses them
+with a 10% derate, so slack on paths through them is an estimate. Their power is stated as 8 mW for
+each ``fakeram_256x64`` and 11 mW for each ``fakeram7_64x256`` at full rate, so the power and the IR
+drop above are estimates as well. DRC and LVS take the SRAMs as black boxes with their LEF pins.
+
+Hand-off
+--------
+
+The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
+manifest. It has been built once, from a working tree at 091fab5 with uncommitted changes, and the
+release run will build it again from its own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Given for
+   * - GDS
+     - each level, ``pcl_engine`` and ``pcl_top``
+   * - Netlist, with and without power pins
+     - each level
+   * - SPEF
+     - each level and corner (SS, TT, FF)
+   * - SDC
+     - each level and mode (``func``, ``shift``)
+   * - LEF
+     - each level
+   * - Liberty, carrying the clock insertion
+     - each level and corner (SS, TT, FF)
+   * - Clock arrivals, the earliest, latest and mean of each clock's registers and the reference
+       register of the Liberty view
+     - ``pcl_top``, each corner (SS, TT, FF)
+   * - Manifest
+     - every file above, with its size, checksum, corner or mode, and the commit it was built from
+
+One set of RC rules serves every corner, so the SPEF files of the three corners hold the same wire
+parasitics.
+
+The Liberty views are written without derates, so the chip must put its own on their arcs, and
+the top's views also leave out the driving cell that the constraints assume. Timed alone against
+the port budgets, the top's view reads ``ring_in`` hold at FF as -2.5 ps where flat timing gives
++6.6 ps, and its outputs read 5 to 69 ps worse than flat timing. Its reset arcs are too optimistic
+by about the insertion and must not be used. The comparison is recorded in the run record Abstract
+of pcl_top against flat timing.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit
+     - Result
+   * - ``pcl_engine`` full sign-off
+     - 8d9a57a
+     - SIGNOFF PASS, 28 passed, and frozen, antenna, rebuilt, levels, faults and record not
+       applicable
+   * - ``pcl_top`` full sign-off, engines by their views
+     - eedbb0f
+     - 28 passed, and frozen, antenna, rebuilt, faults and record not applicable. DRC found no
+       marker of rule M4.W.3 and failed only on that rule's pending row, which was then removed
+       (5b960b7).
+   * - Flat timing of both levels, extracted (``make checks-timing``)
+     - 81fb5d7
+     - setup +53.5 ps at SS, hold +5.0 ps at FF, in both modes, met
+   * - Clock report (``make checks-clock``)
+     - 81fb5d7
+     - insertion 582.4 ps and skew 65.2 ps at SS (348.1 and 38.9 ps at FF), register spread
+       39.2 ps at SS against the 50 ps budget, and SRAM lead 27.7 ps at SS against 30 ps planned,
+       all passed
+   * - Hold buffer share, SLVT share, utilization
+     - 81fb5d7
+     - 9.68% over the block (9.90% in the engine), 0.92%, and 54.9% in the engine and 89.0% in
+       the top, all passed
+   * - Scan shift and four-state reset of the routed netlists (``make netsim``)
+     - 81fb5d7
+     - 18 chains and 13,508 flops shift intact with only the four reset synchroniser stages off,
+       and no control output is unknown after reset
+   * - Hand-off (``make handoff``)
+     - 091fab5, uncommitted changes
+     - 27 files and the manifest, built once on a working tree, to be built again by the release
+       run
+   * - ``make signoff`` from a clean checkout, the clean run (record "Clean run of make signoff")
+     - 81fb5d7
+     - SIGNOFF PASS at both levels, own checks pass, 2,046 s
+
+Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
+only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208
+windows and on 191 of the top's 952, and the markers in rules that stock blocks also break were
+not judged (15,328 in 13 rules in the engine, 126,055 in 15 rules in the top). The crossings of the
+reset fan-out are listed in the sign-off configuration but not verified by it. The grid's current
+density and the alignment of the chip's bump array were not checked, and no dynamic drop was
+computed. The top's Liberty views were not timed at TT or in mode ``shift``. The kit has no antenna
+rules.
