@@ -45,6 +45,10 @@ specification, section Floorplan.
 Pins
 ----
 
+.. image:: images/pcl_engine_routed.png
+   :alt: the routed engine with its seven SRAMs and the port band on its spine-facing edge
+   :width: 520
+
 Every signal pin is a 0.024 x 0.240 um rectangle at the die edge. South and north pins are two M5
 tracks apart (0.096 um), and west pins four M4 tracks apart (0.192 um). Within a bus the bits rise
 in index with x on the south and north edges and with y on the west edge. The east edge has no pins.
@@ -77,6 +81,10 @@ ring pins at the channel between the west engines. ``clk`` is on the south edge 
 
 Clocks
 ------
+
+.. image:: images/pcl_top_clock.png
+   :alt: the top's clock trunk from the south-west corner, the tap and the four branches
+   :width: 520
 
 .. csv-table::
    :header: "Clock", "Mode ``func``", "Mode ``shift``", "Serves"
