@@ -350,8 +350,7 @@ Hand-off
 --------
 
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
-manifest. It has been built once, from a working tree at 091fab5 with uncommitted changes, and the
-release run will build it again from its own commit.
+manifest. The release run built it from a clean checkout of 1.0 (commit 6e81784).
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +419,12 @@ Checks
      - 81fb5d7
      - 18 chains and 13,508 flops shift intact with only the four reset synchroniser stages off,
        and no control output is unknown after reset
-   * - Hand-off (``make handoff``)
-     - 091fab5, uncommitted changes
-     - 27 files and the manifest, built once on a working tree, to be built again by the release
-       run
+   * - Hand-off (``make handoff``) from a clean checkout
+     - 6e81784 (1.0)
+     - 27 files and the manifest, 159,724,869 bytes
+   * - ``make signoff`` and ``signoff run --release`` at both levels from a clean checkout
+     - 6e81784 (1.0)
+     - SIGNOFF PASS at both levels, release bars passed (record "Release 1.0 runs")
    * - ``make signoff`` from a clean checkout, the clean run (record "Clean run of make signoff")
      - 81fb5d7
      - SIGNOFF PASS at both levels, own checks pass, 2,046 s
