@@ -12,6 +12,7 @@ include tools/netsim.mk
 include tools/checks.mk
 include flow/pictures.mk
 include model/model.mk
+include tools/eco.mk
 
 # reference model and generated test cases
 test-model:
@@ -48,3 +49,28 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory -k netsim checks instance-clock-report || failed=1; \
 	exit $$failed
+
+# Release 1.1
+# The strap change is a patch on a copy of the 1.0 sources, which stay as they are. The copy is
+# synchronised by content, so that a file the patch leaves alone keeps its date and the stages
+# after it keep their sums.
+ECO_WORK := $(ECO_BUILD)
+ECO_SRC := $(ECO_WORK)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_WORK)/sums/sources.sum: flow-always
+	$(call sum_of,$(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.py),)
+
+$(ECO_SRC)/stamp: $(ECO_WORK)/sums/sources.sum
+	rm -rf $(ECO_WORK)/patched && mkdir -p $(ECO_WORK)/patched
+	cp -r rtl tb $(ECO_WORK)/patched/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_WORK)/patched < $$patch || exit 1; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete --exclude stamp $(ECO_WORK)/patched/ $(ECO_SRC)/
+	rm -rf $(ECO_WORK)/patched
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/stamp
