@@ -91,7 +91,9 @@ read_parasitics
 set ::clock_tree_built 1
 set here [pwd]
 cd $root
-read_sdc $sdc
+foreach file $sdc {
+    read_sdc $file
+}
 cd $here
 set_propagated_clock [all_clocks]
 
