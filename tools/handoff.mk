@@ -1,9 +1,6 @@
 # Hand-off views of both levels, written from the routed databases into build/handoff with a
 # manifest of sizes and sums. Each view is written one corner, or one mode, to a session.
 
-HANDOFF := $(FLOW_ROOT)/build/handoff
-HANDOFF_TOP := $(HANDOFF)/pcl_top
-HANDOFF_ENGINE := $(HANDOFF)/pcl_engine
 HANDOFF_FLOW := $(FLOW_ROOT)/flow/handoff
 HANDOFF_EXTRACTION := $(FLOW_ROOT)/build/handoff-extraction
 HANDOFF_CORNERS := slow typical fast
@@ -11,15 +8,52 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEF_slow := SS
 HANDOFF_SPEF_typical := TT
 HANDOFF_SPEF_fast := FF
-TOP_ROUTED_DB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
+
+# top inputs
+# Release 1.1 is the strap ECO on the routed 1.0 top, with its constraints read after the 1.0
+# file. HANDOFF_RELEASE=1.0 takes the 1.0 top into folders of its own, and each input can be set
+# on its own.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_FOLDER ?= handoff-1.0
+HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_STAGE ?= $(TOP_FINAL)
+HANDOFF_TOP_SDC ?= $(TOP_SDC)
+HANDOFF_TOP_SIGNOFF ?= signoff/pcl_top.toml
+HANDOFF_TOP_EXTRACTION ?= $(HANDOFF_EXTRACTION)/pcl_top
+HANDOFF_TOP_GROUPS ?=
+else
+HANDOFF_FOLDER ?= handoff
+HANDOFF_TOP_DB ?= $(FLOW_ROOT)/build/pcl_top_eco/final/pcl_top.odb
+HANDOFF_TOP_STAGE ?= $(FLOW_ROOT)/build/pcl_top_eco/final
+HANDOFF_TOP_SDC ?= $(TOP_SDC) $(FLOW_ROOT)/constraints/pcl_top_eco.sdc
+HANDOFF_TOP_SIGNOFF ?= signoff/pcl_top_eco.toml
+HANDOFF_TOP_EXTRACTION ?= $(HANDOFF_EXTRACTION)/pcl_top_eco
+HANDOFF_TOP_GROUPS ?= ring_address
+endif
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_STAGE)/pcl_top.v
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_STAGE)/pcl_top.def
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_STAGE)/pcl_top.gds
+HANDOFF := $(FLOW_ROOT)/build/$(HANDOFF_FOLDER)
+HANDOFF_TOP := $(HANDOFF)/pcl_top
+HANDOFF_ENGINE := $(HANDOFF)/pcl_engine
+HANDOFF_MODEL := $(FLOW_ROOT)/build/$(subst handoff,handoff-model,$(HANDOFF_FOLDER))
+HANDOFF_TIMING := $(FLOW_ROOT)/build/$(subst handoff,handoff-timing,$(HANDOFF_FOLDER))
+
+# The abstract's hold checks are set for the SDC's driving cell, and every check of the abstract
+# takes HANDOFF_GUARD_PS. Its port slacks must lie within HANDOFF_BOUNDS below flat timing (see
+# the abstract's run record).
+HANDOFF_DRIVER := BUFx4_ASAP7_75t_R
+HANDOFF_GUARD_PS := 2
+HANDOFF_BOUNDS := input_setup=15 input_hold=3 output=70 reset=20
 
 # Each library list is asked of the top's flow once, when a recipe first needs it.
 HANDOFF_TOP_VALUE = $(filter %.lib %.lib.gz,$(shell $(TOP_ORFS) print-$(1)))
 HANDOFF_CELLS_slow = $(eval HANDOFF_CELLS_slow := $(call HANDOFF_TOP_VALUE,WC_NLDM_LIB_FILES))$(HANDOFF_CELLS_slow)
 HANDOFF_CELLS_typical = $(eval HANDOFF_CELLS_typical := $(call HANDOFF_TOP_VALUE,TC_NLDM_LIB_FILES))$(HANDOFF_CELLS_typical)
 HANDOFF_CELLS_fast = $(eval HANDOFF_CELLS_fast := $(call HANDOFF_TOP_VALUE,BC_NLDM_LIB_FILES))$(HANDOFF_CELLS_fast)
-HANDOFF_SRAM_LIBS = $(eval HANDOFF_SRAM_LIBS := $(call ENGINE_ORFS_VALUE,ADDITIONAL_LIBS))$(HANDOFF_SRAM_LIBS)
+HANDOFF_SRAM_LIBS = $(eval HANDOFF_SRAM_LIBS := $(filter %.lib,$(call ENGINE_ORFS_VALUE,ADDITIONAL_LIBS)))$(HANDOFF_SRAM_LIBS)
 
 .PHONY: handoff handoff-views handoff-always pcl_top-abstract-timing
 handoff-always:
@@ -54,64 +88,89 @@ $(HANDOFF_ENGINE)/pcl_engine_%.sdc: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_SDC) 
 
 # top extraction
 # The sign-off command's extraction of the routed top, run on its parasitics alone.
-$(HANDOFF_EXTRACTION)/pcl_top/parasitics/SS.spef: $(TOP_ROUTED_DB)
-	test -s $(TOP_FINAL)/pcl_top.def && test -s $(TOP_FINAL)/pcl_top.gds
+$(HANDOFF_TOP_EXTRACTION)/parasitics/SS.spef: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_GDS)
 	mkdir -p $(HANDOFF_EXTRACTION)
-	cd $(FLOW_ROOT) && signoff run signoff/pcl_top.toml --only parasitics --out $(HANDOFF_EXTRACTION)/pcl_top \
-		> $(HANDOFF_EXTRACTION)/pcl_top.log 2>&1 || { tail -20 $(HANDOFF_EXTRACTION)/pcl_top.log; exit 1; }
-	grep -q '^PASS  parasitics' $(HANDOFF_EXTRACTION)/pcl_top.log || { tail -20 $(HANDOFF_EXTRACTION)/pcl_top.log; exit 1; }
+	cd $(FLOW_ROOT) && signoff run -j $(FLOW_THREADS) $(HANDOFF_TOP_SIGNOFF) --only parasitics --out $(HANDOFF_TOP_EXTRACTION) \
+		> $(HANDOFF_TOP_EXTRACTION).log 2>&1 || { tail -20 $(HANDOFF_TOP_EXTRACTION).log; exit 1; }
+	grep -q '^PASS  parasitics' $(HANDOFF_TOP_EXTRACTION).log || { tail -20 $(HANDOFF_TOP_EXTRACTION).log; exit 1; }
 
-$(HANDOFF_EXTRACTION)/pcl_top/parasitics/TT.spef $(HANDOFF_EXTRACTION)/pcl_top/parasitics/FF.spef \
-$(HANDOFF_EXTRACTION)/pcl_top/layout/final.v: $(HANDOFF_EXTRACTION)/pcl_top/parasitics/SS.spef
+$(HANDOFF_TOP_EXTRACTION)/parasitics/TT.spef $(HANDOFF_TOP_EXTRACTION)/parasitics/FF.spef \
+$(HANDOFF_TOP_EXTRACTION)/layout/final.v: $(HANDOFF_TOP_EXTRACTION)/parasitics/SS.spef
 	test -s $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TOP)/pcl_top_$(corner).spef: \
-	$(HANDOFF_EXTRACTION)/pcl_top/parasitics/$(HANDOFF_SPEF_$(corner)).spef))
+	$(HANDOFF_TOP_EXTRACTION)/parasitics/$(HANDOFF_SPEF_$(corner)).spef))
 $(HANDOFF_TOP)/pcl_top_%.spef:
 	mkdir -p $(@D)
 	cp $< $@
 
-# top layout and netlists
-# The flow's final GDS already holds the four engines.
-$(HANDOFF_TOP)/pcl_top.gds: $(TOP_RESULTS)/6_final.gds
+# top layout, netlists and LEF
+# The final GDS already holds the four engines.
+$(HANDOFF_TOP)/pcl_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/pcl_top.v: $(TOP_ROUTED_DB) $(HANDOFF_FLOW)/netlists.tcl
+$(HANDOFF_TOP)/pcl_top.v: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/netlists.tcl
 	mkdir -p $(@D)
-	cd $(@D) && NETLIST_DB=$(TOP_ROUTED_DB) NETLIST_DIR=$(@D) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/netlists.tcl \
-		> $(@D)/netlists.log 2>&1 || { tail -20 $(@D)/netlists.log; rm -f $@ $(@D)/pcl_top.pg.v; exit 1; }
+	cd $(@D) && NETLIST_DB=$(HANDOFF_TOP_DB) NETLIST_DIR=$(@D) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/netlists.tcl \
+		> $(@D)/netlists.log 2>&1 || { tail -20 $(@D)/netlists.log; rm -f $@ $(@D)/pcl_top.pg.v $(@D)/pcl_top.lef; exit 1; }
 	test -s $@
 
-$(HANDOFF_TOP)/pcl_top.pg.v: $(HANDOFF_TOP)/pcl_top.v
+$(HANDOFF_TOP)/pcl_top.pg.v $(HANDOFF_TOP)/pcl_top.lef: $(HANDOFF_TOP)/pcl_top.v
 	test -s $@
+
+# The wrapper around the abstract also checks that the netlist of the database has the ports of
+# the stage's own netlist.
+$(HANDOFF_MODEL)/pcl_top_wrapper.v: $(HANDOFF_TOP)/pcl_top.v $(HANDOFF_TOP_NETLIST) $(HANDOFF_FLOW)/wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_FLOW)/wrapper.py $< $@ --ports-of $(HANDOFF_TOP_NETLIST)
 
 # top modes
 # The sign-off constraints as each mode reads them on the built tree, driving cell included.
-$(HANDOFF_TOP)/pcl_top_%.sdc: $(TOP_ROUTED_DB) $(TOP_SDC) $(HANDOFF_FLOW)/modes.tcl $(HANDOFF_TOP)/pcl_top_slow.spef \
-		$(HANDOFF_ENGINE)/pcl_engine_slow.lib
-	cd $(@D) && MODE_NAME=$* MODE_DB=$(TOP_ROUTED_DB) MODE_SDC=$(TOP_SDC) MODE_OUT=$@ \
+$(HANDOFF_TOP)/pcl_top_%.sdc: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SDC) $(HANDOFF_FLOW)/modes.tcl \
+		$(HANDOFF_TOP)/pcl_top_slow.spef $(HANDOFF_ENGINE)/pcl_engine_slow.lib
+	cd $(@D) && MODE_NAME=$* MODE_DB=$(HANDOFF_TOP_DB) MODE_SDC="$(HANDOFF_TOP_SDC)" MODE_OUT=$@ \
 		MODE_SPEF=$(HANDOFF_TOP)/pcl_top_slow.spef MODE_LIBS="$(HANDOFF_CELLS_slow) $(HANDOFF_ENGINE)/pcl_engine_slow.lib" \
 		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/modes.tcl > $(@D)/pcl_top_$*.sdc.log 2>&1 \
 		|| { tail -20 $(@D)/pcl_top_$*.sdc.log; rm -f $@; exit 1; }
 	test -s $@
 
 # top abstract
-# Timed through the engines' own views of the same corner, so the model carries the whole clock
-# insertion from the clk and ring_clk pins.
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TOP)/pcl_top_$(corner).lib: \
-	$(HANDOFF_TOP)/pcl_top_$(corner).spef $(HANDOFF_ENGINE)/pcl_engine_$(corner).lib))
-$(HANDOFF_TOP)/pcl_top_%.lib: $(TOP_ROUTED_DB) $(TOP_SDC) $(HANDOFF_FLOW)/abstract.tcl
-	mkdir -p $(@D)
-	cd $(@D) && VIEW_CORNER=$* VIEW_DB=$(TOP_ROUTED_DB) VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(@D) \
-		VIEW_SPEF=$(HANDOFF_TOP)/pcl_top_$*.spef VIEW_LIBS="$(HANDOFF_CELLS_$*) $(HANDOFF_ENGINE)/pcl_engine_$*.lib" \
-		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/abstract.tcl > $(@D)/pcl_top_$*.lib.log 2>&1 \
-		|| { tail -20 $(@D)/pcl_top_$*.lib.log; rm -f $@; exit 1; }
-	test -s $@
+# Written from both levels' netlists and the sign-off extraction, one corner a session. The
+# session also writes the reference register's arrivals, a model with ideal clocks for the reset
+# checks, and the driving cell's delay into each input's routed net.
+define handoff_abstract
+$(HANDOFF_MODEL)/pcl_top_$(1).lib: $(HANDOFF_TOP_EXTRACTION)/layout/final.v \
+		$(HANDOFF_TOP_EXTRACTION)/parasitics/$(HANDOFF_SPEF_$(1)).spef $(HANDOFF_ENGINE)/pcl_engine.v \
+		$(HANDOFF_ENGINE)/pcl_engine_$(1).spef $(HANDOFF_TOP_SDC) $(HANDOFF_FLOW)/abstract.tcl
+	mkdir -p $$(@D) $(HANDOFF_TOP)
+	cd $$(@D) && VIEW_CORNER=$(1) VIEW_SDC="$(HANDOFF_TOP_SDC)" VIEW_DIR=$(HANDOFF_TOP) VIEW_WORK=$$(@D) \
+		VIEW_TOP_NETLIST=$(HANDOFF_TOP_EXTRACTION)/layout/final.v VIEW_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
+		VIEW_TOP_SPEF=$(HANDOFF_TOP_EXTRACTION)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
+		VIEW_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(1).spef VIEW_DRIVER=$(HANDOFF_DRIVER) \
+		VIEW_LIBS="$$(HANDOFF_CELLS_$(1)) $$(HANDOFF_SRAM_LIBS)" \
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/abstract.tcl > $$(@D)/pcl_top_$(1).lib.log 2>&1 \
+		|| { tail -20 $$(@D)/pcl_top_$(1).lib.log; rm -f $$@; exit 1; }
+	test -s $$@ && test -s $$(@D)/pcl_top_$(1)_ideal.lib && test -s $(HANDOFF_TOP)/pcl_top_$(1)_clock.txt
+	grep -q '^end$$$$' $$(@D)/pcl_top_$(1)_drive.txt
 
-$(HANDOFF_TOP)/pcl_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/pcl_top_$(corner)_clock.txt): \
-		$(HANDOFF_TOP)/pcl_top_slow.lib $(HANDOFF_TOP)/pcl_top_typical.lib $(HANDOFF_TOP)/pcl_top_fast.lib
-	test -s $@
+$(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt: $(HANDOFF_MODEL)/pcl_top_$(1).lib $(HANDOFF_MODEL)/pcl_top_wrapper.v \
+		$(HANDOFF_FLOW)/pin_drive.tcl
+	cd $$(@D) && DRIVE_LIBS="$$(HANDOFF_CELLS_$(1))" DRIVE_MODEL=$$< DRIVE_WRAPPER=$(HANDOFF_MODEL)/pcl_top_wrapper.v \
+		DRIVE_CELL=$(HANDOFF_DRIVER) DRIVE_OUT=$$@ $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/pin_drive.tcl \
+		> $$(@D)/pcl_top_$(1)_lumped.log 2>&1 || { tail -20 $$(@D)/pcl_top_$(1)_lumped.log; rm -f $$@; exit 1; }
+	grep -q '^end$$$$' $$@
+
+$(HANDOFF_TOP)/pcl_top_$(1).lib: $(HANDOFF_MODEL)/pcl_top_$(1).lib $(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt \
+		$(HANDOFF_FLOW)/model_edits.py
+	$(PYTHON) $(HANDOFF_FLOW)/model_edits.py --model $$< --ideal $(HANDOFF_MODEL)/pcl_top_$(1)_ideal.lib \
+		--reset-pins rst_n ring_rst_n --routed-drive $(HANDOFF_MODEL)/pcl_top_$(1)_drive.txt \
+		--lumped-drive $(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt --guard $(HANDOFF_GUARD_PS) --out $$@
+
+$(HANDOFF_TOP)/pcl_top_$(1)_clock.txt: $(HANDOFF_MODEL)/pcl_top_$(1).lib
+	test -s $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_abstract,$(corner))))
 
 # manifest
 # Every expected file, with the corner or mode that it belongs to.
@@ -127,7 +186,8 @@ HANDOFF_FILES := \
 
 $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(word 1,$(subst =, ,$(file))))) \
 		$(HANDOFF_FLOW)/manifest.py handoff-always
-	$(PYTHON) $(HANDOFF_FLOW)/manifest.py --root $(HANDOFF) --repository $(FLOW_ROOT) --out $@ $(HANDOFF_FILES)
+	$(PYTHON) $(HANDOFF_FLOW)/manifest.py --root $(HANDOFF) --repository $(FLOW_ROOT) --release $(HANDOFF_RELEASE) \
+		--out $@ $(HANDOFF_FILES)
 
 # The sessions run one after another, whatever make's -j, so that no more than FLOW_THREADS
 # threads run.
@@ -139,34 +199,29 @@ handoff:
 # abstract timing
 # The top's own timing model in a wrapper, against its port budgets at SS and FF, beside flat
 # timing of both levels on the sign-off extraction.
-HANDOFF_TIMING := $(FLOW_ROOT)/build/handoff-timing
 HANDOFF_TIMING_CORNERS := SS FF
 HANDOFF_CORNER_SS := slow
 HANDOFF_CORNER_FF := fast
 
-$(HANDOFF_TIMING)/pcl_top_wrapper.v: $(HANDOFF_TOP)/pcl_top.v $(HANDOFF_FLOW)/wrapper.py
-	mkdir -p $(@D)
-	$(PYTHON) $(HANDOFF_FLOW)/wrapper.py $< $@
-
 define handoff_timing
-$(HANDOFF_TIMING)/flat_$(1).tsv: $(HANDOFF_EXTRACTION)/pcl_top/layout/final.v $(HANDOFF_FLOW)/port_slack.tcl \
-		$(HANDOFF_ENGINE)/pcl_engine.v
+$(HANDOFF_TIMING)/flat_$(1).tsv: $(HANDOFF_TOP_EXTRACTION)/layout/final.v $(HANDOFF_FLOW)/port_slack.tcl \
+		$(HANDOFF_ENGINE)/pcl_engine.v $(HANDOFF_TOP_SDC)
 	mkdir -p $$(@D)
 	cd $$(@D) && PORTS_SETUP=flat PORTS_OUT=$$@ PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(1))) $$(HANDOFF_SRAM_LIBS)" \
-		PORTS_TOP_NETLIST=$(HANDOFF_EXTRACTION)/pcl_top/layout/final.v PORTS_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
-		PORTS_TOP_SPEF=$(HANDOFF_EXTRACTION)/pcl_top/parasitics/$(1).spef \
-		PORTS_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(1)).spef PORTS_SDC=$(TOP_SDC) \
-		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > flat_$(1).log 2>&1 \
+		PORTS_TOP_NETLIST=$(HANDOFF_TOP_EXTRACTION)/layout/final.v PORTS_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
+		PORTS_TOP_SPEF=$(HANDOFF_TOP_EXTRACTION)/parasitics/$(1).spef \
+		PORTS_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(1)).spef PORTS_SDC="$(HANDOFF_TOP_SDC)" \
+		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > flat_$(1).log 2>&1 \
 		|| { tail -20 flat_$(1).log; rm -f $$@; exit 1; }
 	grep -q '^end$$$$' $$@
 
-# The model's ports take the slew that the SDC's driving cell gives the clk port in flat timing.
-$(HANDOFF_TIMING)/abstract_$(1).tsv: $(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib $(HANDOFF_TIMING)/pcl_top_wrapper.v \
-		$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt $(HANDOFF_FLOW)/port_slack.tcl $(HANDOFF_TIMING)/flat_$(1).tsv
+$(HANDOFF_TIMING)/abstract_$(1).tsv: $(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib $(HANDOFF_MODEL)/pcl_top_wrapper.v \
+		$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt $(HANDOFF_FLOW)/port_slack.tcl
+	mkdir -p $$(@D)
 	cd $$(@D) && PORTS_SETUP=abstract PORTS_OUT=$$@ PORTS_LIB=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib \
-		PORTS_WRAPPER=$(HANDOFF_TIMING)/pcl_top_wrapper.v PORTS_CLOCKS=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt \
-		PORTS_INPUT_SLEW=$$$$(awk -F'\t' '$$$$1 == "input_slew" {print $$$$2}' $(HANDOFF_TIMING)/flat_$(1).tsv) \
-		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > abstract_$(1).log 2>&1 \
+		PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(1)))" PORTS_DRIVER=$(HANDOFF_DRIVER) \
+		PORTS_WRAPPER=$(HANDOFF_MODEL)/pcl_top_wrapper.v PORTS_CLOCKS=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt \
+		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > abstract_$(1).log 2>&1 \
 		|| { tail -20 abstract_$(1).log; rm -f $$@; exit 1; }
 	grep -q '^end$$$$' $$@
 endef
@@ -174,7 +229,8 @@ $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(eval $(call handoff_timing,$(corner
 
 $(HANDOFF_TIMING)/comparison.txt: $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING)/flat_$(corner).tsv \
 		$(HANDOFF_TIMING)/abstract_$(corner).tsv) $(HANDOFF_FLOW)/compare_ports.py
-	$(PYTHON) $(HANDOFF_FLOW)/compare_ports.py --dir $(HANDOFF_TIMING) --corners $(HANDOFF_TIMING_CORNERS) --out $@
+	$(PYTHON) $(HANDOFF_FLOW)/compare_ports.py --dir $(HANDOFF_TIMING) --corners $(HANDOFF_TIMING_CORNERS) \
+		--release $(HANDOFF_RELEASE) --bound $(HANDOFF_BOUNDS) --out $@
 	cat $@
 
 pcl_top-abstract-timing:
