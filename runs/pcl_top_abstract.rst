@@ -1,106 +1,203 @@
 Abstract of pcl_top against flat timing
 =======================================
 
-The hand-off abstract of ``pcl_top`` is a LEF and one Liberty model a corner, written from the
-routed top with the four engines loaded as their own views of the same corner. The constraints
-are read without the driving cell, and the parasitics are the sign-off command's extraction of
-the routed top. The model carries the insertion of both clocks as clock tree arcs on its clock
-pins. Over the index of input slews (0 to 320 ps) it gives:
+The hand-off abstract of ``pcl_top`` is a LEF and one Liberty model a corner. From release 1.1
+the model is written from both levels' netlists with the sign-off command's extraction of each,
+in one session a corner, with the constraints read without the driving cell. It carries the
+insertion of both clocks as clock tree arcs, and it reaches the engines' registers as flat
+timing does. Three edits follow in the same build. The reset pins take their checks from a
+second model written with ideal clocks, each input's hold checks take the lateness of its
+lumped load for the SDC's driving cell, and every check takes a guard band of 2 ps. Beside
+each model, ``pcl_top_CORNER_clock.txt`` names the register that the port budgets count from,
+with its early and late arrival from the clock pin at each slew of the model's index (0 to
+320 ps).
 
-======== ======== ================ ================
-Corner   Pin      min tree (ps)    max tree (ps)
-======== ======== ================ ================
-SS       clk      458.9 to 490.5   543.2 to 574.7
-SS       ring_clk 498.2 to 544.1   511.6 to 557.6
-FF       clk      277.4 to 291.3   326.4 to 340.4
-FF       ring_clk 297.2 to 321.3   304.7 to 328.7
-======== ======== ================ ================
+Release 1.1 is the strap ECO on the routed 1.0 top. ``make handoff`` reads the ECO database,
+netlist, DEF and GDS, and the constraints ``pcl_top.sdc`` then ``pcl_top_eco.sdc``, with the
+extraction of ``signoff run -j 4 signoff/pcl_top_eco.toml --only parasitics``. The manifest
+gives each file its release and the commit. ``make handoff HANDOFF_RELEASE=1.0`` builds the
+same views from the 1.0 top into folders of their own, and each input can also be set alone
+(``HANDOFF_TOP_DB``, ``HANDOFF_TOP_STAGE``, ``HANDOFF_TOP_SDC``, ``HANDOFF_TOP_SIGNOFF``).
+The engine's views are copied from its own build as in 1.0, and the 1.1 copies are identical
+to the 1.0 ones.
 
-The model was timed alone against the port budgets of mode func at SS and FF. A wrapper holds one
-instance of it, the clocks are propagated, the top's 5% derates go on the model's arcs, every
-input takes the slew that the driving cell gives the clk port in flat timing (20.7 ps at SS,
-10.6 ps at FF), and every output 4 fF. Each budget counts from the arrival at the register that
-the view's own session chose as the clock's reference, late for maximum delays and early for
-minimum ones. Flat timing read both netlists and the sign-off extraction of both levels, from the
-same routed databases, with the SDC as sign-off reads it. The flat figures of the earlier session
-on record date from before the last routing of the top, so they were not used here. Its worst
-setup slack agrees (53.5 ps at SS), and its worst hold at SS (34.6 ps) was 4.6 ps better than on
-the present layout.
+Use at the chip
+---------------
+
+The model is timed as the abstract's own timing here times it, and as the chip must:
+
+- The clocks are propagated. The model's clock pins give the insertion, and its arcs hold it.
+- The top's 5% derates go on cell delays only. The delay arcs and clock tree arcs are written
+  without derates, the checks with them.
+- A port budget counts from the reference register's arrival in the clock file, read at the
+  slew that the clock pin sees, plus the clock's own arrival at the pin.
+- Every input is driven by a cell at least as strong as ``BUFx4_ASAP7_75t_R``, which is the
+  SDC's driving cell and the cell that the hold checks are set for.
+- ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency`` with no
+  hold check, as in the top's SDC. Their checks carry no clock insertion.
+
+An input driven by a weaker cell must be timed flat, or take a hold margin of its own at least
+as large as that cell's lumped-load lateness. For ``BUFx4_ASAP7_75t_R`` the lateness reaches
+12.4 ps at SS and 7.6 ps at FF (``key_tag[5]``, whose routed net holds 22.8 fF).
 
 Results
 -------
 
-Worst slack of each port group in ps. Difference is the abstract's slack less the flat slack.
+Worst slack of each port group in mode func, in ps. Flat timing read both netlists with the
+sign-off extraction of both levels and the SDC as the sign-off command reads it. The abstract's
+timing holds one instance of the model in a wrapper, with the SDC's clocks, uncertainties,
+derates, driving cell and 4 fF loads, against the same budgets. The first table is the 1.0
+database, with the 1.0 scripts (before) and the new ones (after). The flat figures are the same
+in both runs.
 
-============= ===== ======= ======= ===== ======= ======= =====
-Group         Check SS flat SS abs. Diff. FF flat FF abs. Diff.
-============= ===== ======= ======= ===== ======= ======= =====
-key_in        setup 112.9   114.7   1.8   288.2   287.3   -0.9
-key_in        hold  51.0    28.6    -22.4 9.1     9.4     0.3
-key_ready     setup 108.2   92.9    -15.3 289.0   284.0   -5.0
-key_ready     hold  216.4   182.6   -33.8 97.4    74.4    -23.0
-res           setup 121.9   106.1   -15.8 321.7   316.3   -5.4
-res           hold  107.0   74.2    -32.8 50.7    27.9    -22.8
-upd_in        setup 53.5    50.1    -3.4  293.4   287.5   -5.9
-upd_in        hold  36.2    21.5    -14.7 5.0     6.3     1.3
-upd_ready     setup 238.4   223.1   -15.3 405.3   400.2   -5.1
-upd_ready     hold  173.5   140.3   -33.2 84.4    61.2    -23.2
-ring_in       setup 5710.6  5736.1  25.5  5838.1  5848.0  9.9
-ring_in       hold  30.0    7.7     -22.3 6.6     -2.5    -9.1
-ring_out      setup 5655.0  5586.5  -68.5 5813.4  5775.4  -38.0
-ring_out      hold  191.4   140.5   -50.9 92.0    61.9    -30.1
-scan_in       setup 187.2   199.7   12.5  408.4   406.2   -2.2
-scan_in       hold  87.2    97.3    10.1  20.2    30.7    10.5
-scan_out      setup 164.9   147.8   -17.1 405.5   400.5   -5.0
-scan_out      hold  92.7    59.5    -33.2 43.7    20.8    -22.9
-scan_in[17]   setup none    6715.3  \-    none    6831.3  \-
-scan_in[17]   hold  none    41.2    \-    none    23.7    \-
-scan_out[17]  setup 6625.6  6562.7  -62.9 6801.7  6766.1  -35.6
-scan_out[17]  hold  277.0   226.3   -50.7 133.5   103.2   -30.3
-resets        setup 237.8   698.6   460.8 605.1   880.0   274.9
-============= ===== ======= ======= ===== ======= ======= =====
+============ ===== ======= ====== ====== ======= ====== ======
+Group        Check SS flat before after  FF flat before after
+============ ===== ======= ====== ====== ======= ====== ======
+key_in       setup 112.9   114.7  111.0  288.2   287.3  285.5
+key_in       hold  51.0    28.6   49.9   9.1     9.4    7.4
+key_ready    setup 108.2   92.9   82.6   289.0   284.0  273.7
+key_ready    hold  216.4   182.6  189.7  97.4    74.4   81.5
+res          setup 121.9   106.1  95.9   321.7   316.3  306.0
+res          hold  107.0   74.2   81.2   50.7    27.9   34.9
+upd_in       setup 53.5    50.1   51.7   293.4   287.5  291.4
+upd_in       hold  36.2    21.5   35.2   5.0     6.3    3.3
+upd_ready    setup 238.4   223.1  212.9  405.3   400.2  389.9
+upd_ready    hold  173.5   140.3  147.3  84.4    61.2   68.3
+ring_in      setup 5710.6  5736.1 5708.4 5838.1  5848.0 5834.5
+ring_in      hold  30.0    7.7    28.9   6.6     -2.5   5.0
+ring_out     setup 5655.0  5586.5 5592.0 5813.4  5775.4 5777.9
+ring_out     hold  191.4   140.5  133.9  92.0    61.9   59.1
+scan_in      setup 187.2   199.7  185.7  408.4   406.2  405.1
+scan_in      hold  87.2    97.3   86.1   20.2    30.7   18.6
+scan_out     setup 164.9   147.8  139.2  405.5   400.5  390.1
+scan_out     hold  92.7    59.5   66.6   43.7    20.8   27.8
+scan_in[17]  setup none    6715.3 6665.0 none    6831.3 6810.7
+scan_in[17]  hold  none    41.2   67.7   none    23.7   32.9
+scan_out[17] setup 6625.6  6562.7 6568.2 6801.7  6766.1 6768.6
+scan_out[17] hold  277.0   226.3  219.7  133.5   103.2  100.3
+resets       setup 237.8   698.6  230.0  605.1   880.0  598.5
+============ ===== ======= ====== ====== ======= ====== ======
 
-Inputs agree within 26 ps either way, and outputs read 5 to 69 ps worse on the abstract. The
-abstract reads better than flat on ring_in setup (25.5 ps at SS), scan_in (up to 12.5 ps) and the
-resets, and it shows one miss that flat timing does not: ring_in hold at FF, -2.5 ps against
-6.6 ps.
+The second table is release 1.1 on the ECO database. Range is the least and the greatest
+difference, abstract less flat, over the ports of the group.
 
-Causes
-------
+============ ===== ======= ======= ============== ======= ======= ==============
+Group        Check SS flat SS abs. SS range       FF flat FF abs. FF range
+============ ===== ======= ======= ============== ======= ======= ==============
+key_in       setup 112.9   111.0   -11.0 to -1.5  288.2   285.5   -8.5 to -1.9
+key_in       hold  51.0    49.9    -1.4 to -1.0   9.1     7.4     -1.8 to -1.6
+key_ready    setup 108.2   82.6    -25.6          289.0   273.7   -15.3
+key_ready    hold  216.4   189.7   -26.7          97.4    81.5    -15.9
+res          setup 121.9   95.9    -26.0 to -25.3 321.7   306.0   -15.7 to -15.3
+res          hold  107.0   81.2    -26.9 to -25.7 50.7    34.9    -16.1 to -15.7
+upd_in       setup 53.5    51.7    -8.1 to -1.4   293.4   291.4   -6.9 to -1.8
+upd_in       hold  36.2    35.2    -1.8 to -1.0   5.0     3.3     -2.0 to -1.6
+upd_ready    setup 238.4   212.9   -25.5          405.3   389.9   -15.4
+upd_ready    hold  173.5   147.3   -26.2          84.4    68.3    -16.1
+ring_in      setup 5681.1  5678.9  -3.7 to -1.9   5823.1  5820.4  -3.9 to -2.5
+ring_in      hold  29.9    28.8    -1.1 to -1.0   6.5     4.9     -1.7 to -1.6
+ring_out     setup 5648.4  5585.3  -63.3 to -57.0 5809.9  5777.1  -36.2 to -32.7
+ring_out     hold  192.9   135.3   -63.3 to -57.2 96.8    60.3    -36.5 to -32.9
+ring_address setup 5439.0  5437.8  -1.2           5695.2  5693.5  -1.8 to -1.7
+ring_address hold  176.7   175.6   -1.1 to -1.0   77.1    75.5    -1.6
+scan_in      setup 187.2   185.7   -3.1 to -1.4   408.4   405.1   -3.7 to -1.9
+scan_in      hold  87.2    86.1    -1.1 to -1.0   20.2    18.6    -1.7 to -1.6
+scan_out     setup 164.9   139.2   -38.5 to -24.9 405.5   390.1   -23.4 to -15.3
+scan_out     hold  92.7    66.6    -40.2 to -25.8 43.7    27.8    -23.9 to -15.8
+scan_in[17]  setup none    6665.1  \-             none    6810.7  \-
+scan_in[17]  hold  none    67.6    \-             none    32.8    \-
+scan_out[17] setup 6631.3  6568.1  -63.2          6804.7  6768.5  -36.2
+scan_out[17] hold  283.0   219.9   -63.1          136.7   100.4   -36.3
+resets       setup 237.8   230.0   -15.7 to -7.8  605.1   598.5   -8.4 to -6.6
+============ ===== ======= ======= ============== ======= ======= ==============
 
-The timing model is written without derates. Its maximum clock tree arc at SS and slew 0
-(543.19 ps) is exactly the latest register arrival of the session that wrote it (570.3 ps)
-divided by 1.05, and the engine's own view shows the same ratio (279.14 against 293.1 ps). Timed
-without derates, the abstract's clk outputs read 24 to 31 ps better than flat at SS, which is on
-the unsafe side. With the derates on the model's arcs, as the chip's constraints will put them, each
-output arc is derated as a whole, the clock part included, and no clock reconvergence credit can
-be taken back (flat timing takes back 27.3 ps on the path to res_hit at SS). That is the
-pessimism of the outputs.
+No port reads better on the abstract than flat, and every port passes, at both corners and in
+both releases. The tightest is ``upd_addr[15]`` hold at FF (flat 5.0 ps, abstract 3.3 ps). The
+eight ``ring_node_address`` pins have setup and hold checks against ``ring_clk`` in every
+corner's model, and the LEF of 1.1 has 324 pins on the 1.0 outline (336.096 by 274.32 um).
 
-The reference registers differ. Sign-off picks the register nearest the mean arrival among all
-registers, the engines' included (u_engine3/res_hit at SS), while the view's session sees the
-top's own registers only (u_sequencer.queue_entry[2] at SS). The views are also written without
-the driving cell, whose delay and slew flat timing counts into every clock arrival: the same
-ring_clk register arrives 14.9 ps earlier in the view's session at SS. The reference
-arrivals differ by up to 16.8 ps in either direction, which accounts for most of the differences
-on the inputs, both ways.
+Bound
+-----
 
-Two groups cannot be compared. The resets are bounded by set_max_delay -ignore_clock_latency,
-which removes a latency that the model has already folded into its recovery arcs, so the
-abstract's reset figures are too optimistic by about the insertion and must not be used. Case
-analysis on scan_en does not pass through the model, so the abstract also times scan_in[17],
-which mode func blocks flat.
+Each port's slack on the abstract lies between flat timing less the bound below and flat
+timing. The abstract's timing checks every port against these figures and fails on any excess.
 
-The SRAMs have a typical view only. No port path above passes through a bank, in either run, so
-no figure in the table rests on it. The engine's SS and FF views do hold the banks' arcs at their
-typical values, and, since the model is written without derates, presumably without the 10%
-derate that the engine's constraints give the banks (this was not checked apart from the global
-derate). Any figure derived from a bank arc of those views, at the top or the chip, is an
-estimate.
+=========================== ========= =====================
+Ports                       Bound, ps Seen, ps (both runs)
+=========================== ========= =====================
+inputs, hold                3         1.0 to 2.0
+inputs, setup               15        1.2 to 11.0
+outputs, setup and hold     70        15.3 to 63.3
+resets, setup               20        6.6 to 15.7
+=========================== ========= =====================
+
+The outputs' bound is the clock reconvergence credit that flat timing takes between the launch
+register and the reference register that the budgets count from. It reaches 27.3 ps on
+``res_hit`` and 64.1 ps on ``ring_out`` at SS, where both registers share the ``ring_clk``
+delay chain. A chip's capture register shares none of the top's tree, so the model gives no
+such credit. The inputs' setup bound is the lumped load, which the driving cell reaches later
+than the routed net, and which is left on setup because it can only be pessimistic there.
+
+Causes and fixes
+----------------
+
+The reference registers differed. The view's session saw the engines as macros, so its
+reference was a register of the top (``u_sequencer.queue_entry[2]`` at SS, 482.7 and 553.1 ps
+early and late) where flat timing counts the engines' registers too (``u_engine3/res_hit``,
+476.3 and 551.5 ps). Its arrivals were also taken at a clock slew of 0 without the driving cell,
+so even the same ``ring_clk`` register read 474.0 against 488.9 ps early. Written from both
+netlists, the model's session now picks flat timing's register, and the clock file gives its
+arrivals over the slews of the model. The reference then agrees within 1.0 ps (477.2 and
+551.5 ps at SS).
+
+The inputs had no driver. The wrapper gave each input the driving cell's slew but not its delay
+(5.8 ps on ``ring_in_data[3]`` at FF). With the reference, that explains the 1.0 miss on
+``ring_in`` hold at FF, which was 6.2 ps of reference and 5.8 ps of drive, less 2.9 ps from the
+arc. The abstract's timing now drives every input with the SDC's driving cell. That exposed the
+lumped load. On the model, ``key_tag[5]`` presents its 22.8 fF as one load, which delays the
+cell by 35.2 ps early at SS against 21.7 ps on the routed net, and hold read up to 12.9 ps better
+than flat. Pin loads of the gates alone were tried and read hold up to 36.8 ps worse, failing
+``key_in``, ``upd_in`` and ``ring_in`` at FF. Instead the build measures how much the driving
+cell raises each input's worst hold slack on the routed net and on the model, and adds the
+excess to that input's hold checks.
+
+The derates were not the fault. A model written with and without derates gives the same delay
+and clock tree arcs (432.68 ps for ``key_ready`` at FF, both ways) and different checks (268.82
+against 251.30 ps for ``ring_in_data[3]`` hold). With the derates on its cell delays, the
+model's launch of ``key_ready`` at SS equals flat timing's (859.8 against 859.5 ps from the
+clock pin). The rest of the outputs' difference is the reconvergence credit described above.
+
+The reset checks had the insertion taken off. On ``rst_n`` against ``clk`` at FF the propagated
+model gives 119.2 ps and the model with ideal clocks 397.1 ps, so 277.8 ps of insertion was
+missing, which ``-ignore_clock_latency`` never adds back. The reset pins now take the setup
+checks of the ideal-clock model, which are timed with a clock slew of 0 at the synchronisers and
+read 6.6 to 15.7 ps below flat.
+
+Without the guard band, hold still read up to 1.0 ps better than flat, from the clock pin's own
+lumped load and the reference read at the pin's slew. The 2 ps on every check covers it.
 
 Not run
 -------
 
-The abstract was not timed at TT or in mode shift, and the LEF was not checked against the GDS
-beyond its size and pin count (336.096 by 274.32 um, 316 pins). The chip's own use of the views
-was not tried.
+TT and mode shift were not compared. The model is written in the layout flow's mode, with
+``scan_en`` free and ``scan_mode`` low, so it times ``scan_in[17]`` in func too, where flat
+timing blocks it, and it has no arcs for the reset bypass of mode shift. Inputs driven by cells
+other than ``BUFx4_ASAP7_75t_R`` were not tried, nor was the chip's own use of the views. The
+LEF was checked for its size and pin count only. The sign-off command itself counts from a
+register of the top (``u_sequencer.command_data[61]`` at SS), since it sees the engines as
+macros. The abstract follows flat timing's register instead, and the two were not compared.
+Whether any port path passes through an SRAM, whose arcs have a typical view only, was not
+checked again.
+
+The 1.1 run read the ECO database as it stood when it was built, with the sha256 sums below. If
+that stage is rerun, ``make handoff`` and ``make pcl_top-abstract-timing`` must be run again. The manifest names
+commit 995ba16 with uncommitted changes in the tree.
+
+=========== ================================================================
+File        sha256
+=========== ================================================================
+pcl_top.odb b27976653db93a3f20165e2707a415b56a4dea18760f2c3ba0c7d5af6c210f9c
+pcl_top.def d70542519122f0e1cea84079f23a4a83c63f9784844b7fd18b8ba8e2cf37a104
+pcl_top.v   56b7ffa1c47868637bb5ebf9caac2c392d5c58b79a7373ba01f2a9ff227d53da
+pcl_top.gds 435c1b8fa999425cf87f70835826fa54e8f9768466c21dffbf9e194094eb4dc8
+=========== ================================================================

@@ -1,20 +1,39 @@
 # One corner is loaded in each session, because with several loaded the fast view takes the slow
-# clock-to-output. The constraints are read without the driving cell, which the timing model
-# would otherwise count into every arc of the clock pins.
+# clock-to-output. The model is written from both levels' netlists and the sign-off extraction,
+# so that it reaches the engines' registers as flat timing does and picks the same reference
+# register. The constraints are read without the driving cell, which the timing model would
+# otherwise count into every arc of the clock pins.
 set corner $::env(VIEW_CORNER)
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
-read_db $::env(VIEW_DB)
+read_verilog $::env(VIEW_ENGINE_NETLIST)
+read_verilog $::env(VIEW_TOP_NETLIST)
+link_design -hier pcl_top
+
+proc read_parasitics {} {
+    read_spef $::env(VIEW_TOP_SPEF)
+    foreach instance {u_engine0 u_engine1 u_engine2 u_engine3} {
+        read_spef -path $instance $::env(VIEW_ENGINE_SPEF)
+    }
+}
+read_parasitics
+
 set ::env(PCL_VIEWS) 1
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+foreach sdc $::env(VIEW_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
-# routed parasitics
-# The sign-off extraction of the routed top. The SDC's set_load comes after the parasitics on the
-# ports' nets, so the SPEF is read after the constraints.
-read_spef $::env(VIEW_SPEF)
+# The SRAMs have a typical view only, and take the engine's 10% derate.
+set banks [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $banks
+set_timing_derate -late 1.10 -cell_delay $banks
+
+# a load set after the SPEF is timed wrongly until the SPEF is read again
+read_parasitics
+
 # Drivers of nets without a load (spare outputs, ties) have no parasitics and count for nothing.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
@@ -40,12 +59,9 @@ if {[llength $missing]} {
     error "the SPEF leaves [llength $missing] loaded drivers unannotated"
 }
 
-file mkdir $::env(VIEW_DIR)
-set library $::env(VIEW_DIR)/pcl_top_$corner.lib
+file mkdir $::env(VIEW_WORK)
+set library $::env(VIEW_WORK)/pcl_top_$corner.lib
 write_timing_model -library_name pcl_top_$corner -cell_name pcl_top $library
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pcl_top.lef
-}
 
 # The chip balances its clocks against the insertion that the model gives each clock pin, so a
 # model without a clock tree arc for either clock is refused.
@@ -60,28 +76,52 @@ foreach clock {clk ring_clk} {
     }
 }
 
-# clock insertion and port reference
-# For each clock, the register that the port budgets count from and its early and late arrival,
-# with the mean over every register of the top. The abstract's own timing puts the budgets on
-# these arrivals.
-set insertion [open $::env(VIEW_DIR)/pcl_top_${corner}_clock.txt w]
-puts $insertion [join {clock registers early_min late_max mean reference reference_early reference_late} "\t"]
+# port reference
+# The register that the port budgets count from, as the SDC picks it from every register of both
+# levels, with its early and late arrival from the clock pin over the slews of the model's index.
+set reference [open $::env(VIEW_DIR)/pcl_top_${corner}_clock.txt w]
+puts $reference [join {clock reference slew early late} "\t"]
 foreach clock {clk ring_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
-            continue
-        }
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
+    set pin [lindex [at_mean_arrival $clock] end]
+    foreach slew {0 5 10 20 40 80 160 320} {
+        set_input_transition $slew [get_ports $clock]
+        puts $reference [join [list $clock [get_full_name $pin] $slew \
+            [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]]] "\t"]
     }
-    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
-    puts $insertion [join [list $clock [llength $early] \
-        [format %.1f [tcl::mathfunc::min {*}$early]] [format %.1f [tcl::mathfunc::max {*}$late]] [format %.1f $mean] \
-        [get_full_name $reference] [format %.1f [get_property $reference arrival_min_rise]] \
-        [format %.1f [get_property $reference arrival_max_rise]]] "\t"]
+    set_input_transition 0 [get_ports $clock]
 }
-puts $insertion end
-close $insertion
+puts $reference end
+close $reference
+
+# reset checks
+# The resets are bounded by set_max_delay -ignore_clock_latency, but the model takes the clock
+# insertion off every check. A second model with ideal clocks gives their checks without it.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name pcl_top_$corner -cell_name pcl_top $::env(VIEW_WORK)/pcl_top_${corner}_ideal.lib
+set_propagated_clock [all_clocks]
+
+# driver effect on hold
+# How much the SDC's driving cell raises each input's worst hold slack, rising and falling, on
+# the routed net. Timed on the model, the same cell drives the pin's whole capacitance as one
+# load, which raises hold slack further and would flatter it.
+proc hold_slacks {port} {
+    lmap edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1 -sort_by_slack]
+        expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}
+    }
+}
+set inputs [all_inputs -no_clocks]
+foreach port $inputs {
+    set ideal($port) [hold_slacks $port]
+}
+set_driving_cell -lib_cell $::env(VIEW_DRIVER) -pin Y $inputs
+set drive [open $::env(VIEW_WORK)/pcl_top_${corner}_drive.txt w]
+puts $drive [join {port rise fall} "\t"]
+foreach port $inputs {
+    set gains [lmap before $ideal($port) after [hold_slacks $port] {
+        expr {$before eq "none" || $after eq "none" ? "none" : [format %.3f [expr {$after - $before}]]}
+    }]
+    puts $drive [join [list [get_full_name $port] {*}$gains] "\t"]
+}
+puts $drive end
+close $drive

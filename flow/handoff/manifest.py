@@ -1,4 +1,4 @@
-"""Write the hand-off manifest: every expected file with its size, sum, corner or mode, and commit.
+"""Write the hand-off manifest: every expected file with its size, sum, corner or mode, release and commit.
 
 Each argument is PATH=TAG, with PATH under --root and TAG the corner or mode ('-' for neither).
 A missing or empty file, or any other file in the folder, fails the manifest.
@@ -29,6 +29,7 @@ def digest(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", required=True)
 parser.add_argument("--repository", required=True)
+parser.add_argument("--release", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
@@ -70,11 +71,11 @@ for path in sorted(expected):
     full = os.path.join(args.root, path)
     size = os.path.getsize(full)
     total += size
-    rows.append([path, str(size), digest(full), expected[path], commit])
+    rows.append([path, str(size), digest(full), expected[path], args.release, commit])
 
 with open(args.out + ".new", "w") as out:
-    out.write("\t".join(["file", "bytes", "sha256", "corner_or_mode", "commit"]) + "\n")
+    out.write("\t".join(["file", "bytes", "sha256", "corner_or_mode", "release", "commit"]) + "\n")
     for row in rows:
         out.write("\t".join(row) + "\n")
 os.replace(args.out + ".new", args.out)
-print(f"manifest: {len(rows)} files, {total} bytes, commit {commit}")
+print(f"manifest: release {args.release}, {len(rows)} files, {total} bytes, commit {commit}")

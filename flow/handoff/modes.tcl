@@ -7,6 +7,8 @@ read_db $::env(MODE_DB)
 read_spef $::env(MODE_SPEF)
 set ::env(SIGNOFF_MODE) $::env(MODE_NAME)
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach sdc $::env(MODE_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(MODE_OUT)

@@ -29,3 +29,4 @@ if {!$used} {
 
 write_verilog -include_pwr_gnd $::env(NETLIST_DIR)/pcl_top.pg.v
 write_verilog -remove_cells $physical $::env(NETLIST_DIR)/pcl_top.v
+write_abstract_lef -bloat_occupied_layers $::env(NETLIST_DIR)/pcl_top.lef

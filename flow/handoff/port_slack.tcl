@@ -1,14 +1,14 @@
-# Worst setup and hold slack of each port group of pcl_top in mode func, either flat (both
-# netlists with the sign-off extraction) or on the top's own timing model in a wrapper.
+# Worst setup and hold slack of every port of pcl_top in mode func, either flat (both netlists
+# with the sign-off extraction) or on the top's own timing model in a wrapper.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set out $::env(PORTS_OUT)
 file mkdir [file dirname $out]
+foreach library $::env(PORTS_LIBS) {
+    read_liberty $library
+}
 
 if {$::env(PORTS_SETUP) eq "flat"} {
-    foreach library $::env(PORTS_LIBS) {
-        read_liberty $library
-    }
     read_verilog $::env(PORTS_ENGINE_NETLIST)
     read_verilog $::env(PORTS_TOP_NETLIST)
     link_design -hier pcl_top
@@ -20,7 +20,9 @@ if {$::env(PORTS_SETUP) eq "flat"} {
         }
     }
     read_parasitics
-    read_sdc $::env(PORTS_SDC)
+    foreach sdc $::env(PORTS_SDC) {
+        read_sdc $sdc
+    }
     set_propagated_clock [all_clocks]
 
     # The SRAMs have a typical view only, and take the engine's 10% derate.
@@ -34,7 +36,8 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     # Flat, the budgets count from a register inside the engines as well as the top's own.
     foreach clock {clk ring_clk} {
         set pin [lindex [at_mean_arrival $clock] end]
-        set reference($clock) [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+        set reference($clock) [list [get_full_name $pin] [get_property $pin arrival_min_rise] \
+            [get_property $pin arrival_max_rise]]
     }
     set slew [get_property [get_ports clk] slew_max_rise]
 } else {
@@ -42,51 +45,73 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     read_verilog $::env(PORTS_WRAPPER)
     link_design pcl_top_wrapper
 
-    # The budgets count from the arrival at the reference register that the abstract's session
-    # recorded for each clock: late for the max delays, early for the min.
-    set slew $::env(PORTS_INPUT_SLEW)
-    set clocks [open $::env(PORTS_CLOCKS)]
-    foreach line [split [read $clocks] \n] {
-        set fields [split $line \t]
-        if {[llength $fields] == 8 && [lindex $fields 0] ne "clock"} {
-            lassign $fields clock registers early late mean pin reference_early reference_late
-            set arrival($clock,min) $reference_early
-            set arrival($clock,max) $reference_late
-            set reference($clock) [list $pin $reference_early $reference_late]
-        }
-    }
-    close $clocks
-    foreach clock {clk ring_clk} {
-        if {![info exists arrival($clock,max)]} {
-            error "$::env(PORTS_CLOCKS) has no reference arrival for $clock"
-        }
-    }
-
     create_clock -name clk -period 1000 [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     foreach clock {clk ring_clk} {
         set_clock_uncertainty -setup 30 [get_clocks $clock]
         set_clock_uncertainty -hold 8 [get_clocks $clock]
     }
-    # With an ideal clock the model takes its insertion off every clock arc, so the clocks are
-    # propagated as the chip will have them. The model is written without derates, so the top's
-    # own derates go on its arcs here, as the chip's constraints would put them.
+
+    # The model holds its clock insertion inside every arc, so the clocks stay propagated. Its
+    # delay arcs and clock tree are written without derates and its checks with them, so the
+    # top's derates go on cell delays alone, as the chip's constraints put them.
     set_propagated_clock [all_clocks]
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
-    set_input_transition $slew [all_inputs]
+    set_driving_cell -lib_cell $::env(PORTS_DRIVER) -pin Y [all_inputs]
     set_load 4 [all_outputs]
 
+    # port reference
+    # Each clock's reference register, early and late from the model's clock pin over the
+    # model's slews. The budgets count from its arrival at the slew that the pin sees here.
+    set clocks [open $::env(PORTS_CLOCKS)]
+    foreach line [split [read $clocks] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] == 5 && [lindex $fields 0] ne "clock"} {
+            lassign $fields clock pin table_slew early late
+            set register($clock) $pin
+            lappend arrivals($clock) [list $table_slew $early $late]
+        }
+    }
+    close $clocks
+    foreach clock {clk ring_clk} {
+        if {![info exists arrivals($clock)]} {
+            error "$::env(PORTS_CLOCKS) has no reference arrival for $clock"
+        }
+        set pin [get_pins u_top/$clock]
+        set pin_slew [get_property $pin slew_max_rise]
+        set rows [lsort -real -index 0 $arrivals($clock)]
+        if {$pin_slew > [lindex $rows end 0]} {
+            error "slew $pin_slew at $clock lies beyond the reference table"
+        }
+        set below [lindex $rows 0]
+        foreach row [lrange $rows 1 end] {
+            if {[lindex $row 0] >= $pin_slew} {
+                break
+            }
+            set below $row
+        }
+        set share [expr {($pin_slew - [lindex $below 0]) / ([lindex $row 0] - [lindex $below 0])}]
+        foreach {side column} {early 1 late 2} {
+            set latency($clock,$side) [expr {[lindex $below $column] + $share * ([lindex $row $column] - [lindex $below $column])}]
+        }
+        set reference($clock) [list $register($clock) \
+            [expr {$latency($clock,early) + [get_property $pin arrival_min_rise]}] \
+            [expr {$latency($clock,late) + [get_property $pin arrival_max_rise]}]]
+    }
+    set slew [get_property [get_ports clk] slew_max_rise]
+
     proc budget {direction clock max ports} {
-        upvar #0 arrival arrival
-        set cmd set_${direction}_delay
+        upvar #0 latency latency
+        set ports [get_ports $ports]
+        set pin [get_pins u_top/$clock]
         if {$direction eq "input"} {
-            $cmd -clock $clock -max [expr {$max + $arrival($clock,max)}] [get_ports $ports]
-            $cmd -clock $clock -min $arrival($clock,min) [get_ports $ports]
+            set_input_delay -clock $clock -reference_pin $pin -max [expr {$max + $latency($clock,late)}] $ports
+            set_input_delay -clock $clock -reference_pin $pin -min $latency($clock,early) $ports
         } else {
-            $cmd -clock $clock -max [expr {$max - $arrival($clock,min)}] [get_ports $ports]
-            $cmd -clock $clock -min [expr {-$arrival($clock,max)}] [get_ports $ports]
+            set_output_delay -clock $clock -reference_pin $pin -max [expr {$max - $latency($clock,early)}] $ports
+            set_output_delay -clock $clock -reference_pin $pin -min [expr {-$latency($clock,late)}] $ports
         }
     }
     budget input clk 500 {key_valid key_tuple* key_tag*}
@@ -104,6 +129,9 @@ if {$::env(PORTS_SETUP) eq "flat"} {
         scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
     budget input ring_clk 3000 {scan_in[17]}
     budget output ring_clk 3000 {scan_out[17]}
+    if {[llength [get_ports -quiet ring_node_address*]]} {
+        budget input ring_clk 4000 ring_node_address*
+    }
 
     # resets, bounded to one core period as in the SDC
     set_input_delay -clock clk 0 [get_ports rst_n]
@@ -113,39 +141,64 @@ if {$::env(PORTS_SETUP) eq "flat"} {
 }
 
 # port groups
+# A group that PORTS_REQUIRED names must match ports. Any other group without ports is left
+# out of the table.
 set groups {
-    key_in      from {key_valid key_tuple* key_tag*}
-    key_ready   to   key_ready
-    res         to   res_*
-    upd_in      from {upd_valid upd_data* upd_addr* upd_ctrl*}
-    upd_ready   to   upd_ready
-    ring_in     from {ring_in_valid ring_in_data*}
-    ring_out    to   {ring_out_valid ring_out_data*}
-    scan_in     from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                      scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-                      scan_in[14] scan_in[15] scan_in[16]}
-    scan_out    to   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-                      scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
-                      scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
+    key_in        from {key_valid key_tuple* key_tag*}
+    key_ready     to   key_ready
+    res           to   res_*
+    upd_in        from {upd_valid upd_data* upd_addr* upd_ctrl*}
+    upd_ready     to   upd_ready
+    ring_in       from {ring_in_valid ring_in_data*}
+    ring_out      to   {ring_out_valid ring_out_data*}
+    ring_address  from ring_node_address*
+    scan_in       from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+                        scan_in[14] scan_in[15] scan_in[16]}
+    scan_out      to   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                        scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                        scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
     ring_scan_in  from {scan_in[17]}
     ring_scan_out to   {scan_out[17]}
-    resets      from {rst_n ring_rst_n}
+    resets        from {rst_n ring_rst_n}
+}
+set required {}
+if {[info exists ::env(PORTS_REQUIRED)]} {
+    set required $::env(PORTS_REQUIRED)
 }
 
 set table [open $out w]
 puts $table [join {group check slack port} "\t"]
-foreach {group side ports} $groups {
-    foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -$side [get_ports $ports] -path_delay $delay -group_path_count 1 -sort_by_slack]
-        if {![llength $ends]} {
-            puts $table [join [list $group $check none -] "\t"]
-            continue
+foreach {group side patterns} $groups {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} {
+        if {$group in $required} {
+            error "group $group matches no port"
         }
-        set worst [lindex $ends 0]
-        set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
-        puts $table [join [list $group $check [format %.1f [get_property $worst slack]] \
-            [get_full_name [get_property $worst $point]]] "\t"]
-        report_checks -$side [get_ports $ports] -path_delay $delay -format full_clock_expanded -digits 1
+        puts "group $group matches no port, left out"
+        continue
+    }
+    set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $ends]} {
+            set worst [lindex $ends 0]
+            puts $table [join [list $group $check [format %.1f [get_property $worst slack]] \
+                [get_full_name [get_property $worst $point]]] "\t"]
+            report_checks -$side $ports -path_delay $delay -format full_clock_expanded -digits 1
+        } else {
+            puts $table [join [list $group $check none -] "\t"]
+        }
+
+        # each port of the group
+        foreach port $ports {
+            set ends [find_timing_paths -$side $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+            set value none
+            if {[llength $ends]} {
+                set value [format %.1f [get_property [lindex $ends 0] slack]]
+            }
+            puts $table [join [list port [get_full_name $port] $check $value $group $side] "\t"]
+        }
     }
 }
 foreach clock {clk ring_clk} {
