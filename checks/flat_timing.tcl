@@ -49,7 +49,7 @@ set out [setting FLAT_OUT]
 set corner [setting FLAT_CORNER]
 set mode [setting SIGNOFF_MODE]
 set clock_name [setting FLAT_CLOCK]
-foreach path [concat $libraries [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc]] {
+foreach path [concat $libraries [list $top_netlist $engine_netlist $top_spef $engine_spef] $sdc] {
     if {![file readable $path]} {
         error "missing input $path"
     }
