@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, and each
 failing case below was worked through the plan step by step. Findings 1 to 8 came from the first
 review and changed the plan before any design work. Findings 9 to 11 came from a second reading of
-the plan and the requirements, and were checked against the design as it was being built. The
+the plan and the requirements, and were checked against the design as it was being built.
+Findings 12 to 18 came from the first full pass to GDS. Findings 19 to 22 came from the review of
+the plan for release 1.1, the ring node address straps, by a reviewer who had no part in it. The
 last column names the test or run that covers each finding, and its state.
 
 .. list-table::
@@ -150,3 +152,38 @@ last column names the test or run that covers each finding, and its state.
        stages stay off (specification, Resets).
      - scan shift through every chain of the routed netlists; the floorplan and scan check of
        CI holds the engine's count off the chains at 0
+   * - 19
+     - A bench with two ``pcl_top`` instances breaks the sign-off rule that the design stands once,
+       as ``dut``, so bench, gate simulation, coverage, mutants and the power window of the ECO's
+       configuration would fail, and two full classifiers would take the runs near the 40 s bar.
+     - high
+     - ``pcl_top`` stays the only ``dut``. A behavioural second node with another address follows
+       it on the ring, and the strap cases take the two runs that the limit of twelve leaves. Two
+       ``pcl_top`` instances on one ring are an own simulation outside sign-off.
+     - bench runs ``two_nodes`` (straps 0x00, 0x01, 0xFF and another) and ``no_node`` of the ECO's
+       configuration; ``make eco-ring-pair``; ``make eco-compare-mutants``
+   * - 20
+     - The new port needs an input delay. In the 1.0 constraints it would match nothing in the 1.0
+       rebuild and in CI's early run, and left out it makes the strap an asynchronous input into
+       ``addressed``, which fails the crossings and constrained checks.
+     - high
+     - The ECO's constraints are a file of their own, read after the 1.0 file in each mode of the
+       ECO's configuration and of its hand-off views.
+     - sdc, constrained and crossings checks of the ECO's sign-off; 1.0's sign-off and CI unchanged
+   * - 21
+     - The four-state bench connects ports by name and would leave the strap floating, so
+       ``addressed`` and then ``upd_ready`` go unknown at gate level. Editing the 1.0 benches
+       instead breaks the 1.0 build, whose ``pcl_top`` has no such port.
+     - medium
+     - The patch in ``eco/`` covers every testbench that instantiates ``pcl_top`` (main, four-state
+       and scan shift), each driving the strap. The 1.0 benches stay as they are.
+     - four-state check and scan shift on the ECO's netlists (``make netsim-eco``)
+   * - 22
+     - The frozen check's keep list did not freeze the pins. Placing the new pins with the 1.0
+       west-edge query re-centres the ring row, moving ``ring_clk`` and every ring pin by
+       0.768 um while the frozen check still passes, which breaks the chip's ring wiring.
+     - medium
+     - The 1.0 pins' shapes and order are frozen, with the new pins excepted by name. The ECO
+       script places the new pins on free tracks inside the channel band at the ring pins'
+       pitch, and their places are in PCL integration, section Pins.
+     - frozen check of the ECO's sign-off (pins and pin order kept)

@@ -161,6 +161,11 @@ Top-level ports
      - 1
      - async
      - ring reset, active low
+   * - ``ring_node_address``
+     - in
+     - 8
+     - static, timed on ``ring_clk``
+     - ring node address, tied by the chip (release 1.1)
    * - ``ring_in_valid``
      - in
      - 1
@@ -444,7 +449,7 @@ addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
      - Sent by the master
      - Leaves the node, when addressed
    * - 0
-     - node address; this node answers to 0x01 (parameter ``NODE_ID``)
+     - node address; the node answers when it equals ``ring_node_address``
      - unchanged
    * - 1
      - bits 7:6 operation (0 read, 1 write, 2 and 3 reserved), bits 5:0 register
@@ -455,6 +460,14 @@ addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
    * - 3
      - zero
      - status: 0x01 answered, 0x03 busy, 0x05 error
+
+The node compares byte 0 with ``ring_node_address`` at the ``ring_clk`` edge that takes byte 0,
+and every value from 0x00 to 0xFF is a valid address. The address is static. The chip ties each
+bit high or low, and the value may change only while ``ring_rst_n`` is asserted. A change at any
+other time takes effect at the first byte 0 taken after it, so that a frame is compared with one
+value only and is either answered whole or passed unchanged. A change that misses the input's
+setup or hold window at that edge decides that one frame either way. Release 1.0 had no such port
+and answered to the fixed address 0x01 (parameter ``NODE_ID``).
 
 The node decides at the edge that sends byte 3, so a frame of fewer than four bytes is forwarded
 and has no effect. Where several outcomes apply, the first of this list is given:

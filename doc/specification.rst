@@ -176,7 +176,12 @@ Ring node
 
 The control ring is 8 bits wide and runs on ``ring_clk``. The node repeats every byte two
 ``ring_clk`` cycles after it arrives and answers frames addressed to it in place, so it never
-stalls the ring. Reads are served from ring-domain copies of the core's status and counts, which
+stalls the ring. The chip places ``pcl_top`` twice on one ring, one placement for each
+classifier, from one layout, so the node's address comes from the strap input
+``ring_node_address``, which the chip ties differently at each placement. The first byte of each
+frame is compared with the strap into the one register ``addressed``, which then decides both the
+read data in byte 2 and the status in byte 3. Release 1.0 compared with the constant 0x01 and had
+no strap, so two placements on one ring both answered the same frames. Reads are served from ring-domain copies of the core's status and counts, which
 the core refreshes through a request and acknowledge handshake. Writes reach the core through a
 second four-phase handshake with two-flop synchronisers on the request and the acknowledge.
 
@@ -461,6 +466,60 @@ RTL freeze
 The RTL is frozen at commit 13c4739. Later RTL changes need a reason from a report, a review or
 a failing test.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ring node address straps (section Ring node) as a functional ECO on the
+routed top of release 1.0. The RTL, constraints, testbenches and scripts of 1.0 are not edited,
+so ``make`` still rebuilds and signs off the 1.0 database. The RTL and test changes are the
+patches in ``eco/``, which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/``. The
+strap constraints are a file of their own, read after the 1.0 file in every mode. The engine is
+not changed, and its 1.0 sign-off and views stand.
+
+The ECO script edits the routed, filled 1.0 top and finds every object by query. It places the
+eight pins on free M4 tracks of the west edge above the ring row, at the ring pins' pitch. It finds
+the constant compare as the largest part of the ``addressed`` register's input cone that reads
+only ``in_data``, and checks that the part is true for the one value 0x01. It replaces that part
+by an XOR of each ``in_data`` register output with its strap bit, joined by an AND4 and an AND5
+that drive the old root net, and removes the old cells that are left without a load. Each strap
+gets a buffer beside its pin and a repeater halfway to the compare, as the ring inputs have, since
+the compare sits at the spine about 163 um from the pins. The new cells take the places of fill
+cells beside the ring node and the pins, with every 1.0 cell locked, and only the nets whose pins
+changed are routed again before the gaps are refilled.
+
+The ECO's own targets bound what the change may touch. They follow from the logic above.
+
+.. list-table:: ECO bounds
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added
+     - 26
+     - for each of the 8 bits a pin buffer, a repeater and an XOR (24), and the AND4 and AND5
+   * - Cells removed
+     - 2
+     - the AND5 and AND4 of the constant compare; the inverter of ``in_data[0]`` also drives other
+       logic and stays
+   * - Cells resized, cells moved
+     - 0
+     - no 1.0 cell is touched; fill cells are not counted
+   * - Nets rerouted
+     - 50
+     - 33 new nets (8 at the pins, 8 after the pin buffers, 8 after the repeaters, 8 matches and
+       the AND4's output), 10 changed nets (the 8 ``in_data`` outputs that gain an XOR, the
+       inverter's output that loses the AND5, and the root net with its new driver), the removed
+       net between the old AND4 and AND5, and up to 6 untouched neighbours that the router may
+       move
+
+The frozen check of the ECO's sign-off compares the final layout with the rebuilt 1.0 routed
+top. It keeps the outline, the clock tree, the place of every start cell, the 1.0 pins' shapes and
+their order on each edge, and the supply layers M8, V8 and M9. The eight strap pins and the two
+removed cells are excepted by name. The check does not count fill cells, and an exception that
+matches no change fails it, so the fill cells that the new cells displace are listed in the ECO
+report instead (18 in the ECO run of this release).
+
 Sizes
 -----
 
@@ -499,7 +558,7 @@ same rules for ``RULES_PER_BUCKET`` of 3, 4 and 5. Its command streams are the t
 ``tests/cases``. The update ordering is checked by the Murphi models described above.
 
 The top-level testbench drives ``pcl_top`` through its ports and checks every result against a
-shadow of the table and a linear search. Its nine runs are described with it in ``tb/``.
+shadow of the table and a linear search. Its ten runs are described with it in ``tb/``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -525,6 +584,31 @@ shadow of the table and a linear search. Its nine runs are described with it in 
    * - ``resets`` (two seeds)
      - both resets together and apart from a random start, each followed by an access in the
        first cycle after it ends
+   * - ``reserved``
+     - update commands with the reserved bits ``upd_addr[13:11]`` set, which change nothing
 
 Every run checks that each key's latency is 20 cycles. ``make xcheck`` runs a short four-state
 simulation in which no control output may be unknown after reset.
+
+The bench of release 1.1 is the same bench with the patch in ``eco/``. It drives
+``ring_node_address``, and a behavioural second ring node with another address follows ``dut`` on
+the ring, as the other placement does on the chip. The ten runs above keep the strap at 0x01 and
+give the same results as in 1.0, and two runs are added.
+
+.. list-table:: Bench runs of release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``two_nodes``
+     - frames to both nodes, reads and writes interleaved, with the strap at 0x00, 0x01, 0xFF and
+       another value, changed only while ``ring_rst_n`` is asserted; each frame is answered by its
+       node alone and passes the other unchanged
+   * - ``no_node``
+     - frames to addresses that neither node has, one bit away from either included, which come
+       back unchanged and leave the core's state as it was
+
+``make eco-ring-pair`` places two ``pcl_top`` instances with different straps on one ring, as the
+chip does, outside the sign-off bench. ``make eco-compare-mutants`` builds the bench with each of
+nine hand-written mutants of the address compare and requires one of the two new runs to fail
+for each.
