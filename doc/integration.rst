@@ -8,10 +8,18 @@ is a complete classifier with its own ports, clocks, resets, ring node, scan cha
 and the two placements are independent. The function, the ports and the command formats are
 given in the PCL specification and the PCL interface.
 
+These notes describe release 1.1, in which the ring node's address comes from the strap pins
+``ring_node_address``, so that both placements can sit on one ring. Release 1.1 is a functional
+ECO on the routed top of release 1.0. The engine, the outline, the clock tree, the supply mesh and
+every 1.0 pin are unchanged, and the figures of 1.0 hold for 1.1 except where a 1.1 figure is
+given.
+
 Figures are taken from the runs named beside them. These are the full sign-off runs of
 ``pcl_engine`` at commit 8d9a57a and of ``pcl_top`` at eedbb0f, with the engines timed by their
 views, and the project's own checks (flat timing, clock reports, scan shift and the cell shares),
-which ran at 81fb5d7 on the outputs of those two runs.
+which ran at 81fb5d7 on the outputs of those two runs. The 1.1 figures come from the sign-off of
+the ECO's configuration and the own checks on the ECO database (run record "ECO of release 1.1",
+sources at 380c278).
 
 Outline
 -------
@@ -75,9 +83,16 @@ The places below are pin centres from the final DEF of the routed top, as signed
    "west", "M4", "``ring_in_data``, ``ring_in_valid``", "9", "y = 140.940 to 142.476"
    "west", "M4", "``ring_out_data``, ``ring_out_valid``", "9", "y = 142.668 to 144.204"
    "west", "M4", "``ring_rst_n``", "1", "y = 144.396"
+   "west", "M4", "``ring_node_address[3:0]``", "4", "y = 144.588 to 145.164"
+   "west", "M4", "``ring_node_address[7:4]``", "4", "y = 145.548 to 146.124"
 
 The key, update, reset and scan pins sit at the spine's foot, the result pins at its head, and the
 ring pins at the channel between the west engines. ``clk`` is on the south edge at the west corner.
+
+The eight ``ring_node_address`` pins are new in release 1.1. They continue the ring row upwards at
+its pitch, above ``ring_rst_n``, and leave out the track at y = 145.356, where the wire of
+``ring_out_data[1]`` leaves the edge. Every pin of release 1.0 keeps its shape, place and order.
+The channel between the west engines runs from y = 137.184 to 147.936.
 
 Clocks
 ------
@@ -170,6 +185,10 @@ by a register.
      - ``ring_clk``
      - 40% of the period (4 ns), 0
      - ring node input and output registers
+   * - ``ring_node_address``
+     - ``ring_clk``
+     - input 40% of the period (4 ns), 0; tied in use
+     - the ring node's ``addressed`` register
    * - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``
      - ``clk``
      - 30% of the period (300 ps in ``func``, 3 ns in ``shift``), 0
@@ -195,7 +214,9 @@ worst setup slack of the block was +43.5 ps at SS (``upd_ctrl`` into the sequenc
 queue) and the worst hold slack +6.6 ps at FF (``ring_in_data`` into the ring node), with the
 engines timed by their views. Flat timing across both levels (own checks at 81fb5d7) met setup by
 53.5 ps at SS and hold by 5.0 ps at FF in both modes, and both worst paths run from the update
-inputs into the command queue.
+inputs into the command queue. In release 1.1 the same checks give the same worst slacks, but for
+hold in the top's sign-off at FF (+6.5 ps on the same path), and the strap inputs have at least
+5,430 ps of setup at SS and 78.8 ps of hold at FF.
 
 Control ring
 ------------
@@ -205,9 +226,18 @@ it arrives, valid included, and answers the frames addressed to it in place, so 
 ring. Write frames to the node must start at least 10 ``ring_clk`` cycles apart. The frames and
 registers are given in the PCL interface, section Control ring.
 
-The layout is built with the node address 0x01 (parameter ``NODE_ID``), so both placements answer to
-the same address. They must therefore sit on different rings, or one of them needs a layout built
-with another ``NODE_ID``.
+Both placements sit on one ring and take one layout. Each node answers the frames whose first
+byte equals its ``ring_node_address``, which the chip ties to a different value at each placement,
+for example 0x01 at the first classifier and 0x02 at the second. The ring master's frames pass the
+first placement and then the second, each adding two ``ring_clk`` cycles, and a frame to either
+node returns to the master after both. Frames to an address that neither placement has come back
+unchanged. The strap may change only while ``ring_rst_n`` is asserted (PCL interface, Control
+ring). Each strap pin drives only the input of one buffer beside the pin, so a tie cell of the
+chip's (``TIEHIx1_ASAP7_75t_R`` or ``TIELOx1_ASAP7_75t_R``) near each pin serves.
+
+Release 1.0 had no strap and answered to the fixed address 0x01 (parameter ``NODE_ID``), so both
+placements answered the same frames and had to sit on different rings. That restriction is gone in
+release 1.1.
 
 Resets
 ------
@@ -350,7 +380,10 @@ Hand-off
 --------
 
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
-manifest. The release run built it from a clean checkout of 1.0 (commit 6e81784).
+manifest, which names release 1.1 and the commit of each file. The top's views come from the ECO
+database with the constraints of both files, and the engine's views are those of release 1.0,
+copied unchanged. ``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 views into
+``build/handoff-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -369,21 +402,38 @@ manifest. The release run built it from a clean checkout of 1.0 (commit 6e81784)
      - each level
    * - Liberty, carrying the clock insertion
      - each level and corner (SS, TT, FF)
-   * - Clock arrivals, the earliest, latest and mean of each clock's registers and the reference
-       register of the Liberty view
+   * - Clock arrivals of the reference register that the port budgets count from, at each slew
+       of the Liberty view's index, with the earliest, latest and mean of each clock's registers
      - ``pcl_top``, each corner (SS, TT, FF)
    * - Manifest
-     - every file above, with its size, checksum, corner or mode, and the commit it was built from
+     - every file above, with its size, checksum, corner or mode, release and commit
 
 One set of RC rules serves every corner, so the SPEF files of the three corners hold the same wire
-parasitics.
+parasitics. The top's LEF has 324 pins, the eight strap pins included, and every corner's Liberty
+view has setup and hold checks for them against ``ring_clk``.
 
-The Liberty views are written without derates, so the chip must put its own on their arcs, and
-the top's views also leave out the driving cell that the constraints assume. Timed alone against
-the port budgets, the top's view reads ``ring_in`` hold at FF as -2.5 ps where flat timing gives
-+6.6 ps, and its outputs read 5 to 69 ps worse than flat timing. Its reset arcs are too optimistic
-by about the insertion and must not be used. The comparison is recorded in the run record Abstract
-of pcl_top against flat timing.
+The top's Liberty view is written from the netlists and the sign-off extraction of both levels,
+so it reaches the engines' registers as flat timing does. The chip must time it as follows:
+
+- Clocks are propagated. The view's clock pins carry the insertion.
+- The 5% derates go on cell delays only. The view's delay and clock tree arcs are written without
+  derates, and its checks with them.
+- A port budget counts from the reference register's arrival in ``pcl_top_CORNER_clock.txt``, read
+  at the slew that the clock pin sees, plus the clock's own arrival at the pin.
+- Every input is driven by a cell at least as strong as ``BUFx4_ASAP7_75t_R``, for which the hold
+  checks are set. An input with a weaker driver must be timed flat, or take its own hold margin
+  of at least that cell's lateness into the lumped pin load (12.4 ps at SS for
+  ``BUFx4_ASAP7_75t_R`` on ``key_tag[5]``).
+- ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency`` with no hold
+  check. Their checks in the view carry no clock insertion.
+
+Timed so against the port budgets in mode ``func`` at SS and FF, every port of the view passes
+wherever flat timing passes, and reads no better than flat timing. Each port's slack lies below
+the flat slack by at most 3 ps for input hold, 15 ps for input setup, 20 ps for the resets and
+70 ps for outputs. The outputs' margin is the clock reconvergence credit that flat timing takes
+between the launching register and the reference register, which a chip register does not share.
+The view was not timed at TT or in mode ``shift``. The comparison and its causes are recorded in
+the run record Abstract of pcl_top against flat timing.
 
 Checks
 ------
@@ -428,6 +478,18 @@ Checks
    * - ``make signoff`` from a clean checkout, the clean run (record "Clean run of make signoff")
      - 81fb5d7
      - SIGNOFF PASS at both levels, own checks pass, 2,046 s
+   * - ``pcl_top_eco`` full sign-off of the 1.1 ECO on the rebuilt 1.0 top
+     - 380c278 (1.1)
+     - SIGNOFF PASS, 30 passed; frozen 9 of 9 with 26 cells added, 2 removed, 0 moved and 45 nets
+       rerouted (record "ECO of release 1.1")
+   * - Own checks on the ECO database (``make checks-eco netsim-eco``)
+     - 380c278 (1.1)
+     - flat setup +53.5 ps at SS and hold +5.0 ps at FF in both modes; insertion, skew, spread,
+       hold buffers, SLVT and utilization as for 1.0; scan shift through 18 chains and no unknown
+       output, all passed
+   * - Two ``pcl_top`` on one ring, compare mutants (``make eco-ring-pair eco-compare-mutants``)
+     - 380c278 (1.1)
+     - 66 frames each answered by its node alone; 9 of 9 mutants of the address compare caught
 
 Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
 only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208
