@@ -89,6 +89,10 @@ The places below are pin centres from the final DEF of the routed top, as signed
 The key, update, reset and scan pins sit at the spine's foot, the result pins at its head, and the
 ring pins at the channel between the west engines. ``clk`` is on the south edge at the west corner.
 
+.. image:: images/pcl_top_eco_straps.png
+   :alt: the eight strap nets of release 1.1 highlighted along the channel between the west engines
+   :width: 620
+
 The eight ``ring_node_address`` pins are new in release 1.1. They continue the ring row upwards at
 its pitch, above ``ring_rst_n``, and leave out the track at y = 145.356, where the wire of
 ``ring_out_data[1]`` leaves the edge. Every pin of release 1.0 keeps its shape, place and order.
