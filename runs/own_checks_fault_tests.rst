@@ -305,3 +305,35 @@ Commands, from the project root, with the sessions copied to ``$F/timing``::
     $R --sessions $F/parse --corners SS FF --report $F/parse.txt
     cp -r $F/timing $F/noclk; sed -i '/^u_engine3\tclk\t/d' $F/noclk/func_FF/instance_clock.tsv
     $R --sessions $F/noclk --corners SS FF --report $F/noclk.txt
+
+Checks of release 1.1
+---------------------
+
+Each new check was run once on a bad input, and failed, before it was used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - GDS check of the ECO (``flow/pcl_top_eco/gds_check.py``)
+     - the engine's GDS given as the merged top, against the 1.0 top's GDS
+     - ``FAULT AO331x1_ASAP7_75t_SL differs from the reference`` and more, exit 1
+   * - Flat timing with a list of constraint files (``make checks-eco``)
+     - the two files checked as one path, before the script checked each
+     - ``CANNOT RUN: ... the timing session ended with status 1 (Error: missing input
+       .../pcl_top.sdc .../pcl_top_eco.sdc)``, then ``FAIL`` in every target that reads it
+   * - Compare mutants (``make eco-compare-mutants``)
+     - a list with the compare line unchanged and one with its operands swapped
+     - "the mutant changes nothing" and "survived", then ``FAIL``, exit 1
+   * - Ring pair (``make eco-ring-pair``)
+     - the second top's strap set to 0x03 in a copy of the bench
+     - 31 failed frames and ``RING PAIR FAIL``
+   * - Abstract bounds (``flow/handoff/compare_ports.py``)
+     - the input hold bound cut from 3 ps to 0.5 ps, on the 1.1 comparison
+     - ``abstract conservative and within the bound on every port: no``, 474 faults, exit 1
+
+The unchanged inputs passed: the GDS check on the ECO's merged GDS, the flat timing sessions
+with each file checked, the nine mutants all caught with the unchanged bench passing both runs,
+the ring pair with 66 frames, and the bounds as set in ``tools/handoff.mk``.
