@@ -378,7 +378,9 @@ stays stable 50 ps plus the 8 ps hold uncertainty after the mean edge. That cove
 clocked up to 50 ps after the engine's registers. The budgets are met in flat timing with
 extracted parasitics across both levels, with the engine placed in both orientations. The top
 budgets of the requirements (key 500 ps, update 400 ps, result 450 ps, ring 40% of its period)
-count from the mean clock arrival at the port registers in the same way.
+count from the mean clock arrival at the port registers in the same way. The straps of release
+1.1 take the ring inputs' budget, although the chip ties them, so that they are timed like any
+ring input and need no exception.
 
 The engine carries the hold margin of every path across its boundary. It is hardened once and
 placed in both orientations, so its one abstract must hold whichever side of the spine it sits
