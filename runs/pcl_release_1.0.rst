@@ -1,7 +1,7 @@
 Release 1.0 runs
 ================
 
-Release 1.0 is commit 6e81784, tagged ``v1.0``. On a fresh clone of that commit, with ``build/``
+Release 1.0 is commit 6e81784. On a fresh clone of that commit, with ``build/``
 linked to an empty folder, ``make signoff`` ran once, then ``make handoff``, then
 ``signoff run signoff/LEVEL.toml --release`` on each level with its own ``--out``. The runs started
 at 19:06 UTC and ended at 20:06 UTC on 2026-12-23.
