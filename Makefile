@@ -45,7 +45,7 @@ ci:
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory pcl_engine-views pcl_top-finish || failed=1; \
-	$(MAKE) --no-print-directory eco-sources pcl_top_eco-finish || failed=1; \
+	$(MAKE) --no-print-directory eco-sources pcl_top_eco-synth pcl_top_eco-finish || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
 	done; \
