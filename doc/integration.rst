@@ -494,6 +494,11 @@ Checks
    * - Two ``pcl_top`` on one ring, compare mutants (``make eco-ring-pair eco-compare-mutants``)
      - 380c278 (1.1)
      - 66 frames each answered by its node alone; 9 of 9 mutants of the address compare caught
+   * - ``make signoff``, ``make handoff`` and ``signoff run --release`` on ``pcl_engine``,
+       ``pcl_top`` and ``pcl_top_eco`` from a clean checkout
+     - 91e0e1a (1.1)
+     - SIGNOFF PASS on all three, own checks pass on both top databases, release bars passed,
+       27 hand-off files and the manifest, 159,963,490 bytes (record "Release 1.1 runs")
 
 Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
 only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208
