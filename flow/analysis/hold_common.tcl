@@ -1,0 +1,166 @@
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc is_port_name {name} {
+    expr {[string first / $name] < 0}
+}
+
+proc master_of {pin} {
+    get_property [get_cells -of_objects $pin] ref_name
+}
+
+proc clock_pin_of {pin} {
+    set cell [get_cells -of_objects $pin]
+    foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $candidate is_clock]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+# mid arrival, as the mean-arrival reference counts it
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc clock_net_of {pin} {
+    get_full_name [get_nets -of_objects $pin]
+}
+
+# worst hold path at every endpoint
+proc dump_endpoints {path args} {
+    set out [open $path w]
+    puts $out [join {endpoint master start start_master slack start_clock end_clock} "\t"]
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint {*}$args] {
+        set endpoint [get_property $end endpoint]
+        set start [get_full_name [get_property $end startpoint]]
+        set start_clock -
+        set start_master port
+        if {![is_port_name $start]} {
+            set start_clock [format %.2f [mid_arrival [get_property $end startpoint]]]
+            set start_master [master_of [get_property $end startpoint]]
+        }
+        set end_clock -
+        set end_master port
+        if {![is_port_name [get_full_name $endpoint]]} {
+            set end_master [master_of $endpoint]
+            set capture [clock_pin_of $endpoint]
+            if {$capture ne ""} {
+                set end_clock [format %.2f [mid_arrival $capture]]
+            }
+        }
+        puts $out [join [list [get_full_name $endpoint] $end_master $start $start_master \
+            [format %.2f [get_property $end slack]] $start_clock $end_clock] "\t"]
+    }
+    close $out
+}
+
+proc is_repeater {cell} {
+    regexp {^(BUF|HB)} [get_property $cell ref_name]
+}
+
+proc output_of {cell} {
+    lindex [get_pins -of_objects $cell -filter "direction == output"] 0
+}
+
+# sink pins behind a hold buffer, through further buffers and delay cells
+proc hold_sinks {cell} {
+    set sinks {}
+    set queue [list $cell]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set net [get_nets -quiet -of_objects [output_of $current]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set loader [get_cells -of_objects $load]
+            set name [get_full_name $loader]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            if {[is_repeater $loader]} {
+                lappend queue $loader
+            } else {
+                lappend sinks $load
+            }
+        }
+        foreach load [get_ports -quiet -of_objects $net -filter "direction == output"] {
+            lappend sinks $load
+        }
+    }
+    return $sinks
+}
+
+# hold buffers and the protected sinks, each with the worst hold path through it
+proc dump_hold_buffers {path pattern} {
+    set out [open $path w]
+    puts $out [join {buffer master sink sink_master endpoint end_master start slack start_clock end_clock} "\t"]
+    foreach cell [get_cells -quiet hold*] {
+        set name [get_full_name $cell]
+        if {![regexp $pattern [lindex [split $name /] end]]} {
+            continue
+        }
+        foreach sink [hold_sinks $cell] {
+            set sink_name [get_full_name $sink]
+            set sink_master port
+            if {![is_port_name $sink_name] || [llength [split $sink_name /]] > 1} {
+                catch {set sink_master [master_of $sink]}
+            }
+            set ends [find_timing_paths -through $sink -path_delay min -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} {
+                puts $out [join [list $name [get_property $cell ref_name] $sink_name $sink_master - - - - - -] "\t"]
+                continue
+            }
+            set end [lindex $ends 0]
+            set endpoint [get_property $end endpoint]
+            set start [get_full_name [get_property $end startpoint]]
+            set start_clock -
+            if {![is_port_name $start]} {
+                set start_clock [format %.2f [mid_arrival [get_property $end startpoint]]]
+            }
+            set end_clock -
+            set end_master port
+            if {![is_port_name [get_full_name $endpoint]]} {
+                set end_master [master_of $endpoint]
+                set capture [clock_pin_of $endpoint]
+                if {$capture ne ""} {
+                    set end_clock [format %.2f [mid_arrival $capture]]
+                }
+            }
+            puts $out [join [list $name [get_property $cell ref_name] $sink_name $sink_master \
+                [get_full_name $endpoint] $end_master $start [format %.2f [get_property $end slack]] \
+                $start_clock $end_clock] "\t"]
+        }
+    }
+    close $out
+}
+
+# clock pins of every register and bank, with the net that clocks them
+proc dump_clock_pins {path} {
+    set out [open $path w]
+    puts $out [join {pin master net driver early late} "\t"]
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver -
+        set net_name -
+        if {$net ne ""} {
+            set net_name [get_full_name $net]
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers]} {
+                set driver [get_full_name [lindex $drivers 0]]
+            }
+        }
+        puts $out [join [list [get_full_name $pin] [master_of $pin] $net_name $driver \
+            [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]]] "\t"]
+    }
+    close $out
+}
