@@ -145,6 +145,103 @@ rst_n 14 ps, and an output minimum of -13 ps on res_* in place of -50 ps. The sc
 and read by top ports, not registers, so their budgets stay with the top's own input and output
 delays.
 
+Top estimate against extraction
+-------------------------------
+
+The top's own repair times each engine as a macro with the engine's Liberty view, so the same
+measurement was made on the top alone. The database is the 1.0 top (``pcl_top/results``
+``6_final.odb``), which is the layout that the sign-off top extraction was made from; the 1.1 top
+differs from it by the small ECO. The engines are the fast views that the top flow reads
+(``pcl_top/views/pcl_engine_fast.lib``), with the FF cell libraries, and the top SDC is read in
+its flow mode (scan_en free). The placement estimate uses the platform RC with clock wires on M5,
+as in the tree stage, and the SDC is read on a first estimate so that the port budgets take their
+reference register as the tree-stage hook does. The global-route estimate follows a global route
+rerun in the session (M2 to M7, clocks from M4). The extraction session reads the SPEF, the SDC
+and the SPEF again. Every timed net is annotated: the 19 drivers without parasitics are
+``upd_addr[11]`` to ``upd_addr[13]``, which have no loads, and 16 tie cells. ::
+
+    make -f tools/analysis.mk ANALYSIS_ROOT=/work/release11 \
+        ANALYSIS_TOP_ODB=$B/pcl_top/results/asap7/pcl_top/base/6_final.odb \
+        ANALYSIS_TOP_ODB_SPEF=$B/signoff/pcl_top/parasitics/FF.spef \
+        ANALYSIS_TOP_ODB_SDC=/work/release11/constraints/pcl_top.sdc \
+        ANALYSIS_TOP_ENGINE_LIB=$B/pcl_top/views/pcl_engine_fast.lib \
+        ANALYSIS_OUT=/var/cache/pcl-analysis/release11 analysis-top-estimate
+
+The logs, the endpoint files and ``tables.rst`` are in ``/var/cache/pcl-analysis/release11/top``.
+Each endpoint is compared through its worst hold path. Register-to-register paths are split into
+scan hops (into SI, or through A2 of a ``*_scan_mux``) and functional paths. Input port paths
+start at a top port (scan_en alone gives 1,292 of them). Engine pin paths start at or end on an
+engine pin (138 from, 764 into). The table gives estimate slack minus extracted slack in ps, so a
+positive figure means the estimate was optimistic.
+
+============  ===========  ================  =====  ====  =====  ====  ======
+Estimate      Endpoints    Extracted slack   Count  Max   99.9%  99%   Median
+============  ===========  ================  =====  ====  =====  ====  ======
+placement     scan hop     all               1471   13.2  10.0   4.5   0.4
+placement     scan hop     under 30 ps       1182   10.0  4.8    3.6   0.4
+placement     functional   all               1187   12.2  12.2   11.9  1.1
+placement     functional   under 30 ps       235    7.9   7.9    7.1   1.8
+placement     input port   all               1584   39.9  36.9   31.0  21.0
+placement     input port   under 30 ps       139    39.9  39.9   36.9  4.6
+placement     engine pin   all               902    36.9  36.9   23.9  -10.9
+placement     engine pin   under 30 ps       0      ..    ..     ..    ..
+global route  scan hop     all               1471   11.2  10.9   8.4   0.4
+global route  scan hop     under 30 ps       1182   10.9  10.0   8.4   0.5
+global route  functional   all               1187   13.4  13.1   12.6  1.0
+global route  functional   under 30 ps       235    6.2   6.2    5.1   1.3
+global route  input port   all               1584   27.4  21.8   19.4  6.0
+global route  input port   under 30 ps       139    27.4  27.4   15.2  4.0
+global route  engine pin   all               902    32.3  32.3   24.8  0.9
+global route  engine pin   under 30 ps       0      ..    ..     ..    ..
+============  ===========  ================  =====  ====  =====  ====  ======
+
+The worst extracted hold is +6.62 ps at ``u_ring_node.in_data[3]$_DFF_P_/D`` from
+``ring_in_data[3]``, against +14.56 ps (placement) and +15.08 ps (global route) estimated for the
+worst endpoints. The engine pin paths end at +49.1 ps or more, and the 59 register paths to
+output ports at +44.1 ps or more, so neither class has an endpoint under 30 ps.
+
+Data input paths by the distance that the flow's far-input rule measures (port to the endpoint's
+cell), in ps. scan_en reaches its pins through a buffer tree and none of its paths end under
+30 ps (worst +50.8 ps), although the estimates are up to 33.4 ps (placement) and 21.8 ps (global
+route) optimistic on them.
+
+==============  =====  ===========  =====================  ========================  ===================  =========
+Distance (um)   Paths  Under 30 ps  Placement max, < 30    Global route max, < 30    Global route median  Worst
+==============  =====  ===========  =====================  ========================  ===================  =========
+0 to 25         6      0            ..                     ..                        0.0                  +32.9
+25 to 50        153    74           9.1                    9.9                       -0.4                 +20.1
+50 to 100       110    48           19.7                   11.5                      3.9                  +17.4
+100 to 150      22     8            15.9                   6.8                       0.8                  +19.4
+over 150        21     9            39.9                   27.4                      4.6                  +6.6
+==============  =====  ===========  =====================  ========================  ===================  =========
+
+The error does not grow evenly with length. A least-squares line through the 312 data input
+paths rises 1.5 ps per 100 um at global route (4.8 ps at placement), and up to 150 um the global
+route optimism stays within 11.5 ps. The excess sits on the ring inputs, whose registers lie 163
+to 168 um from their ports: ``ring_in_data[3]`` is 27.4 ps optimistic at global route and
+35.7 ps at placement. At global route the clock arrives about 22 ps later than extracted at the
+reference register and 21 to 26 ps later at the capture registers (medians), so the two largely
+cancel, because the port budgets follow the mean arrival.
+
+A top margin of 11 ps covers the largest optimism on endpoints that end under 30 ps, outside the
+port paths longer than 50 um (10.0 ps at placement and 10.9 ps at global route, both on scan
+hops; 9.9 ps on the nearer ports), against the 15 ps in 1.1. The engine pin paths do not set it:
+none ends under 30 ps, although the estimates are up to 36.9 ps optimistic on them.
+
+The long port paths still need their own rule at this margin. The far-input rule runs after the
+global route with that estimate, and the largest optimism it must cover on ports over 50 um that
+end under 30 ps is 27.4 ps, so its margin should be 28 ps in place of 20 ps. With 20 ps,
+``ring_in_data[3]`` was left alone at an estimate of +34.0 ps and ended at +6.6 ps. The placement
+estimate is up to 39.9 ps optimistic on the same paths, so the tree-stage repair cannot be relied
+on for them. Because the optimism between 50 and 150 um stays at 11.5 ps or less, the rule could
+instead start at 150 um if the general margin were 12 ps.
+
+Not measured for the top: SS and TT, the func and shift modes, and the tree-stage and
+global-route databases themselves (both estimates were taken on the final netlist). The session
+times one fast scene, where the flow times slow and fast together, so the flow's reference
+register can differ. The 1.1 ECO top and the flat timing of the engines behind these paths were
+not part of this comparison, and neither margin was tried in a flow run.
+
 Not measured
 ------------
 

@@ -164,3 +164,68 @@ proc dump_clock_pins {path} {
     }
     close $out
 }
+
+# centre of a pin or port in microns
+proc pin_centre {name} {
+    set block [ord::get_db_block]
+    if {[is_port_name $name]} {
+        set box [[$block findBTerm $name] getBBox]
+    } else {
+        set box [[$block findITerm $name] getBBox]
+    }
+    set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+# port to the endpoint's cell origin, the distance that the flow's far-input rule measures
+proc port_distance {port pin} {
+    set block [ord::get_db_block]
+    lassign [pin_centre $port] x0 y0
+    lassign [[[$block findITerm $pin] getInst] getLocation] x1 y1
+    set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    expr {abs($x1 / $micron - $x0) + abs($y1 / $micron - $y0)}
+}
+
+# worst hold path at every endpoint, with the arrival at its start and end, whether it passes a scan
+# input, the port distance and the sum of the driver-to-load distances along the path
+proc dump_top_endpoints {path} {
+    set out [open $path w]
+    puts $out [join {endpoint master start start_master slack launch arrival scan distance length} "\t"]
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set start [get_full_name [get_property $end startpoint]]
+        set start_master port
+        if {![is_port_name $start]} {
+            set start_master [master_of [get_property $end startpoint]]
+        }
+        set end_master port
+        if {![is_port_name $endpoint]} {
+            set end_master [master_of [get_property $end endpoint]]
+        }
+        set points [get_property $end points]
+        set pins [lmap point $points {get_full_name [get_property $point pin]}]
+        set scan [expr {[string match */SI $endpoint] || [lsearch -glob $pins *_scan_mux/A2] >= 0}]
+        set length 0.0
+        foreach from [lrange $pins 0 end-1] to [lrange $pins 1 end] {
+            if {$from eq $to} {
+                continue
+            }
+            if {![is_port_name $from] && ![is_port_name $to]
+                    && [file dirname $from] eq [file dirname $to]} {
+                continue
+            }
+            lassign [pin_centre $from] x0 y0
+            lassign [pin_centre $to] x1 y1
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set distance -
+        if {[is_port_name $start] && ![is_port_name $endpoint]} {
+            set distance [format %.1f [port_distance $start $endpoint]]
+        }
+        puts $out [join [list $endpoint $end_master $start $start_master [format %.2f [get_property $end slack]] \
+            [format %.2f [get_property [lindex $points 0] arrival]] [format %.2f [get_property [lindex $points end] arrival]] \
+            $scan $distance [format %.1f $length]] "\t"]
+    }
+    close $out
+}
