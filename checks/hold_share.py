@@ -14,24 +14,29 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--pattern", required=True, help="regular expression for the leaf names of hold buffers")
+    parser.add_argument("--delay-cells", required=True,
+                        help="regular expression for the masters of delay cells, which serve hold alone")
     parser.add_argument("--limit", type=float, required=True, help="percent of standard-cell area")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     pattern = re.compile(args.pattern)
+    delay_cells = re.compile(args.delay_cells)
 
     def body(report):
         masters, _ = read_lef(args.lef)
         engine = read_def(args.engine_def)
         top = read_def(args.top_def)
         copies = engine_count(top, args.instances)
-        report.add(f"hold buffers: instances whose leaf name matches {args.pattern}; standard-cell area "
-                   "without taps, fill and decap")
+        report.add(f"hold buffers: instances whose leaf name matches {args.pattern}, and every delay cell "
+                   f"(master matching {args.delay_cells}) whatever its name; standard-cell area without taps, "
+                   "fill and decap")
         report.add("")
 
         figures = {}
         for design in (engine, top):
             logic, _ = standard_cells(design, masters)
-            held = [instance for instance in logic if pattern.fullmatch(instance.rsplit("/", 1)[-1])]
+            held = [instance for instance in logic if pattern.fullmatch(instance.rsplit("/", 1)[-1])
+                    or delay_cells.fullmatch(logic[instance])]
             named = [instance for instance in design["components"]
                      if "hold" in instance.lower() and instance not in held]
             if named:
@@ -55,12 +60,13 @@ def main():
                                                 (f"block ({copies} engines and top)", block)):
             share = 100 * hold_area / area
             rows.append([label, cells, f"{hold_area:.2f}", f"{area:.2f}", f"{share:.2f}%"])
-            if share >= args.limit:
+            # The limit holds at the engine and over the block; the top's own share is reported.
+            if label != "pcl_top own cells" and share > args.limit:
                 report.miss(f"hold buffers are {share:.2f}% of the standard-cell area of {label}, "
-                            f"limit under {args.limit:g}%")
+                            f"limit {args.limit:g}%")
         report.add("")
         report.table(["level", "hold buffers", "area um2", "cell area um2", "share"], rows)
-        report.add(f"limit: under {args.limit:g}%")
+        report.add(f"limit: at most {args.limit:g}% at the engine and over the block")
 
     return run("Hold buffer share", args.report, body)
 

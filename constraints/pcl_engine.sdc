@@ -42,16 +42,19 @@ set_load 4 [all_outputs]
 
 # spine interface
 # Budgets count from the mean clock arrival at the engine's registers, and are derived in the
-# specification, section Engine port budgets, for the engine placed R0 and MY. The output hold
-# budget keeps each result bit stable until 50 ps after the mean edge, for a merge register
-# clocked later than the engine's registers.
+# specification, section Engine port budgets, for the engine placed R0 and MY. The minimum
+# delays are the earliest clock arrival, against that mean, of the spine registers that launch
+# into each group or capture from it, as flat timing at FF measured it over the four instances
+# (the specification's section Hold margins and port minimum delays).
 set outside [at_mean_arrival clk]
 set spine_input 550
 set spine_output 450
 set_input_delay {*}$outside -max $spine_input [get_ports {key_* upd_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {key_* upd_* rst_n}]
+set_input_delay {*}$outside -min 10 [get_ports key_*]
+set_input_delay {*}$outside -min 0 [get_ports upd_*]
+set_input_delay {*}$outside -min 14 [get_ports rst_n]
 set_output_delay {*}$outside -max $spine_output [get_ports res_*]
-set_output_delay {*}$outside -min -50 [get_ports res_*]
+set_output_delay {*}$outside -min -13 [get_ports res_*]
 
 # scan interface
 # Scan ports take 30% of the period in every mode.

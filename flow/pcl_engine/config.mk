@@ -50,7 +50,12 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PCL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Mean register clock arrival at the slow corner that the tree is padded to at its root, as this
+# stage's estimate gave it in 1.1 (reports/clock_arrivals.txt).
+export PCL_CLOCK_MEAN_SLOW = 336.5
+# The hold margin covers the largest optimism of the repair's estimate against extraction at FF
+# (specification, section Hold margins and port minimum delays).
+export HOLD_SLACK_MARGIN = 12
 
 # The pins are placed by the footprint script, which later steps must still see.
 export KEEP_VARS = 1

@@ -132,11 +132,27 @@ puts $report [format "ring_clk delay: %d buffers" $ring_chain]
 close $report
 write_clock_report $::env(REPORTS_DIR)/4_clock_trunk.txt $engine_pins $spine_registers $ring_registers
 
+# scan chains 16 and 17 by clock leaf, now that the leaves are known
+source $::env(DESIGN_DIR)/../common/scan_leaves.tcl
+scan_leaves {16 17} 0 $::env(REPORTS_DIR)/4_scan_leaves.txt
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(TOP_CLOCK_SDC)
 estimate_parasitics -placement
 
+# one delay cell on each scan hop that misses, then the general repair with the repair's settings
+# for hold, which the global route stage reads as well
+source $::env(DESIGN_DIR)/../common/hold_cells.tcl
+set report [open $::env(REPORTS_DIR)/4_hold_cells.txt w]
+hold_scan_cells $::env(HOLD_SLACK_MARGIN) $report
+close $report
+foreach inst [$block getInsts] {
+    if {[string match hold_scan* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+source $::env(PCL_REPAIR_PARTS)
 repair_timing_helper
 detailed_placement
 global_connect

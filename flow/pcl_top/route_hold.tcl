@@ -1,9 +1,9 @@
 # hold of far inputs
-# The global route's estimate counts a long input wire slower than extraction does (12 ps on the
-# 130 um ring inputs), so a path from a port to a register more than 50 um away is held to a
-# margin of 20 ps by hold cells ahead of the register.
+# The global route's estimate counts a long input wire slower than extraction does (up to 27.4 ps
+# on the ring inputs, 165 um from their ports), so a path from a port to a register more than
+# 50 um away is held to a margin of 28 ps by hold cells ahead of the register.
 set far 50.0
-set margin 20.0
+set margin 28.0
 set hold_cell HB1xp67_ASAP7_75t_R
 
 proc port_distance {port pin} {
