@@ -36,14 +36,17 @@ CHECKS_SKEW_PS := 100
 CHECKS_SPREAD_BUDGET_PS := 50
 CHECKS_LEAD_BUDGET_PS := 30
 CHECKS_LEAD_CORNER := SS
-CHECKS_HOLD_PERCENT := 10
-CHECKS_HOLD_NAMES := hold[0-9]+
+CHECKS_ENGINE_INSERTION_PS := 319.0
+CHECKS_ENGINE_PIN_SLEW_PS := 76.5
+CHECKS_HOLD_PERCENT := 5
+CHECKS_HOLD_NAMES := hold.*
+CHECKS_DELAY_CELLS := HB[0-9]xp67_ASAP7_75t_(L|R|SL)
 CHECKS_SLVT_PERCENT := 32
 CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
 
-.PHONY: checks checks-always checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
+.PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
 	instance-clock-report
 checks-always:
 
@@ -93,11 +96,19 @@ instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$
 		--report $(CHECKS_BUILD)/instance_clock_report.txt
 	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_REPORT_COPY)
 
+# the engine's latest insertion at SS from its clock pin, before the top is built, at the pin slew
+# under which 1.1's engine gave its 314.0 ps
+checks-engine-insertion:
+	$(PYTHON) $(CHECKS_ROOT)/checks/engine_insertion.py \
+		--table $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine_slow_clock.txt \
+		--slew $(CHECKS_ENGINE_PIN_SLEW_PS) --limit $(CHECKS_ENGINE_INSERTION_PS) \
+		--report $(CHECKS_BUILD)/engine_insertion.txt
+
 # cell shares and utilization from the routed DEF of each level
 checks-hold-buffers:
 	$(PYTHON) $(CHECKS_ROOT)/checks/hold_share.py --engine-def $(CHECKS_ENGINE)/layout/final.def \
 		--top-def $(CHECKS_TOP)/layout/final.def --lef $(CHECKS_LEFS) --instances $(CHECKS_INSTANCES) \
-		--pattern '$(CHECKS_HOLD_NAMES)' --limit $(CHECKS_HOLD_PERCENT) --report $(CHECKS_BUILD)/hold_share.txt
+		--pattern '$(CHECKS_HOLD_NAMES)' --delay-cells '$(CHECKS_DELAY_CELLS)' --limit $(CHECKS_HOLD_PERCENT) --report $(CHECKS_BUILD)/hold_share.txt
 
 checks-slvt:
 	$(PYTHON) $(CHECKS_ROOT)/checks/slvt_share.py --engine-def $(CHECKS_ENGINE)/layout/final.def \
@@ -111,6 +122,6 @@ checks-utilization:
 		--report $(CHECKS_BUILD)/utilization.txt
 
 # every check, one at a time, each run even when an earlier one fails
-CHECKS_TARGETS := checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+CHECKS_TARGETS := checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
 checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)

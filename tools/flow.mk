@@ -18,14 +18,17 @@ TOP_SDC := $(FLOW_ROOT)/constraints/pcl_top.sdc
 TOP_RTL = $(filter-out %/pcl_node_bank.sv %/pcl_rule_bank.sv,$(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has
-# no scan twin, and no register may be SLVT.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+# no scan twin, and no register may be SLVT. The weak cells are barred by family, so that the
+# hold delay cells (HB*xp67) stay free for hold repair, as at the top.
+FLOW_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                 $(foreach family,A2O1A1I A2O1A1O1I AOI FILLER HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR,$(family)*xp*_ASAP7*) \
                  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 ENGINE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) \
               OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
-              DONT_USE_CELLS='$(FLOW_DONT_USE)'
+              DONT_USE_CELLS='$(FLOW_DONT_USE)' PCL_REPAIR_PARTS=$(FLOW_ROOT)/tools/laypnr_hold_parts.tcl \
+              PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/tools/laypnr_hold_parts.tcl
 
 # content sums
 # $(call sum_of,FILES,WORDS) writes the sum of the files and of the words into the target.
@@ -87,7 +90,8 @@ $(ENGINE_BUILD)/placed/pcl_engine.def: $(ENGINE_BUILD)/sums/place.sum
 # skew of the rest is bounded.
 ENGINE_CTS_ARGS := -sink_clustering_enable -latency_as_skew -max_skew 40
 ENGINE_CTS_INPUTS := $(ENGINE_RESULTS)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW)/config.mk \
-	$(addprefix $(ENGINE_FLOW)/,cts_setup.tcl cts_repair.tcl clock_report.tcl)
+	$(addprefix $(ENGINE_FLOW)/,cts_setup.tcl cts_repair.tcl clock_report.tcl) \
+	$(addprefix $(FLOW_ROOT)/flow/common/,scan_leaves.tcl hold_cells.tcl) $(FLOW_ROOT)/tools/laypnr_hold_parts.tcl
 
 $(ENGINE_BUILD)/sums/cts.sum: $(ENGINE_BUILD)/placed/pcl_engine.def flow-always
 	$(call sum_of,$(ENGINE_CTS_INPUTS),$(ENGINE_ORFS) $(ENGINE_CTS_ARGS))
@@ -98,7 +102,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_BUILD)/sums/cts.sum
 
 # engine routing
 $(ENGINE_BUILD)/sums/route.sum: $(ENGINE_RESULTS)/4_cts.odb flow-always
-	$(call sum_of,$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_FLOW)/config.mk,$(ENGINE_ORFS))
+	$(call sum_of,$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_FLOW)/config.mk $(FLOW_ROOT)/tools/laypnr_hold_parts.tcl,$(ENGINE_ORFS))
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_BUILD)/sums/route.sum
 	$(ENGINE_ORFS) do-grt do-route

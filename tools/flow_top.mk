@@ -30,7 +30,8 @@ TOP_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
            OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
-           DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+           DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+           PCL_REPAIR_PARTS=$(FLOW_ROOT)/tools/laypnr_hold_parts.tcl
 
 # grid-only IR run
 # Each option sets the M8 and M9 straps. The chosen grid is also run with the bump arrays shifted
@@ -135,11 +136,13 @@ $(TOP_WORK)/sums/place.sum: $(TOP_RESULTS)/2_floorplan.odb flow-always
 
 $(TOP_WORK)/sums/cts.sum: $(TOP_RESULTS)/3_place.odb flow-always
 	$(call sum_of,$< $(TOP_SDC) $(TOP_VIEWS)/pcl_engine_slow.lib $(TOP_VIEWS)/pcl_engine_fast.lib \
-		$(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_repair.tcl clock_measure.tcl plan.tcl), \
+		$(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_repair.tcl clock_measure.tcl plan.tcl) \
+		$(addprefix $(FLOW_ROOT)/flow/common/,scan_leaves.tcl hold_cells.tcl) $(FLOW_ROOT)/tools/laypnr_hold_parts.tcl, \
 		$(TOP_ORFS) $(call top_settings,$(TOP_CTS_SETTINGS)))
 
 $(TOP_WORK)/sums/grt.sum: $(TOP_RESULTS)/4_cts.odb flow-always
-	$(call sum_of,$< $(addprefix $(TOP_FLOW)/,route_hold.tcl route_report.tcl) $(FLOW_ROOT)/tools/laypnr_top_parts.tcl, \
+	$(call sum_of,$< $(addprefix $(TOP_FLOW)/,route_hold.tcl route_report.tcl) \
+		$(addprefix $(FLOW_ROOT)/tools/,laypnr_top_parts.tcl laypnr_hold_parts.tcl), \
 		$(TOP_ORFS) $(call top_settings,$(TOP_GRT_SETTINGS)))
 
 $(TOP_WORK)/sums/route.sum: $(TOP_RESULTS)/5_1_grt.odb flow-always
