@@ -337,3 +337,113 @@ Each new check was run once on a bad input, and failed, before it was used.
 The unchanged inputs passed: the GDS check on the ECO's merged GDS, the flat timing sessions
 with each file checked, the nine mutants all caught with the unchanged bench passing both runs,
 the ring pair with 66 frames, and the bounds as set in ``tools/handoff.mk``.
+
+Liberty comparison of releases
+------------------------------
+
+The Liberty comparison (``flow/handoff/compare_liberty.py``) was first run on the hand-off views
+of releases 1.0 and 1.1 of both levels at every corner, with 1.0 as the reference, and every run
+exited with 0. It was then run on two broken copies of the 1.1 top's slow view, on a view that
+does not exist, and with a bound that the 1.1 top exceeds. Each of these ended on ``FAIL`` with
+exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - the new view cut off after 450,000 bytes, just after the ``pin(`` of line 10247
+     - ``CANNOT RUN: .../pcl_top_slow_cut.lib ends inside the statement of line 10247, so it was
+       cut short``
+   * - ``timing_type : hold_rising;`` of line 2928 (``key_valid``) written with ``=``
+     - ``CANNOT RUN: .../pcl_top_slow_unparsed.lib:2928: unparsed line: timing_type =
+       hold_rising;``
+   * - a new view that does not exist
+     - ``CANNOT RUN: .../pcl_top_slower.lib: No such file or directory``
+   * - ``--fail-above 5`` on the unedited 1.0 and 1.1 slow views of the top
+     - nine misses, such as ``MISSED setup_rising from ring_clk changes by more than 5 ps at
+       ring_in_data[7:6], at most 29.42 ps``
+
+The engine's slow views passed with ``--fail-above 0``. The summaries of the good runs are given
+below, with the largest change of each check kind in ps (1.1 less 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Arcs in both
+     - Only in 1.0
+     - Only in 1.1
+     - Unchanged
+     - Setup
+     - Hold
+     - Clock to output
+   * - ``pcl_engine`` slow, typical, fast
+     - 454
+     - 0
+     - 0
+     - 454
+     - 0
+     - 0
+     - 0
+   * - ``pcl_top`` slow
+     - 625
+     - 0
+     - 16
+     - 327
+     - +29.42
+     - -26.78
+     - +8.79
+   * - ``pcl_top`` typical
+     - 625
+     - 0
+     - 16
+     - 326
+     - +20.13
+     - -18.32
+     - +5.79
+   * - ``pcl_top`` fast
+     - 625
+     - 0
+     - 16
+     - 326
+     - +16.08
+     - -14.47
+     - -4.97
+
+The engine's views of the two releases are the same files, and every arc compared equal. The 16
+arcs only in the 1.1 top are the setup and hold checks of ``ring_node_address[7:0]`` against
+``ring_clk``. The large changes all lie on the ring pins that the strap ECO touched: the setup
+and hold checks of ``ring_in_data`` and ``ring_in_valid`` (beyond 5 ps on ``ring_in_data[7:6]``
+and ``ring_in_valid``), the clock to output arcs of ``ring_out_data`` and ``ring_out_valid``, and
+the ``setup_rising`` check of ``ring_rst_n`` (+9.59 ps at SS). Every arc of the other pins,
+``ring_clk`` included, changed by at most 0.25 ps (``scan_in`` against ``ring_clk`` at SS). The
+top's area grew from 41,368.294 to 41,371.210. The pin capacitance changed on ``ring_out_data``
+(-0.06 to +5.96 fF), on 2 of the 8 ``ring_in_data`` bits (up to +2.40 fF), on ``ring_out_valid``
+(+1.43 fF) and on ``ring_rst_n`` (+0.39 fF).
+
+The writer takes each output's own load as the first capacitance point of its tables and each
+input's ``max_transition`` as the last slew point of its checks, so these tables have other index
+points wherever those pins changed. They were compared at the points that both releases share,
+and the report counts the rest, which were not compared (116 entries in each of the two groups
+of ``ring_out_data`` arcs at SS, for example). The comparison has not yet been run on release 1.2 views. Commands, from the
+project root::
+
+    S=flow/handoff/compare_liberty.py R=/var/cache/pcl-ref O=/var/cache/pcl-liberty
+    for level in pcl_top pcl_engine; do for corner in slow typical fast; do
+      python3 $S --reference $R/handoff-1.0/$level/${level}_$corner.lib \
+        --new $R/handoff-1.1/$level/${level}_$corner.lib \
+        --report $O/1.0-1.1/${level}_$corner.txt --label "$level $corner"
+    done; done
+    T=$R/handoff-1.1/pcl_top; mkdir -p $O/fault
+    head -c 450000 $T/pcl_top_slow.lib > $O/fault/pcl_top_slow_cut.lib
+    sed '2928s/timing_type : /timing_type = /' $T/pcl_top_slow.lib > $O/fault/pcl_top_slow_unparsed.lib
+    for new in $O/fault/pcl_top_slow_cut.lib $O/fault/pcl_top_slow_unparsed.lib $T/pcl_top_slower.lib; do
+      python3 $S --reference $R/handoff-1.0/pcl_top/pcl_top_slow.lib --new $new \
+        --report $O/fault/$(basename $new .lib).txt --label "pcl_top slow"
+    done
+    python3 $S --reference $R/handoff-1.0/pcl_top/pcl_top_slow.lib --new $T/pcl_top_slow.lib \
+      --report $O/fault/bound.txt --label "pcl_top slow" --fail-above 5
+    python3 $S --reference $R/handoff-1.0/pcl_engine/pcl_engine_slow.lib \
+      --new $R/handoff-1.1/pcl_engine/pcl_engine_slow.lib \
+      --report $O/fault/engine_bound.txt --label "pcl_engine slow" --fail-above 0
