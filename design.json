@@ -61,7 +61,9 @@
       "+test=core_reset +seed=5",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=reserved +seed=4"
+      "+test=reserved +seed=4",
+      "+test=two_nodes +seed=6",
+      "+test=no_node +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,8 @@
-module pcl_ring_node #(
-  parameter logic [7:0] NODE_ID = 8'h01
-) (
+module pcl_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+
+  input  logic [7:0]  node_address,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -72,7 +72,7 @@ module pcl_ring_node #(
     if (!rst_n)
       addressed <= 1'b0;
     else if (first_byte)
-      addressed <= in_data == NODE_ID;
+      addressed <= in_data == node_address;
   end
 
   always_ff @(posedge clk) begin

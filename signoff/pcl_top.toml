@@ -158,6 +158,11 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# The straps are ring inputs with the ring budget in both modes.
+[[timing.port]]
+name = ["ring_node_address*"]
+input_pct = [0, 40]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en"]
 input_pct = [0, 30]

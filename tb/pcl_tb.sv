@@ -1,5 +1,61 @@
 `timescale 1ns/1ps
 
+// the chip's other ring node, as the ring sees it
+module pcl_tb_second_node
+  import pcl_tb_pkg::*;
+(
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  input  logic [7:0] node_address,
+  input  logic       in_valid,
+  input  logic [7:0] in_data,
+  output logic       out_valid,
+  output logic [7:0] out_data
+);
+
+  logic       held_valid;
+  logic [7:0] held_data;
+  logic [2:0] position;
+  logic       addressed;
+  logic [7:0] operation;
+  logic [7:0] answer_data;
+  logic [7:0] answer_status;
+
+  always_comb
+    second_answer(operation, held_data, answer_data, answer_status);
+
+  // a frame of fewer than four bytes passes unchanged, as at dut
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      held_valid <= 1'b0;
+      held_data <= 8'h00;
+      out_valid <= 1'b0;
+      out_data <= 8'h00;
+      position <= 3'd0;
+      addressed <= 1'b0;
+      operation <= 8'h00;
+    end else begin
+      held_valid <= in_valid;
+      held_data <= in_data;
+      out_valid <= held_valid;
+      out_data <= held_data;
+      if (!held_valid)
+        position <= 3'd0;
+      else if (position != 3'd4)
+        position <= position + 3'd1;
+      if (held_valid && position == 3'd0)
+        addressed <= held_data == node_address;
+      if (held_valid && position == 3'd1)
+        operation <= held_data;
+      if (held_valid && addressed && position == 3'd2 && in_valid)
+        out_data <= answer_data;
+      if (held_valid && addressed && position == 3'd3)
+        out_data <= answer_status;
+    end
+  end
+
+endmodule
+
 module pcl_tb;
   import pcl_tb_pkg::*;
   import pcl_tb_model_pkg::*;
@@ -24,8 +80,12 @@ module pcl_tb;
   logic [15:0] res_tag;
   logic ring_clk = 1'b0;
   logic ring_rst_n = 1'b1;
+  logic [7:0] ring_node_address = NODE_ADDRESS;
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
+  logic dut_out_valid;
+  logic [7:0] dut_out_data;
+  logic [7:0] second_address = SECOND_ADDRESS;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic scan_en = 1'b0;
@@ -52,14 +112,26 @@ module pcl_tb;
     .res_tag(res_tag),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_node_address(ring_node_address),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_data(ring_out_data),
+    .ring_out_valid(dut_out_valid),
+    .ring_out_data(dut_out_data),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  // dut's ring output goes to the second node, and the second node's to the bench
+  pcl_tb_second_node second_node (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .node_address(second_address),
+    .in_valid(dut_out_valid),
+    .in_data(dut_out_data),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data)
   );
 
   string test_name = "workload";
@@ -106,7 +178,8 @@ module pcl_tb;
 
   always @(negedge ring_clk) begin
     if (started) begin
-      m.ring_edge(ring_rst_n, ring_release_edges, ring_out_valid, ring_out_data);
+      m.ring_edge(ring_rst_n, ring_release_edges, dut_out_valid, dut_out_data, ring_out_valid,
+                  ring_out_data);
       ring_in_valid = m.ring_drive_valid;
       ring_in_data = m.ring_drive_data;
     end
@@ -130,7 +203,7 @@ module pcl_tb;
   // the check waits a few cycles so that the count histories cover the whole frame
   task automatic ring_read(logic [5:0] register, output logic [7:0] value, output bit ok);
     int id;
-    id = m.ring_send(NODE_ID, ring_op(0, register), 8'(m.random_below(256)), 8'h00, 0, 1);
+    id = m.ring_send(m.node_address, ring_op(0, register), 8'(m.random_below(256)), 8'h00, 0, 1);
     ring_wait(id);
     ok = !m.frame_aborted[id];
     value = m.frame_data[id];
@@ -220,8 +293,10 @@ module pcl_tb;
     ring_rst_n = 1'b0;
     m.ring_reset_asserted();
     #0.02;
-    if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+    if (dut_out_valid !== 1'b0 || dut_out_data !== 8'h00)
       m.fail("ring outputs not idle right after ring_rst_n fell");
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+      m.fail("second node's outputs not idle right after ring_rst_n fell");
   endtask
 
   task automatic ring_reset_release();
@@ -238,7 +313,7 @@ module pcl_tb;
   // queued at release, so that the driver sends its first byte for the third ring edge
   task automatic ring_first_frame();
     int id;
-    id = m.ring_send(NODE_ID, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, 0, 1);
+    id = m.ring_send(m.node_address, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, 0, 1);
     ring_wait(id);
     if (m.frame_aborted[id] || m.frame_release_edges[id] != 2)
       m.fail($sformatf("bench: first frame after ring reset sent at ring edge %0d",
@@ -993,15 +1068,15 @@ module pcl_tb;
 
     // frames for other nodes pass unchanged, longer bursts too
     for (int i = 0; i < 14; i++) begin
-      address = i < 8 ? 8'h01 ^ (8'h01 << i) : (i == 8 ? 8'hff : 8'(m.random_below(256)));
-      if (address == NODE_ID)
+      address = i < 8 ? m.node_address ^ (8'h01 << i) : (i == 8 ? 8'hff : 8'(m.random_below(256)));
+      if (address == m.node_address)
         address = 8'h81;
       id = m.ring_send(address, 8'(m.random_below(256)), 8'(m.random_below(256)), 8'(m.random_below(256)),
                      m.random_below(4), 1);
       ring_wait(id);
     end
     for (int extra = 1; extra < 4; extra++) begin
-      id = m.ring_send(NODE_ID, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, extra, 1);
+      id = m.ring_send(m.node_address, ring_op(0, REG_ID), 8'(m.random_below(256)), 8'h00, extra, 1);
       ring_wait(id);
       if (m.frame_status[id] !== ANSWERED || m.frame_data[id] !== ID_VALUE)
         m.fail($sformatf("read with %0d extra bytes answered %02h %02h", extra, m.frame_data[id],
@@ -1010,8 +1085,8 @@ module pcl_tb;
 
     // frames one idle cycle apart
     for (int i = 0; i < 8; i++) begin
-      id = m.ring_send(NODE_ID, ring_op(0, i % 2 ? REG_ID : REG_CONTROL), 8'(m.random_below(256)), 8'h00,
-                     0, 5);
+      id = m.ring_send(m.node_address, ring_op(0, i % 2 ? REG_ID : REG_CONTROL), 8'(m.random_below(256)),
+                       8'h00, 0, 5);
     end
     ring_wait(id);
     #(6.0 * period + 0.1);
@@ -1031,7 +1106,8 @@ module pcl_tb;
       ring_write(6'(r), 8'(m.random_below(256)), status);
     for (int i = 0; i < 12; i++) begin
       value = 8'(m.random_below(256));
-      id = m.ring_send(NODE_ID, ring_op(2 + i % 2, 6'(i < 6 ? i : m.random_below(64))), value, 8'h00, 0, 1);
+      id = m.ring_send(m.node_address, ring_op(2 + i % 2, 6'(i < 6 ? i : m.random_below(64))), value, 8'h00,
+                       0, 1);
       ring_wait(id);
       if (m.frame_status[id] !== ERROR || m.frame_data[id] !== value)
         m.fail($sformatf("reserved operation answered %02h %02h", m.frame_data[id], m.frame_status[id]));
@@ -1642,6 +1718,208 @@ module pcl_tb;
     finish_run();
   endtask
 
+  // node addresses
+  // The chip ties the strap, and its value may change only while ring_rst_n is asserted.
+
+  task automatic set_addresses(logic [7:0] node, logic [7:0] second);
+    if (ring_rst_n !== 1'b0 || node == second)
+      $fatal(1, "bench: addresses %02h and %02h set with ring_rst_n %b", node, second, ring_rst_n);
+    ring_node_address = node;
+    second_address = second;
+    m.node_address = node;
+    m.second_address = second;
+    $display("%0.0f ns: dut at %02h, second node at %02h", $realtime, node, second);
+  endtask
+
+  task automatic readdress(logic [7:0] node, logic [7:0] second);
+    #(0.29);
+    ring_reset_assert();
+    #10.0;
+    set_addresses(node, second);
+    #(20.0 - 0.02);
+    ring_reset_release();
+    ring_first_frame();
+  endtask
+
+  int second_frames = 0;
+
+  task automatic second_send(int operation, logic [5:0] register, logic [7:0] value, output int id);
+    id = m.ring_send(m.second_address, ring_op(operation, register), value, 8'h00, 0, 1);
+    second_frames++;
+  endtask
+
+  task automatic second_frame(int operation, logic [5:0] register, logic [7:0] value);
+    int id;
+    second_send(operation, register, value, id);
+    ring_wait(id);
+  endtask
+
+  // a read of dut and a frame to the second node one idle cycle behind it
+  task automatic read_pair(logic [5:0] register, int operation, logic [5:0] second_register);
+    int id;
+    int other;
+    id = m.ring_send(m.node_address, ring_op(0, register), 8'(m.random_below(256)), 8'h00, 0, 1);
+    second_send(operation, second_register, 8'(m.random_below(256)), other);
+    ring_wait(other);
+    if (m.frame_aborted[id])
+      return;
+    #(6.0 * period + 0.1);
+    m.judge_read(id);
+  endtask
+
+  // a write to dut with a frame to the second node one idle cycle behind it
+  task automatic write_pair(logic [5:0] register, logic [7:0] value, int operation,
+                            logic [5:0] second_register, logic [7:0] second_value);
+    int id;
+    int other;
+    logic [7:0] status;
+    id = m.ring_write_send(register, value, 12);
+    second_send(operation, second_register, second_value, other);
+    ring_write_finish(id, status);
+    ring_wait(other);
+    if (status !== ANSWERED)
+      m.fail($sformatf("write to %02h beside a frame to the second node answered %02h", register,
+                       status));
+  endtask
+
+  task automatic check_second_answers(int first_answers);
+    if (m.second_answers - first_answers != second_frames)
+      m.fail($sformatf("second node answered %0d of %0d frames", m.second_answers - first_answers,
+                       second_frames));
+  endtask
+
+  // Frames to both nodes, reads and writes interleaved, at four straps. Each second node address
+  // is one bit away from the strap, or its complement, so that a strap bit that dut misreads
+  // makes it answer the second node's frames.
+  task automatic test_two_nodes();
+    logic [7:0] straps[4];
+    logic [7:0] seconds[4];
+    logic [7:0] other;
+    int first_answers;
+    start_up();
+    m.key_rate = 50;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    do
+      other = 8'(2 + m.random_below(253));
+    while (~other == 8'h10 || ~other == 8'h03 || ~other == 8'hf7);
+    straps = '{8'h00, 8'h01, 8'hff, other};
+    seconds = '{8'h10, 8'h03, 8'hf7, ~other};
+    first_answers = m.second_answers;
+    second_frames = 0;
+    for (int round = 0; round < 4; round++) begin
+      readdress(straps[round], seconds[round]);
+      wait_quiet();
+      #300;
+      m.upd_strict = 1'b1;
+      m.background_stage_percent = 30;
+      ring_check_all();
+      for (int r = 0; r < 12; r++)
+        second_frame(0, 6'(r), 8'(m.random_below(256)));
+
+      for (int i = 0; i < 24; i++) begin
+        case (m.random_below(6))
+          0: ring_check(6'(m.random_below(12)));
+          1: second_frame(m.random_below(2), 6'(m.random_below(12)), 8'(m.random_below(256)));
+          2: second_frame(m.random_below(4), 6'(m.random_below(64)), 8'(m.random_below(256)));
+          3: read_pair(6'(m.random_below(12)), m.random_below(2), 6'(m.random_below(16)));
+          4: write_pair(REG_CONTROL, 8'h01, 1, REG_CONTROL, 8'h00);
+          default: write_pair(REG_ERRORS, 8'h0f, 1, REG_ERRORS, 8'(m.random_below(256)));
+        endcase
+      end
+
+      // a CONTROL write to one node must not reach the other
+      ring_write_landed(REG_CONTROL, 8'h00);
+      second_frame(1, REG_CONTROL, 8'h01);
+      read_pair(REG_CONTROL, 0, REG_CONTROL);
+      #300;
+      ring_check(REG_CONTROL);
+      ring_check(REG_STATUS);
+      write_pair(REG_CONTROL, 8'h01, 1, REG_CONTROL, 8'h00);
+      second_frame(1, REG_CONTROL, 8'h00);
+      #300;
+      ring_check(REG_CONTROL);
+      ring_check(REG_STATUS);
+      ring_check(REG_ERRORS);
+      m.upd_strict = 1'b0;
+      m.background_stage_percent = 0;
+    end
+    check_second_answers(first_answers);
+    $display("two nodes: %0d frames to the second node answered by it alone", second_frames);
+    finish_run();
+  endtask
+
+  // four frames to nobody, one idle cycle apart
+  task automatic stray_frames(logic [7:0] address, bit enable, bit errors_set);
+    int id;
+    if (address == m.node_address || address == m.second_address)
+      return;
+    void'(m.ring_send(address, ring_op(0, 6'(m.random_below(12))), 8'(m.random_below(256)), 8'h00, 0, 1));
+    void'(m.ring_send(address, ring_op(1, REG_CONTROL), {7'(m.random_below(128)), !enable}, 8'h00, 0, 1));
+    void'(m.ring_send(address, ring_op(1, REG_ERRORS), errors_set ? 8'hff : 8'(m.random_below(256)), 8'h00,
+                      0, 1));
+    id = m.ring_send(address, ring_op(errors_set ? 0 : 2 + m.random_below(2), 6'(12 + m.random_below(52))),
+                     8'(m.random_below(256)), 8'(m.random_below(256)), m.random_below(3), 1);
+    ring_wait(id);
+  endtask
+
+  task automatic stray_sweep(bit enable, bit errors_set);
+    for (int k = 0; k < 8; k++) begin
+      stray_frames(m.node_address ^ (8'h01 << k), enable, errors_set);
+      stray_frames(m.second_address ^ (8'h01 << k), enable, errors_set);
+    end
+    for (int i = 0; i < 6; i++)
+      stray_frames(8'(m.random_below(256)), enable, errors_set);
+    stray_frames(~m.node_address, enable, errors_set);
+  endtask
+
+  // Frames addressed to neither node, among them every address one bit away from each node's,
+  // must pass both unchanged and leave the core as it was: CONTROL writes of the other value,
+  // ERRORS writes with flags clear and then set, missing registers and reserved operations.
+  task automatic test_no_node();
+    logic [7:0] value;
+    bit ok;
+    logic [7:0] node;
+    start_up();
+    m.key_rate = 50;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    #300;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        node = 8'(m.random_below(256));
+        readdress(node, node ^ 8'(1 + m.random_below(255)));
+        wait_quiet();
+        #300;
+      end
+      ring_write_landed(REG_ERRORS, 8'h0f);
+      #300;
+      m.upd_strict = 1'b1;
+      m.background_stage_percent = 30;
+      stray_sweep(1'b1, 1'b0);
+      #300;
+      ring_check_all();
+
+      // error flags set and updates off, so that a stray clearing or enabling write would show
+      m.upd_strict = 1'b0;
+      m.background_stage_percent = 0;
+      m.emit_bad_command();
+      wait_quiet();
+      ring_read(6'h3f, value, ok);
+      ring_write_landed(REG_CONTROL, 8'h00);
+      #300;
+      ring_check(REG_ERRORS);
+      stray_sweep(1'b0, 1'b1);
+      #300;
+      ring_check_all();
+      ring_write_landed(REG_CONTROL, 8'h01);
+      wait_quiet();
+    end
+    if (m.second_answers != 0)
+      m.fail($sformatf("second node answered %0d frames", m.second_answers));
+    finish_run();
+  endtask
+
   function automatic real run_length_ns(string name);
     case (name)
       "workload": return 60000.0;
@@ -1665,6 +1943,8 @@ module pcl_tb;
       "core_reset": test_core_reset();
       "resets": test_resets();
       "reserved": test_reserved();
+      "two_nodes": test_two_nodes();
+      "no_node": test_no_node();
       "count_wrap": test_count_wrap();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);

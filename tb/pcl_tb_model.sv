@@ -15,11 +15,13 @@ package pcl_tb_model_pkg;
       random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
       for (int i = 0; i < 8; i++)
         void'(random64());
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         history_valid[i] = 1'b0;
         history_data[i] = '0;
         history_frame[i] = -1;
         history_position[i] = 0;
+        tap_valid[i] = 1'b0;
+        tap_data[i] = '0;
       end
       for (int i = 0; i < 128; i++)
         command_history[i] = 0;
@@ -1644,10 +1646,18 @@ package pcl_tb_model_pkg;
     int last_frame_end_tick = -100;
     bit ring_idle_junk = 1'b0;
 
-    bit history_valid[4];
-    logic [7:0] history_data[4];
-    int history_frame[4];
-    int history_position[4];
+    // node addresses, changed by the bench only while ring_rst_n is asserted
+    logic [7:0] node_address = NODE_ADDRESS;
+    logic [7:0] second_address = SECOND_ADDRESS;
+    int second_answers = 0;
+
+    // ring input for the last eight ring cycles, and what dut sent on to the second node
+    bit history_valid[8];
+    logic [7:0] history_data[8];
+    int history_frame[8];
+    int history_position[8];
+    logic tap_valid[8];
+    logic [7:0] tap_data[8];
 
     logic [63:0] frame_bytes[$];
     int frame_length[$];
@@ -1662,7 +1672,7 @@ package pcl_tb_model_pkg;
     bit frame_aborted[$];
 
     function void abort_ring();
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         if (history_frame[i] >= 0 && !frame_done[history_frame[i]]) begin
           frame_done[history_frame[i]] = 1'b1;
           frame_aborted[history_frame[i]] = 1'b1;
@@ -1686,12 +1696,15 @@ package pcl_tb_model_pkg;
       last_frame_end_tick = ring_tick - 100;
     endfunction
 
+    // dut's output, two ring cycles after the input
     function void ring_observe(int tick, logic ring_rst_n, logic ring_out_valid,
                                logic [7:0] ring_out_data);
       int slot;
       int frame;
       int position;
-      slot = (tick + 2) % 4;
+      slot = (tick + 6) % 8;
+      tap_valid[tick % 8] = ring_out_valid;
+      tap_data[tick % 8] = ring_out_data;
       if (!ring_rst_n) begin
         if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
           fail("ring outputs not idle during ring reset");
@@ -1709,7 +1722,7 @@ package pcl_tb_model_pkg;
           fail($sformatf("ring_out_data %02h while ring_out_valid is low", ring_out_data));
         return;
       end
-      if (frame >= 0 && frame_bytes[frame][7:0] == NODE_ID && (position == 2 || position == 3)) begin
+      if (frame >= 0 && frame_bytes[frame][7:0] == node_address && (position == 2 || position == 3)) begin
         if (position == 2)
           frame_data[frame] = ring_out_data;
         else
@@ -1718,10 +1731,55 @@ package pcl_tb_model_pkg;
         fail($sformatf("ring byte %0d of frame %0d left as %02h, expected %02h", position, frame,
                        ring_out_data, history_data[slot]));
       end
+      // A frame that the second node does not answer counts as returned here, as it did before
+      // the second node was placed, so that the runs of release 1.0 keep their stimulus. Its
+      // bytes are still checked at the receiver two ring cycles later.
       if (frame >= 0 && position == frame_length[frame] - 1) begin
-        frame_done[frame] = 1'b1;
         frame_end[frame] = $realtime;
+        if (frame_bytes[frame][7:0] != second_address)
+          frame_done[frame] = 1'b1;
       end
+    endfunction
+
+    // The receiver sits behind the second node, two ring cycles after dut. The second node
+    // repeats what dut sent, valid and idle data included, and answers its own frames.
+    function void ring_receive(int tick, logic ring_rst_n, logic ring_out_valid,
+                               logic [7:0] ring_out_data);
+      int slot;
+      int tap;
+      int frame;
+      int position;
+      logic [7:0] data;
+      logic [7:0] status;
+      logic [7:0] expected;
+      slot = (tick + 4) % 8;
+      tap = (tick + 6) % 8;
+      if (!ring_rst_n) begin
+        if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+          fail("second node's outputs not idle during ring reset");
+        return;
+      end
+      frame = history_frame[slot];
+      position = history_position[slot];
+      if (frame >= 0 && frame_bytes[frame][7:0] == second_address && (position == 2 || position == 3)) begin
+        second_answer(frame_bytes[frame][15:8], frame_bytes[frame][23:16], data, status);
+        expected = position == 2 ? data : status;
+        if (position == 2)
+          frame_data[frame] = ring_out_data;
+        else
+          frame_status[frame] = ring_out_data;
+        if (ring_out_valid !== 1'b1 || ring_out_data !== expected)
+          fail($sformatf("second node sent byte %0d of frame %0d as %b %02h, expected 1 %02h", position,
+                         frame, ring_out_valid, ring_out_data, expected));
+        if (position == 3)
+          second_answers++;
+      end else if (ring_out_valid !== tap_valid[tap] || ring_out_data !== tap_data[tap]) begin
+        fail($sformatf("second node sent %b %02h for byte %0d of frame %0d, dut had sent %b %02h",
+                       ring_out_valid, ring_out_data, position, frame, tap_valid[tap], tap_data[tap]));
+      end
+      if (frame >= 0 && position == frame_length[frame] - 1 &&
+          frame_bytes[frame][7:0] == second_address)
+        frame_done[frame] = 1'b1;
     endfunction
 
     // queues a frame whose first byte follows the previous frame's first byte by at least spacing
@@ -1897,7 +1955,7 @@ package pcl_tb_model_pkg;
         control_writes_sent++;
       if (register == REG_ERRORS && value[2])
         clear_writes_sent++;
-      return ring_send(NODE_ID, ring_op(1, register), value, 8'h00, 0, spacing);
+      return ring_send(node_address, ring_op(1, register), value, 8'h00, 0, spacing);
     endfunction
 
     function bit control_known(real when);
@@ -2205,13 +2263,14 @@ package pcl_tb_model_pkg;
     logic [7:0] ring_drive_data = '0;
 
     // one ring clock cycle
-    function void ring_edge(logic ring_rst_n, int release_edges, logic ring_out_valid,
-                            logic [7:0] ring_out_data);
+    function void ring_edge(logic ring_rst_n, int release_edges, logic dut_out_valid,
+                            logic [7:0] dut_out_data, logic ring_out_valid, logic [7:0] ring_out_data);
       int slot;
       ring_tick = ring_tick + 1;
       ring_tick_time = $realtime;
-      ring_observe(ring_tick, ring_rst_n, ring_out_valid, ring_out_data);
-      slot = ring_tick % 4;
+      ring_observe(ring_tick, ring_rst_n, dut_out_valid, dut_out_data);
+      ring_receive(ring_tick, ring_rst_n, ring_out_valid, ring_out_data);
+      slot = ring_tick % 8;
       if (!ring_rst_n || release_edges < 2 || transmit_valid.size() == 0) begin
         history_valid[slot] = 1'b0;
         history_data[slot] = (ring_rst_n && ring_idle_junk) ? 8'(random_below(256)) : 8'h00;

@@ -13,8 +13,10 @@ package pcl_tb_pkg;
   localparam logic [3:0] OP_RULE = 4'd3;
   localparam logic [3:0] OP_COMMIT = 4'd4;
 
-  localparam logic [7:0] NODE_ID = 8'h01;
+  localparam logic [7:0] NODE_ADDRESS = 8'h01;
+  localparam logic [7:0] SECOND_ADDRESS = 8'h02;
   localparam logic [7:0] ID_VALUE = 8'hC5;
+  localparam logic [7:0] SECOND_ID_VALUE = 8'h3A;
 
   localparam logic [5:0] REG_ID = 6'h00;
   localparam logic [5:0] REG_CONTROL = 6'h01;
@@ -150,6 +152,23 @@ package pcl_tb_pkg;
 
   function automatic logic register_writable(logic [5:0] register);
     return register == REG_CONTROL || register == REG_ERRORS;
+  endfunction
+
+  // The second node on the ring has fixed answers: reads of ID give SECOND_ID_VALUE and other
+  // registers their address with bit 7 set, writes to CONTROL and ERRORS are answered and change
+  // nothing, and every other frame gets the error status with byte 2 unchanged.
+  function automatic void second_answer(logic [7:0] operation_byte, logic [7:0] data_in,
+                                        output logic [7:0] data_out, output logic [7:0] status);
+    logic [5:0] register;
+    register = operation_byte[5:0];
+    data_out = data_in;
+    status = ERROR;
+    if (operation_byte[7:6] == 2'd0 && register_exists(register)) begin
+      data_out = register == REG_ID ? SECOND_ID_VALUE : {2'b10, register};
+      status = ANSWERED;
+    end else if (operation_byte[7:6] == 2'd1 && register_writable(register)) begin
+      status = ANSWERED;
+    end
   endfunction
 
 endpackage

@@ -26,6 +26,7 @@ module pcl_top_scan_tb;
     .res_tag(),
     .ring_clk(clk),
     .ring_rst_n(1'b1),
+    .ring_node_address(8'h00),
     .ring_in_valid(1'b0),
     .ring_in_data(8'b0),
     .ring_out_valid(),

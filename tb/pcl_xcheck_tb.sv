@@ -20,6 +20,7 @@ module pcl_xcheck_tb;
   logic [15:0] res_tag;
   logic ring_clk = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic [7:0] ring_node_address = 8'h5A;
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
   logic ring_out_valid;
@@ -45,6 +46,7 @@ module pcl_xcheck_tb;
     .res_tag(res_tag),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_node_address(ring_node_address),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -183,11 +185,12 @@ module pcl_xcheck_tb;
     rst_n = 1'b1;
     fork
       begin
-        ring_frame(8'h01, 8'h00, 8'h00);
-        ring_frame(8'h01, 8'h02, 8'h00);
-        ring_frame(8'h01, 8'h41, 8'h01);
+        ring_frame(ring_node_address, 8'h00, 8'h00);
+        ring_frame(ring_node_address, 8'h02, 8'h00);
+        ring_frame(ring_node_address, 8'h41, 8'h01);
         ring_frame(8'h07, 8'h44, 8'h55);
-        ring_frame(8'h01, 8'h04, 8'h00);
+        ring_frame(8'h01, 8'h00, 8'h00);
+        ring_frame(ring_node_address, 8'h04, 8'h00);
       end
       begin
         repeat (200) @(negedge clk);
