@@ -69,6 +69,12 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
+# The chip ties each ring_node_address bit, and changes it only while ring_rst_n is asserted. The
+# straps are still timed as ring inputs with the ring budget, which a tie meets, so they take no
+# exception.
+set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {ring_node_address*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_node_address*}]
+
 # scan ports
 # Chains 0 to 16 shift on clk and chain 17 on ring_clk. Scan ports take 30% of their clock's
 # period in every mode.
