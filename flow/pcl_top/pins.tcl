@@ -64,16 +64,37 @@ proc place_row { names layer_name tracks_apart centre edge_position side } {
       -force_to_die_boundary
     incr index
   }
+  return $along
 }
 
 # the spine's foot, its head, and the channel between the west engines
 set south [ports_matching {key_* rst_n scan_* upd_*}]
 set north [ports_matching {res_*}]
-set west [ports_matching {ring_*}]
+set straps [ports_matching {ring_node_address*}]
+set west {}
+foreach name [ports_matching {ring_*}] {
+  if { $name ni $straps } {
+    lappend west $name
+  }
+}
 
 place_row $south M5 2 $spine_axis $die_y0 south
 place_row $north M5 2 $spine_axis $die_y1 north
-place_row $west M4 4 $channel_axis $die_x0 west
+set west_end [place_row $west M4 4 $channel_axis $die_x0 west]
+
+# The straps continue the ring row upwards at its pitch, with the fifth place left empty. Release
+# 1.1 added them to a routed top in which a ring wire took that place, and the chip keeps its pins
+# where 1.1 put them.
+lassign [track_pattern M4] origin pitch
+set place 0
+foreach name $straps {
+  incr place
+  if { $place == 5 } {
+    incr place
+  }
+  place_pin -pin_name $name -layer M4 -location [list $die_x0 [expr { $west_end + $place * 4 * $pitch }]] \
+    -pin_size {0.240 0.024} -force_to_die_boundary
+}
 
 # clk enters at the west corner of the south edge, where the clock trunk starts
 place_row clk M5 1 [expr { $core_x0 + 1.0 }] $die_y0 south
@@ -81,7 +102,7 @@ place_row clk M5 1 [expr { $core_x0 + 1.0 }] $die_y0 south
 set unplaced {}
 foreach term [$block getBTerms] {
   set name [$term getName]
-  if { [$term getSigType] ni {POWER GROUND} && $name ni [concat $south $north $west clk] } {
+  if { [$term getSigType] ni {POWER GROUND} && $name ni [concat $south $north $west $straps clk] } {
     lappend unplaced $name
   }
 }
