@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# A mutant of the node address compare is caught when one of the two runs of release 1.1 fails.
+# A mutant of the node address compare is caught when one of the runs two_nodes and no_node fails.
 # Another list of mutants, a name and the new line on each line, can be given as the argument.
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-source=$root/build/pcl_top_eco/src
-work=$root/build/pcl_top_eco/compare_mutants
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/compare_mutants
 node=rtl/pcl_ring_node.sv
 original='addressed <= in_data == node_address;'
 runs='test=two_nodes,seed=6 test=no_node,seed=7'
@@ -31,8 +30,8 @@ else
   list=$(default_list)
 fi
 
-if [ ! -f "$source/stamp" ] || [ "$(grep -cF "$original" "$source/$node")" != 1 ]; then
-  echo "compare mutants: FAIL, $source/$node is missing or does not hold the compare once"
+if [ "$(grep -cF "$original" "$root/$node" 2>/dev/null)" != 1 ]; then
+  echo "compare mutants: FAIL, $root/$node is missing or does not hold the compare once"
   exit 1
 fi
 
@@ -40,13 +39,13 @@ fi
 judge() {
   local sources=$1 dir=$2 log=$2/runs.log
   mkdir -p "$dir"
-  if ! "$make" -C "$root" --no-print-directory eco-bench-build ECO_BENCH_SRC="$sources" \
-       ECO_BENCH_DIR="$dir" < /dev/null > "$dir/make.log" 2>&1; then
+  if ! "$make" -C "$root" --no-print-directory bench-build BENCH_SRC="$sources" \
+       BENCH_DIR="$dir" < /dev/null > "$dir/make.log" 2>&1; then
     echo "error, no build ($dir/make.log)"
     return 2
   fi
-  "$make" -C "$root" --no-print-directory eco-bench ECO_BENCH_SRC="$sources" ECO_BENCH_DIR="$dir" \
-    ECO_BENCH_RUNS="$runs" < /dev/null > "$log" 2>&1
+  "$make" -C "$root" --no-print-directory bench BENCH_SRC="$sources" BENCH_DIR="$dir" \
+    BENCH_RUNS="$runs" < /dev/null > "$log" 2>&1
   local passed failed
   passed=$(grep -cE '^test=[^ ]+ +pass ' "$log")
   failed=$(grep -E '^test=[^ ]+ +FAIL ' "$log" | awk '{print $1}' | tr '\n' ' ')
@@ -65,8 +64,8 @@ judge() {
 status=0
 mkdir -p "$work"
 
-# the unchanged bench is the one that make eco-bench builds
-verdict=$(judge "$source" "$root/build/pcl_top_eco/bench")
+# the unchanged bench is the one that make bench builds
+verdict=$(judge "$root" "$root/build/bench")
 if [ "$verdict" != survived ]; then
   echo "compare mutants: FAIL, the unchanged bench did not pass: $verdict"
   exit 1
@@ -78,7 +77,7 @@ while read -r name line; do
   case $name in ''|'#'*) continue ;; esac
   count=$((count + 1))
   copy=$work/$name
-  rm -rf "$copy" && mkdir -p "$copy" && cp -r "$source/rtl" "$source/tb" "$copy/" || exit 1
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r "$root/rtl" "$root/tb" "$copy/" || exit 1
   if ! ORIGINAL=$original MUTANT=$line python3 - "$copy/$node" <<'EOF'
 import os, sys
 path = sys.argv[1]
