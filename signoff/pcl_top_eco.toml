@@ -1,212 +1,0 @@
-# Release 1.1: the ring node address straps, as a functional ECO on the routed 1.0 top. The
-# sources are the 1.0 files with the patches in eco/ applied (make eco-sources).
-include = ["signoff/pcl_top.limits.toml", "signoff/pcl_top.power.toml"]
-design = "eco/design.json"
-
-[files]
-synth = "build/pcl_top_eco/synth/synth.v"
-def = "build/pcl_top_eco/final/pcl_top.def"
-gds = "build/pcl_top_eco/final/pcl_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pcl_top.sdc", "constraints/pcl_top_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pcl_top.sdc", "constraints/pcl_top_eco.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "pcl_engine"
-lef = "build/pcl_engine/views/pcl_engine.lef"
-gds = "build/pcl_engine/views/pcl_engine.gds"
-lib = { slow = "build/pcl_engine/views/pcl_engine_slow.lib", typical = "build/pcl_engine/views/pcl_engine_typical.lib", fast = "build/pcl_engine/views/pcl_engine_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location"
-
-[[allow]]
-what = "unread_input"
-names = ["upd_addr[11]", "upd_addr[12]", "upd_addr[13]"]
-reason = "upd_addr[13:11] are reserved in every update command, and the interface has the design ignore them"
-
-# reset synchronisers
-# In func the bypass mux is an OA222 that takes rst_n on two pins (a consensus term against
-# glitches). The check reduces its pins one at a time, so it reads the mux as passing rst_n even
-# with scan_mode held low. Only the two flops of each synchroniser can be verified as a chain.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.u_sync.*"]
-stages = 2
-modes = ["func"]
-reason = "rst_n clears both flops of the core reset synchroniser, whose first stage takes a constant 1"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.u_sync.*"]
-stages = 2
-modes = ["func"]
-reason = "ring_rst_n clears both flops of the ring reset synchroniser, whose first stage takes a constant 1"
-
-# the core reset state, read by the ring node
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.u_sync.q", "rst_n"]
-to = ["u_ring_node.u_core_reset_sync.capture"]
-stages = 2
-gated_by = ["scan_en"]
-reason = "the core reset enters the ring domain as a level through u_core_reset_sync, so that the node refuses writes while the core is in reset; scan_en selects the scan input of the mux ahead of each stage"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released by u_core_reset two clk edges late; the OA222 bypass mux holds rst_n on two pins, which the check cannot reduce under scan_mode low, so every core register, the ring node's core reset synchroniser and the engines' rst_n pins are listed here without a structural check"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released by u_ring_reset two ring_clk edges late; the bypass mux has the same OA222 form as the core's, so every ring node register is listed here without a structural check"
-
-# test mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode high bypasses both reset synchronisers, so the tester drives every reset pin straight from the port and holds the resets steady around each shift and capture"
-
-# ring write handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.write_request", "u_crossing.write_acknowledge"]
-stages = 2
-gated_by = ["scan_en"]
-reason = "four-phase write request and acknowledge between the ring node and the core, each through a two-flop synchroniser; scan_en selects the scan input of the mux ahead of each stage"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.write_address", "u_ring_node.write_data"]
-to = ["update_enable", "bad_command_flag"]
-reason = "held address and data, which load only while no request is in flight; the core takes them with control_write or errors_write, both from the synchronised request"
-
-# status and counts snapshot
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_crossing.snapshot_request", "u_ring_node.snapshot_acknowledge"]
-stages = 2
-gated_by = ["scan_en"]
-reason = "four-phase snapshot request and acknowledge between the core and the ring node, each through a two-flop synchroniser; scan_en selects the scan input of the mux ahead of each stage"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_crossing.snapshot_status", "u_crossing.snapshot_counts"]
-to = ["u_ring_node.status_copy", "u_ring_node.counts_copy"]
-reason = "held copy of the status and counts, which the core loads only while no request is out; the ring node copies it with copy_enable, from the synchronised request"
-
-# The count wrap takes about a million clk cycles (65,536 commits at one per drain), 30 s of
-# simulation. It stands outside design.json, so that gatesim, which runs every bench run on both
-# netlists from four starts, and the bench check's time budget leave it out. Coverage and mutants
-# still run it.
-[[extra_bench]]
-top = "pcl_tb"
-files = ["build/pcl_top_eco/src/tb/pcl_tb_pkg.sv", "build/pcl_top_eco/src/tb/pcl_tb_model.sv", "build/pcl_top_eco/src/tb/pcl_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=count_wrap"]
-
-# The locked budgets name mode func. In shift the same ports keep their func budgets, which are
-# far inside the 10 ns period.
-[[timing.port]]
-name = ["key_tuple*", "key_tag*", "key_valid"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["key_ready"]
-modes = ["shift"]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["upd_valid", "upd_data*", "upd_addr*", "upd_ctrl*"]
-modes = ["shift"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["upd_ready"]
-modes = ["shift"]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["res_*"]
-modes = ["shift"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-modes = ["shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-# The straps are ring inputs with the ring budget in both modes.
-[[timing.port]]
-name = ["ring_node_address*"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en"]
-input_pct = [0, 30]
-output_pct = [0, 30]
-
-
-# The start is the 1.0 routed top, rebuilt by make from the 1.0 sources.
-[frozen]
-start = "build/pcl_top/final/pcl_top.def"
-keep = ["outline", "clock_tree", "placement", "pins", "pin_order"]
-layers = ["M8", "V8", "M9"]
-# The eight strap pins are new. _06183_ (AND4) and _06184_ (AND5) were the constant compare
-# in_data == 0x01 and drive nothing once the compare with the straps takes their root net. The
-# check does not count fill cells, and an except that matches no change fails, so the 18 fill
-# cells that the new cells displace are listed in the ECO report instead.
-except = ["ring_node_address*", "_06183_", "_06184_"]
-reason = "the strap pins are new, and the two cells of the constant compare are removed by the change"
-
-# The bounds follow from the change (specification, Release 1.1): each strap bit adds a buffer at
-# its pin, a repeater and an XOR, and two AND gates join the eight matches; the change touches
-# 44 nets, and the router may move a few untouched neighbours.
-[[goal]]
-figure = "cells_added"
-max = 26
-
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 50
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
