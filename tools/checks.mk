@@ -1,5 +1,5 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 900
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,8 +16,6 @@ CHECKS_MIRRORED_PAIRS := u_engine0:u_engine2 u_engine1:u_engine3
 CHECKS_MODES := func shift
 CHECKS_CORNERS := SS FF
 CHECKS_CLOCK_MODE := func
-CHECKS_SDC ?= $(CHECKS_ROOT)/constraints/pcl_top.sdc
-CHECKS_REPORT_COPY ?= $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # libraries and views, as the engine's flow names them
 CHECKS_FLOW_VALUE = $(wordlist 2,100000,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,7 +58,7 @@ $(call checks_status,$(1)_$(2)): checks-always
 	cd $$(@D) && SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(CHECKS_LIBS_$(2))" \
 		FLAT_TOP_NETLIST=$(CHECKS_TOP)/layout/final.v FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE)/layout/final.v \
 		FLAT_TOP_SPEF=$(CHECKS_TOP)/parasitics/$(2).spef FLAT_ENGINE_SPEF=$(CHECKS_ENGINE)/parasitics/$(2).spef \
-		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC="$(CHECKS_SDC)" FLAT_ROOT=$(CHECKS_ROOT) \
+		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC=$(CHECKS_ROOT)/constraints/pcl_top.sdc FLAT_ROOT=$(CHECKS_ROOT) \
 		FLAT_OUT=$$(@D) FLAT_CLOCK=clk FLAT_CLOCK_PINS=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
 		timeout $(CHECKS_TIMEOUT) laypnr -no_init -threads $(CHECKS_THREADS) -exit \
 		$(CHECKS_ROOT)/checks/flat_timing.tcl > session.log 2>&1; echo $$$$? > $$@
@@ -91,7 +89,7 @@ instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$
 		--mode $(CHECKS_CLOCK_MODE) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
 		$(foreach pair,$(CHECKS_MIRRORED_PAIRS),--pairs $(subst :, ,$(pair))) \
 		--report $(CHECKS_BUILD)/instance_clock_report.txt
-	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_REPORT_COPY)
+	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # cell shares and utilization from the routed DEF of each level
 checks-hold-buffers:

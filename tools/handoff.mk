@@ -11,35 +11,21 @@ HANDOFF_SPEF_fast := FF
 HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
 
 # top inputs
-# Release 1.1 is the strap ECO on the routed 1.0 top, with its constraints read after the 1.0
-# file. HANDOFF_RELEASE=1.0 takes the 1.0 top into folders of its own, and each input can be set
-# on its own.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_FOLDER ?= handoff-1.0
-HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_STAGE ?= $(TOP_FINAL)
-HANDOFF_TOP_SDC ?= $(TOP_SDC)
-HANDOFF_TOP_SIGNOFF ?= signoff/pcl_top.toml
-HANDOFF_TOP_EXTRACTION ?= $(HANDOFF_EXTRACTION)/pcl_top
-HANDOFF_TOP_GROUPS ?=
-else
-HANDOFF_FOLDER ?= handoff
-HANDOFF_TOP_DB ?= $(FLOW_ROOT)/build/pcl_top_eco/final/pcl_top.odb
-HANDOFF_TOP_STAGE ?= $(FLOW_ROOT)/build/pcl_top_eco/final
-HANDOFF_TOP_SDC ?= $(TOP_SDC) $(FLOW_ROOT)/constraints/pcl_top_eco.sdc
-HANDOFF_TOP_SIGNOFF ?= signoff/pcl_top_eco.toml
-HANDOFF_TOP_EXTRACTION ?= $(HANDOFF_EXTRACTION)/pcl_top_eco
-HANDOFF_TOP_GROUPS ?= ring_address
-endif
-HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_STAGE)/pcl_top.v
-HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_STAGE)/pcl_top.def
-HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_STAGE)/pcl_top.gds
-HANDOFF := $(FLOW_ROOT)/build/$(HANDOFF_FOLDER)
+HANDOFF_RELEASE := 1.2
+HANDOFF_TOP_DB := $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_STAGE := $(TOP_FINAL)
+HANDOFF_TOP_SDC := $(TOP_SDC)
+HANDOFF_TOP_SIGNOFF := signoff/pcl_top.toml
+HANDOFF_TOP_EXTRACTION := $(HANDOFF_EXTRACTION)/pcl_top
+HANDOFF_TOP_GROUPS := ring_address
+HANDOFF_TOP_NETLIST := $(HANDOFF_TOP_STAGE)/pcl_top.v
+HANDOFF_TOP_DEF := $(HANDOFF_TOP_STAGE)/pcl_top.def
+HANDOFF_TOP_GDS := $(HANDOFF_TOP_STAGE)/pcl_top.gds
+HANDOFF := $(FLOW_ROOT)/build/handoff
 HANDOFF_TOP := $(HANDOFF)/pcl_top
 HANDOFF_ENGINE := $(HANDOFF)/pcl_engine
-HANDOFF_MODEL := $(FLOW_ROOT)/build/$(subst handoff,handoff-model,$(HANDOFF_FOLDER))
-HANDOFF_TIMING := $(FLOW_ROOT)/build/$(subst handoff,handoff-timing,$(HANDOFF_FOLDER))
+HANDOFF_MODEL := $(FLOW_ROOT)/build/handoff-model
+HANDOFF_TIMING := $(FLOW_ROOT)/build/handoff-timing
 
 # The abstract's hold checks are set for the SDC's driving cell, and every check of the abstract
 # takes HANDOFF_GUARD_PS. Its port slacks must lie within HANDOFF_BOUNDS below flat timing (see
@@ -118,6 +104,9 @@ $(HANDOFF_TOP)/pcl_top.v: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/netlists.tcl
 
 $(HANDOFF_TOP)/pcl_top.pg.v $(HANDOFF_TOP)/pcl_top.lef: $(HANDOFF_TOP)/pcl_top.v
 	test -s $@
+
+.PHONY: pcl_top-lef
+pcl_top-lef: $(HANDOFF_TOP)/pcl_top.lef
 
 # The wrapper around the abstract also checks that the netlist of the database has the ports of
 # the stage's own netlist.

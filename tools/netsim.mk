@@ -2,8 +2,7 @@
 # reset check. Each target prints one result line and fails when its check cannot run.
 
 NETSIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-NETSIM_DIR ?= $(NETSIM_ROOT)/build/netsim
-NETSIM_TB ?= tb
+NETSIM_DIR := $(NETSIM_ROOT)/build/netsim
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NETSIM_THREADS ?= 2
@@ -74,7 +73,7 @@ if ! $(PYTHON) $(NETSIM_ROOT)/tb/scan_chains.py --top $(1) $(4) --json $$dir/cha
   printf "%s\n" "scan $(1): FAIL, $$reason ($$dir/trace.log)"; \
   exit 1; \
 fi; \
-cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) $(NETSIM_TB)/$(2).sv $(NETSIM_TB)/pcl_scan_shift.sv $(3) \
+cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) tb/$(2).sv tb/pcl_scan_shift.sv $(3) \
   $(NETSIM_MODELS) $(NETSIM_LIBS) -f $$dir/chains.f > $$dir/scan.log 2>&1; status=$$?; \
 $(call netsim_verdict,scan $(1),$$dir/scan.log,SCAN PASS,SCAN FAIL); \
 lengths=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $$dir/scan.log | tr '\n' ' '); \
@@ -125,7 +124,7 @@ netsim-scan-placed: $(TOP_PLACED_NETLIST)
 netsim-xcheck: $(NETSIM_CELLS)/stamp
 	@dir=$(NETSIM_DIR)/xcheck; mkdir -p $$dir; $(NETSIM_START); \
 	$(call netsim_need,xcheck netlists,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
-	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_xcheck_tb $(NETSIM_TB)/pcl_xcheck_tb.sv $(TOP_ROUTED_NETLIST) \
+	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_xcheck_tb tb/pcl_xcheck_tb.sv $(TOP_ROUTED_NETLIST) \
 	  $(ENGINE_NETLIST) $(NETSIM_MODELS) $(NETSIM_LIBS) > $$dir/xcheck.log 2>&1; status=$$?; \
 	$(call netsim_verdict,xcheck netlists,$$dir/xcheck.log,XCHECK PASS,XCHECK FAIL); \
 	echo "xcheck netlists: pass, $$(echo $$result | sed 's/^XCHECK PASS: //') in $(NETSIM_SECONDS) s"
