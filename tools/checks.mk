@@ -9,6 +9,7 @@ PYTHON ?= python3
 CHECKS_ENGINE_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_engine
 CHECKS_TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_top
 CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
+CHECKS_TOP_LEF ?= $(CHECKS_ROOT)/build/handoff/pcl_top/pcl_top.lef
 CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
 CHECKS_TOP := $(abspath $(CHECKS_TOP_OUT))
 CHECKS_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
@@ -42,7 +43,7 @@ CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
 
 .PHONY: checks checks-always checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
-	instance-clock-report
+	checks-lef-pins lef-pin-table instance-clock-report
 checks-always:
 
 # flat timing sessions
@@ -108,7 +109,22 @@ checks-utilization:
 		--level $(CHECKS_TOP)/layout/final.def $(CHECKS_TOP_OUTLINE) pcl_top \
 		--report $(CHECKS_BUILD)/utilization.txt
 
+# outline and pins of both LEF views against the tables of the releases that the chip was built with
+CHECKS_PIN_TABLES := $(CHECKS_ROOT)/checks/reference
+
+checks-lef-pins:
+	$(PYTHON) $(CHECKS_ROOT)/checks/lef_pins.py \
+		--level $(CHECKS_TOP_LEF) $(CHECKS_PIN_TABLES)/pcl_top_pins.tsv \
+		--level $(CHECKS_ENGINE_LEF) $(CHECKS_PIN_TABLES)/pcl_engine_pins.tsv \
+		--report $(CHECKS_BUILD)/lef_pins.txt
+
+# make lef-pin-table PIN_LEF=FILE PIN_RELEASE=N writes the table of the LEF's macro
+lef-pin-table:
+	@test -n "$(PIN_LEF)" -a -n "$(PIN_RELEASE)" || { echo "lef-pin-table: set PIN_LEF and PIN_RELEASE"; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/checks/lef_pin_table.py --lef $(PIN_LEF) --release $(PIN_RELEASE) \
+		--folder $(CHECKS_PIN_TABLES)
+
 # every check, one at a time, each run even when an earlier one fails
-CHECKS_TARGETS := checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+CHECKS_TARGETS := checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization checks-lef-pins
 checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)
