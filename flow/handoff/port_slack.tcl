@@ -120,6 +120,7 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     budget input clk 400 {upd_valid upd_data* upd_addr* upd_ctrl*}
     budget output clk 400 upd_ready
     budget input ring_clk 4000 {ring_in_valid ring_in_data*}
+    budget input ring_clk 4000 ring_node_address*
     budget output ring_clk 4000 {ring_out_valid ring_out_data*}
     budget input clk 300 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
@@ -129,9 +130,6 @@ if {$::env(PORTS_SETUP) eq "flat"} {
         scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
     budget input ring_clk 3000 {scan_in[17]}
     budget output ring_clk 3000 {scan_out[17]}
-    if {[llength [get_ports -quiet ring_node_address*]]} {
-        budget input ring_clk 4000 ring_node_address*
-    }
 
     # resets, bounded to one core period as in the SDC
     set_input_delay -clock clk 0 [get_ports rst_n]
