@@ -337,3 +337,51 @@ Each new check was run once on a bad input, and failed, before it was used.
 The unchanged inputs passed: the GDS check on the ECO's merged GDS, the flat timing sessions
 with each file checked, the nine mutants all caught with the unchanged bench passing both runs,
 the ring pair with 66 frames, and the bounds as set in ``tools/handoff.mk``.
+
+LEF pin check
+-------------
+
+The LEF pin check (``make checks-lef-pins``) was run on edited copies of the views of the 1.2
+build in ``build/checks/fault_lef``, one fault at a time. Each faulty run ended on ``FAIL`` and make
+exited with 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - in one copy of the top's LEF, ``ring_node_address[3]`` moved up by one M4 track
+       (0.048 um), ``res_valid`` deleted, and a pin ``spare_in`` added on M4 above the straps
+     - ``pcl_top pin res_valid is missing``, ``pcl_top pin ring_node_address[3] differs,
+       reference M4 (0.000 145.152 0.240 145.176), LEF M4 (0.000 145.200 0.240 145.224)`` and
+       ``pcl_top pin spare_in is extra, at M4 (0.000 146.304 0.240 146.328)``
+   * - the engine's LEF made 1.08 um wider
+     - ``pcl_engine size is 160.488 125.280 um, in the reference 159.408 125.280``
+   * - no top LEF at the given path
+     - ``CANNOT RUN: missing LEF build/checks/fault_lef/none.lef``
+   * - one rectangle of ``ring_node_address[2]`` written as a polygon
+     - ``CANNOT RUN: ...pcl_top_polygon.lef:1466: unparsed line in pin ring_node_address[2]``
+   * - the top's table without its first header line
+     - ``CANNOT RUN: .../tables/pcl_top_pins.tsv does not say what generated it``
+   * - one pin line of the engine's table with spaces for tabs
+     - ``CANNOT RUN: .../tables/pcl_engine_pins.tsv:10: unparsed line``
+
+The unedited views passed, with 324 pins and 840 rectangles at the top and 228 pins and 272
+rectangles in the engine. ``make lef-pin-table`` with no LEF given stopped with ``set PIN_LEF and
+PIN_RELEASE``, and the tables written again from the 1.1 top LEF and the 1.0 engine LEF were the
+same bytes as the committed ones. Commands, from the project root, with
+``F=build/checks/fault_lef`` and ``M="make checks-lef-pins"``, after the top's LEF copy had been
+edited by a short script::
+
+    $M CHECKS_TOP_LEF=$F/pcl_top.lef
+    sed 's/^  SIZE 159.408 BY 125.28 ;/  SIZE 160.488 BY 125.28 ;/' \
+      build/pcl_engine/views/pcl_engine.lef > $F/pcl_engine_wide.lef
+    $M CHECKS_ENGINE_LEF=$F/pcl_engine_wide.lef
+    $M CHECKS_TOP_LEF=$F/none.lef
+    sed 's/RECT  0 144.96 0.24 144.984 ;/POLYGON 0 144.96 0.24 144.96 0.24 144.984 ;/' \
+      build/handoff/pcl_top/pcl_top.lef > $F/pcl_top_polygon.lef
+    $M CHECKS_TOP_LEF=$F/pcl_top_polygon.lef
+    mkdir -p $F/tables; sed '1d' checks/reference/pcl_top_pins.tsv > $F/tables/pcl_top_pins.tsv
+    cp checks/reference/pcl_engine_pins.tsv $F/tables/; $M CHECKS_PIN_TABLES=$F/tables
+    cp checks/reference/pcl_top_pins.tsv $F/tables/; sed -i '10s/\t/ /g' $F/tables/pcl_engine_pins.tsv
+    $M CHECKS_PIN_TABLES=$F/tables
