@@ -385,3 +385,39 @@ edited by a short script::
     cp checks/reference/pcl_engine_pins.tsv $F/tables/; $M CHECKS_PIN_TABLES=$F/tables
     cp checks/reference/pcl_top_pins.tsv $F/tables/; sed -i '10s/\t/ /g' $F/tables/pcl_engine_pins.tsv
     $M CHECKS_PIN_TABLES=$F/tables
+
+Scan trace with swapped multiplexer inputs
+------------------------------------------
+
+In the first top of release 1.2, timing repair had swapped the two inputs of the B pair of the
+scan multiplexer of ``u_sequencer.key_ready`` (the inverse of ``scan_en`` on B2, the functional
+input on B1). The trace had read the select from B1 alone and failed on this legal netlist with
+``takes B1 from _06251_ (OAI21x1_ASAP7_75t_SL), not the inverse of scan_en``. It now reads each
+AND pair by which of its inputs ``scan_en`` drives. The edits below were made to copies of the
+routed top's netlist in ``build/netsim/faults``, with the routed engine in its four places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - A1 and B2 of that multiplexer exchanged, so that it passes the scan input while
+       ``scan_en`` is low
+     - ``scan pcl_top: FAIL, ... chain from scan_in[16] stops at net _00833_ after 338 flops``
+   * - B2 of that multiplexer tied to ``1'b1``
+     - ``scan pcl_top: FAIL, ... scan multiplexer \u_sequencer.key_ready$_DFF_PP0__scan_mux takes
+       neither B1 nor B2 from the inverse of scan_en``
+
+The unedited netlist passed with 18 chains and 13,508 flops, and so did a copy with A1 and A2 of
+the same multiplexer exchanged. The engine's chains passed as before. Commands, from the project
+root, with ``T=build/pcl_top/final/pcl_top.v``, ``F=build/netsim/faults`` and
+``M="make netsim-scan-top"``::
+
+    perl -0pe 's/(key_ready\$_DFF_PP0__scan_mux  \(\.A1\()net2704(\),\s*\.A2\(_00833_\),\s*\.B1\(_03935_\),\s*\.B2\()net1356/${1}net1356${2}net2704/' \
+      $T > $F/top_select_inverted.v
+    $M TOP_ROUTED_NETLIST=$F/top_select_inverted.v
+    perl -0pe 's/(key_ready\$_DFF_PP0__scan_mux  \(\.A1\(net2704\),\s*\.A2\(_00833_\),\s*\.B1\(_03935_\),\s*\.B2\()net1356/${1}1'"'"'b1/' \
+      $T > $F/top_no_inverse.v
+    $M TOP_ROUTED_NETLIST=$F/top_no_inverse.v
+
+The net names are those of this layout run.

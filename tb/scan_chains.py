@@ -1,7 +1,8 @@
 """Traces the scan chains of a gate netlist for the scan shift bench.
 
 A chain runs from scan_in[i] through buffers, inverters, scan flops (by their SI pin), scan
-multiplexers (by A2, ahead of the D pin of a flop with an asynchronous reset) and the scan ports
+multiplexers (by the AND input beside scan_en, ahead of the D pin of a flop with an asynchronous
+reset) and the scan ports
 of instances of modules defined in the same files, to a scan_out port. Every flop must sit on
 exactly one chain, except those named with --off-chain, and every chain on one clock edge.
 """
@@ -386,19 +387,23 @@ class Tracer:
         return (view.masters[instance] not in self.design.modules
                 and FLOP.match(view.masters[instance]) is not None)
 
-    def mux_flop(self, view, instance):
-        """The flop behind a scan multiplexer entered at A2, or None for any other AO22.
+    def mux_flop(self, view, instance, pin):
+        """The flop behind a scan multiplexer entered at pin, or None for any other AO22.
 
-        The multiplexer must pass A2 while scan_en is high and B2 while it is low, and its output
-        must reach the D pin of exactly one flop through buffers alone.
+        The multiplexer must pass pin while scan_en is high and the other AND pair while it is
+        low, and its output must reach the D pin of exactly one flop through buffers alone. Timing
+        repair swaps the two inputs of an AND pair, so each pair is read by which input scan_en
+        drives.
         """
-        enable = self.clock_of(view, view.pins.get((instance, "A1"), "unconnected"))
-        enable_low = self.clock_of(view, view.pins.get((instance, "B1"), "unconnected"))
+        pair, other = ("A", "B") if pin[0] == "A" else ("B", "A")
+        partner = pair + ("1" if pin[1] == "2" else "2")
+        enable = self.clock_of(view, view.pins.get((instance, partner), "unconnected"))
         if enable != ("port", SCAN_ENABLE, 0):
             return None
-        if enable_low != ("port", SCAN_ENABLE, 1):
-            raise NetlistError(f"{view.module.name}: scan multiplexer {instance} takes B1 from "
-                               f"{enable_low[1]}, not the inverse of {SCAN_ENABLE}")
+        enable_low = [self.clock_of(view, view.pins.get((instance, other + bit), "unconnected")) for bit in "12"]
+        if ("port", SCAN_ENABLE, 1) not in enable_low:
+            raise NetlistError(f"{view.module.name}: scan multiplexer {instance} takes neither {other}1 nor "
+                               f"{other}2 from the inverse of {SCAN_ENABLE}")
         loads = []
         stack = [view.pins.get((instance, "Y"))]
         while stack:
@@ -446,8 +451,8 @@ class Tracer:
                         stack.append((target, parity ^ (kind == "inverter")))
                 elif pin == "SI" and self.is_scan_flop(view, instance):
                     ends.append(("flop", instance, parity))
-                elif pin == "A2" and master.startswith("AO22"):
-                    flop = self.mux_flop(view, instance)
+                elif pin in ("A1", "A2", "B1", "B2") and master.startswith("AO22"):
+                    flop = self.mux_flop(view, instance, pin)
                     if flop is not None:
                         ends.append(("flop", flop, parity))
         return ends
