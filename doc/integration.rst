@@ -386,8 +386,9 @@ Hand-off
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
 manifest, which names release 1.1 and the commit of each file. The top's views come from the ECO
 database with the constraints of both files, and the engine's views are those of release 1.0,
-copied unchanged. ``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 views into
-``build/handoff-1.0``.
+copied unchanged. At commit 91e0e1a, ``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 views
+into ``build/handoff-1.0``. From release 1.2 on, ``make handoff`` builds the views of the top's own
+database and names release 1.2.
 
 .. list-table::
    :header-rows: 1

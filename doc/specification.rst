@@ -476,7 +476,10 @@ routed top of release 1.0. The RTL, constraints, testbenches and scripts of 1.0 
 so ``make`` still rebuilds and signs off the 1.0 database. The RTL and test changes are the
 patches in ``eco/``, which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/``. The
 strap constraints are a file of their own, read after the 1.0 file in every mode. The engine is
-not changed, and its 1.0 sign-off and views stand.
+not changed, and its 1.0 sign-off and views stand. From release 1.2 on, the patches are part of
+``rtl/`` and ``tb/``, the strap constraints are part of the top's constraints under ``ring_clk``,
+and the top is laid out with the straps from synthesis, with every pin where 1.1 has it. The ECO
+stage described here is rebuilt from commit 91e0e1a.
 
 The ECO script edits the routed, filled 1.0 top and finds every object by query. It places the
 eight pins on free M4 tracks of the west edge above the ring row, at the ring pins' pitch. It finds
@@ -592,7 +595,7 @@ shadow of the table and a linear search. Its ten runs are described with it in `
 Every run checks that each key's latency is 20 cycles. ``make xcheck`` runs a short four-state
 simulation in which no control output may be unknown after reset.
 
-The bench of release 1.1 is the same bench with the patch in ``eco/``. It drives
+The bench of release 1.1, which release 1.2 keeps unchanged, drives
 ``ring_node_address``, and a behavioural second ring node with another address follows ``dut`` on
 the ring, as the other placement does on the chip. The ten runs above keep the strap at 0x01 and
 give the same results as in 1.0, and two runs are added.
@@ -610,7 +613,7 @@ give the same results as in 1.0, and two runs are added.
      - frames to addresses that neither node has, one bit away from either included, which come
        back unchanged and leave the core's state as it was
 
-``make eco-ring-pair`` places two ``pcl_top`` instances with different straps on one ring, as the
-chip does, outside the sign-off bench. ``make eco-compare-mutants`` builds the bench with each of
+``make ring-pair`` places two ``pcl_top`` instances with different straps on one ring, as the
+chip does, outside the sign-off bench. ``make compare-mutants`` builds the bench with each of
 nine hand-written mutants of the address compare and requires one of the two new runs to fail
 for each.
