@@ -28,7 +28,7 @@ lock:
 
 signoff-bench:
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/$$level.bench \
+	  signoff run -j $(FLOW_THREADS) signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/$$level.bench \
 	    || exit 1; \
 	done
 
@@ -44,7 +44,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory pcl_engine-views pcl_top-finish pcl_top-lef || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
+	  signoff run -j $(FLOW_THREADS) signoff/$$level.toml --out build/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks ring-pair compare-mutants netsim instance-clock-report || failed=1; \
 	exit $$failed
