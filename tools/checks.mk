@@ -1,5 +1,5 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 900
 FLOW_HOME ?= /opt/orfs/flow
@@ -9,6 +9,7 @@ PYTHON ?= python3
 CHECKS_ENGINE_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_engine
 CHECKS_TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_top
 CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
+CHECKS_TOP_LEF ?= $(CHECKS_ROOT)/build/handoff/pcl_top/pcl_top.lef
 CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
 CHECKS_TOP := $(abspath $(CHECKS_TOP_OUT))
 CHECKS_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
@@ -16,8 +17,6 @@ CHECKS_MIRRORED_PAIRS := u_engine0:u_engine2 u_engine1:u_engine3
 CHECKS_MODES := func shift
 CHECKS_CORNERS := SS FF
 CHECKS_CLOCK_MODE := func
-CHECKS_SDC ?= $(CHECKS_ROOT)/constraints/pcl_top.sdc
-CHECKS_REPORT_COPY ?= $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # libraries and views, as the engine's flow names them
 CHECKS_FLOW_VALUE = $(wordlist 2,100000,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,8 +45,8 @@ CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
 
-.PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
-	instance-clock-report
+.PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt \
+	checks-utilization checks-lef-pins lef-pin-table instance-clock-report
 checks-always:
 
 # flat timing sessions
@@ -63,7 +62,7 @@ $(call checks_status,$(1)_$(2)): checks-always
 	cd $$(@D) && SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(CHECKS_LIBS_$(2))" \
 		FLAT_TOP_NETLIST=$(CHECKS_TOP)/layout/final.v FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE)/layout/final.v \
 		FLAT_TOP_SPEF=$(CHECKS_TOP)/parasitics/$(2).spef FLAT_ENGINE_SPEF=$(CHECKS_ENGINE)/parasitics/$(2).spef \
-		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC="$(CHECKS_SDC)" FLAT_ROOT=$(CHECKS_ROOT) \
+		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC=$(CHECKS_ROOT)/constraints/pcl_top.sdc FLAT_ROOT=$(CHECKS_ROOT) \
 		FLAT_OUT=$$(@D) FLAT_CLOCK=clk FLAT_CLOCK_PINS=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
 		timeout $(CHECKS_TIMEOUT) laypnr -no_init -threads $(CHECKS_THREADS) -exit \
 		$(CHECKS_ROOT)/checks/flat_timing.tcl > session.log 2>&1; echo $$$$? > $$@
@@ -94,7 +93,7 @@ instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$
 		--mode $(CHECKS_CLOCK_MODE) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
 		$(foreach pair,$(CHECKS_MIRRORED_PAIRS),--pairs $(subst :, ,$(pair))) \
 		--report $(CHECKS_BUILD)/instance_clock_report.txt
-	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_REPORT_COPY)
+	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # the engine's latest insertion at SS from its clock pin, before the top is built, at the pin slew
 # under which 1.1's engine gave its 314.0 ps
@@ -121,7 +120,23 @@ checks-utilization:
 		--level $(CHECKS_TOP)/layout/final.def $(CHECKS_TOP_OUTLINE) pcl_top \
 		--report $(CHECKS_BUILD)/utilization.txt
 
+# outline and pins of both LEF views against the tables of the releases that the chip was built with
+CHECKS_PIN_TABLES := $(CHECKS_ROOT)/checks/reference
+
+checks-lef-pins:
+	$(PYTHON) $(CHECKS_ROOT)/checks/lef_pins.py \
+		--level $(CHECKS_TOP_LEF) $(CHECKS_PIN_TABLES)/pcl_top_pins.tsv \
+		--level $(CHECKS_ENGINE_LEF) $(CHECKS_PIN_TABLES)/pcl_engine_pins.tsv \
+		--report $(CHECKS_BUILD)/lef_pins.txt
+
+# make lef-pin-table PIN_LEF=FILE PIN_RELEASE=N writes the table of the LEF's macro
+lef-pin-table:
+	@test -n "$(PIN_LEF)" -a -n "$(PIN_RELEASE)" || { echo "lef-pin-table: set PIN_LEF and PIN_RELEASE"; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/checks/lef_pin_table.py --lef $(PIN_LEF) --release $(PIN_RELEASE) \
+		--folder $(CHECKS_PIN_TABLES)
+
 # every check, one at a time, each run even when an earlier one fails
-CHECKS_TARGETS := checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization
+CHECKS_TARGETS := checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
+	checks-lef-pins
 checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)
