@@ -38,11 +38,13 @@ ci:
 	bash .ci/run
 
 # Both levels from the sources to GDS, then the sign-off command on each, one at a time, and the
-# project's own checks on what they read. Each step runs even where an earlier one failed, and the
-# target fails if any did.
+# project's own checks on what they read. The engine's insertion is checked before the top is
+# built on it. Each step runs even where an earlier one failed, and the target fails if any did.
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory pcl_engine-views pcl_top-finish pcl_top-lef || failed=1; \
+	$(MAKE) --no-print-directory pcl_engine-views || failed=1; \
+	$(MAKE) --no-print-directory checks-engine-insertion || failed=1; \
+	$(MAKE) --no-print-directory pcl_top-finish pcl_top-lef || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run -j $(FLOW_THREADS) signoff/$$level.toml --out build/signoff/$$level || failed=1; \
 	done; \
