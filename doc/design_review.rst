@@ -6,8 +6,10 @@ failing case below was worked through the plan step by step. Findings 1 to 8 cam
 review and changed the plan before any design work. Findings 9 to 11 came from a second reading of
 the plan and the requirements, and were checked against the design as it was being built.
 Findings 12 to 18 came from the first full pass to GDS. Findings 19 to 22 came from the review of
-the plan for release 1.1, the ring node address straps, by a reviewer who had no part in it. The
-last column names the test or run that covers each finding, and its state.
+the plan for release 1.1, the ring node address straps, by a reviewer who had no part in it.
+Findings 23 to 27 came from the review of the plan for release 1.2, the hold repair recovery, by a
+reviewer who had no part in it; they are the review's findings 13 to 17. The last column names
+the test or run that covers each finding, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +163,8 @@ last column names the test or run that covers each finding, and its state.
        it on the ring, and the strap cases take the two runs that the limit of twelve leaves. Two
        ``pcl_top`` instances on one ring are an own simulation outside sign-off.
      - bench runs ``two_nodes`` (straps 0x00, 0x01, 0xFF and another) and ``no_node`` of the ECO's
-       configuration; ``make eco-ring-pair``; ``make eco-compare-mutants``
+       configuration in 1.1 and of ``pcl_top`` from 1.2; ``make ring-pair``; ``make
+       compare-mutants`` (``eco-ring-pair`` and ``eco-compare-mutants`` in 1.1)
    * - 20
      - The new port needs an input delay. In the 1.0 constraints it would match nothing in the 1.0
        rebuild and in CI's early run, and left out it makes the strap an asynchronous input into
@@ -177,7 +180,8 @@ last column names the test or run that covers each finding, and its state.
      - medium
      - The patch in ``eco/`` covers every testbench that instantiates ``pcl_top`` (main, four-state
        and scan shift), each driving the strap. The 1.0 benches stay as they are.
-     - four-state check and scan shift on the ECO's netlists (``make netsim-eco``)
+     - four-state check and scan shift on the ECO's netlists in 1.1 (``make netsim-eco``) and on
+       the top's netlists from 1.2 (``make netsim``)
    * - 22
      - The frozen check's keep list did not freeze the pins. Placing the new pins with the 1.0
        west-edge query re-centres the ring row, moving ``ring_clk`` and every ring pin by
@@ -187,3 +191,51 @@ last column names the test or run that covers each finding, and its state.
        script places the new pins on free tracks inside the channel band at the ring pins'
        pitch, and their places are in PCL integration, section Pins.
      - frozen check of the ECO's sign-off (pins and pin order kept)
+   * - 23
+     - Every sink's insertion is trunk, branch and engine insertion, and 1.1 left 12.6 ps to the
+       595 ps limit. One more buffer level in the engine's tree (about 15 ps at SS) puts all four
+       instances near 597 ps, and rebalancing the top can only pad.
+     - high
+     - The engine's latest insertion from its clock pin at SS stays within 5 ps of 1.1's 314.0 ps,
+       checked on the engine before the top is built. The engine's tree came out 44 ps faster in
+       the first trial, so its root is padded back to 1.1's mean register arrival.
+     - ``make checks-engine-insertion`` (run by ``make signoff`` before the top), and the
+       per-instance clock report of the 1.2 top
+   * - 24
+     - The top's port registers are matched to the engine's insertion, so a change of the engine's
+       tree shifts every clock arc of the top's Liberty; at 30 ps the parser loses 30 ps of setup
+       on ``key_*`` or the header editor 30 ps of hold on ``res_*``.
+     - high
+     - The top's port registers keep their clock arrival within 10 ps of 1.1's at SS and FF.
+       Every arc of the 1.2 Liberty is compared with 1.1's, the differences are in PCL
+       integration, and the abstract stays within the bounds of the 1.1 abstract record.
+     - the instance clock report against 1.1's (section Top port registers), the Liberty
+       comparison, and the abstract-against-flat comparison of the hand-off
+   * - 25
+     - One margin served internal and port hold. An internal hop's slack is the same in all four
+       instances, while port paths depend on the spine's arrival, so a later port register either
+       brings back the internal failures (added to the margin) or fails the input registers' flat
+       hold at FF (left out).
+     - high
+     - The internal margin comes from the repair's estimate against extraction alone (12 ps at the
+       engine, 11.2 ps measured); the spine's clock offsets at FF, measured flat in 1.1, are the
+       engine's port minimum delays (specification, Hold margins and port minimum delays).
+     - flat hold at FF in both modes over the four instances, with each engine's input and output
+       paths reported apart (``make checks-timing``)
+   * - 26
+     - The own hold-buffer check held 10%, so 9.9% would still pass, and delay moved into scan hop
+       cells, the reset distribution or SRAM inputs would not be counted. The "lower than 1.1"
+       area and power could be read from figures made by other scripts.
+     - high
+     - Every cell added for hold is named ``hold*``, every delay cell counts whatever its name, and
+       the check holds the engine and the block at 5%. The 1.1 figures are measured by the same
+       scripts on the 1.1 databases rebuilt from 91e0e1a.
+     - the hold-buffer check at 5% on 1.2 and on the rebuilt 1.1 (9.90% engine, 9.87% block:
+       fails, as it should); area and workload power of both from the sign-off runs
+   * - 27
+     - Only the RTL and bench patches were to be folded, so the straps' own constraint file would
+       leave with the ECO stage and the 1.2 SDC and Liberty would lose the straps' arcs.
+     - medium
+     - The straps' constraints join the top's constraints under ``ring_clk`` in both modes, and so
+       the hand-off SDC of both modes.
+     - the top's sdc, constrained and crossings checks, and the hand-off SDC of both modes

@@ -352,17 +352,17 @@ engine at SS. Each budget gives both levels an equal share of what is left, roun
      - Engine share, placed at SS
      - Margin, top and engine
    * - ``key_*``, ``upd_*``
-     - input 550 ps, minimum 0
+     - input 550 ps, minimum 10 ps (``key_*``) and 0 (``upd_*``)
      - 260 ps
      - 98 ps
      - 290 ps, 322 ps
    * - ``rst_n``
-     - input 550 ps, minimum 0
+     - input 550 ps, minimum 14 ps
      - 320 ps
      - 172 ps
      - 230 ps, 248 ps
    * - ``res_*``
-     - output 450 ps, minimum -50 ps
+     - output 450 ps, minimum -13 ps
      - 170 ps
      - 272 ps
      - 280 ps, 248 ps
@@ -372,9 +372,10 @@ engine at SS. Each budget gives both levels an equal share of what is left, roun
      -
      -
 
-For hold, the inputs have a minimum delay of 0, so the engine holds its input registers even when
-data changes at the mean clock edge. The outputs have a minimum delay of -50 ps, so every result bit
-stays stable 50 ps plus the 8 ps hold uncertainty after the mean edge. That covers a merge register
+For hold, the minimum delays follow the clock arrival of the top registers on each side of the
+boundary, as flat timing of release 1.1 measured it at FF (section Hold margins and port minimum
+delays). Releases 1.0 and 1.1 held the inputs at 0, so that the engine held its input registers
+even when data changed at the mean clock edge, and the outputs at -50 ps, for a merge register
 clocked up to 50 ps after the engine's registers. The budgets are met in flat timing with
 extracted parasitics across both levels, with the engine placed in both orientations. The top
 budgets of the requirements (key 500 ps, update 400 ps, result 450 ps, ring 40% of its period)
@@ -384,13 +385,66 @@ ring input and need no exception.
 
 The engine carries the hold margin of every path across its boundary. It is hardened once and
 placed in both orientations, so its one abstract must hold whichever side of the spine it sits
-on, and a margin kept inside it holds in every instance. Its inputs hold against data that
-changes at the mean clock edge, its outputs stay stable for 50 ps after it, and the engine's
-flow repairs hold with a margin of 15 ps, because flat timing reads hold inside a partition a few
-picoseconds worse than the partition alone. The top then needs only its own margin on the spine's
-paths and its ports, which its flow repairs to 15 ps against the engine's views. The spine's
+on, and a margin kept inside it holds in every instance. Its inputs hold against data launched
+by the earliest top register of each group, its outputs stay stable until the latest merge
+register has taken them, and its flow repairs hold to a margin of 12 ps, the measured error of
+the repair's estimate. The top then needs only its own margin on the spine's paths and its ports,
+which its flow repairs to 11 ps against the engine's views (1.0 and 1.1: 15 ps at both levels). The spine's
 registers are clocked at the engines' mean register arrival, within the 50 ps spread, in both
 orientations, as the mirrored engines have the same branch and the same insertion.
+
+Hold margins and port minimum delays
+------------------------------------
+
+Release 1.2 takes the margins of both levels' hold repair, and the engine's port minimum delays,
+from measurements on the 1.1 databases (record "Hold repair causes in release 1.1"), in place of
+the 15 ps margin and the zero minimum delays of 1.0 and 1.1.
+
+Internal margin. A hold check between two registers of one level keeps its common clock path in
+flat timing, so its slack is the same there as in the level alone: the 1.1 engine's internal
+endpoints timed flat in each of the four instances matched the engine alone to 0.05 ps. What the
+margin has to cover is the error of the parasitic estimate that the repair works from, against
+the sign-off extraction at FF. On the 1.1 engine the estimate was at most 11.2 ps optimistic at
+placement and 11.1 ps at global route, over the endpoints that end under 30 ps at sign-off, so
+the engine repairs to 12 ps. At the top the same measure gave 10.0 ps at placement and 10.9 ps at
+global route, far inputs aside, so the top repairs to 11 ps. The estimate of a long input wire is
+worse: 27.4 ps optimistic at global route on the ring inputs, 165 um from their ports, so the top
+keeps its separate step for inputs more than 50 um from their registers, at 28 ps.
+
+In both levels the repair pads only the endpoints that miss the margin. The margin already holds
+the estimate's error, and padding the endpoints that meet it narrowly as well took 671 buffers at
+the engine's global route for 98 endpoints under the margin, against 98 without.
+
+Port minimum delays. The engine's port budgets count from the mean clock arrival at its
+registers. Flat timing of 1.1 at FF, over the four instances and both modes, gave the clock
+arrival of the top registers on each side of the boundary against that mean:
+
+.. list-table:: Engine port minimum delays
+   :header-rows: 1
+
+   * - Ports
+     - Top registers against the engine's mean, FF
+     - Minimum delay
+   * - ``key_*``, launched by the distribution register
+     - +10.5 to +15.2 ps
+     - input 10 ps
+   * - ``upd_*``, launched by the sequencer
+     - +0.7 to +14.4 ps
+     - input 0 ps
+   * - ``rst_n``, launched by the core reset synchroniser
+     - +14.5 to +15.5 ps
+     - input 14 ps
+   * - ``res_*``, captured by the merge register
+     - +9.6 to +12.5 ps
+     - output -13 ps
+
+Each input minimum is the earliest top launch clock, rounded down; the launching register's
+clock-to-output and the spine's wire are left out, and are the engine's margin against flat
+timing. The output minimum keeps every result bit stable until 13 ps after the mean edge, for the
+latest merge register. 1.1 held inputs at 0 and outputs at -50 ps. The ``rst_n`` minimum is what
+asked for the engine's reset removal buffers in 1.1: with it, the removal check is met at the
+root of the reset distribution, where one delay cell serves every reset pin. The scan ports join
+top ports, not registers, and keep their budgets.
 
 Clocking
 --------
