@@ -224,3 +224,21 @@ $(HANDOFF_TIMING)/comparison.txt: $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(H
 
 pcl_top-abstract-timing:
 	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_TIMING)/comparison.txt
+
+# Liberty against an earlier release
+# Every arc of both levels' views at every corner, against the views of the release that
+# HANDOFF_LIBERTY_REFERENCE holds (a hand-off folder of that release, built from its commit).
+HANDOFF_LIBERTY_REFERENCE ?=
+HANDOFF_LIBERTY := $(FLOW_ROOT)/build/handoff-liberty
+
+.PHONY: handoff-liberty-compare
+handoff-liberty-compare: $(HANDOFF)/MANIFEST.tsv
+	@test -n "$(HANDOFF_LIBERTY_REFERENCE)" || { echo "set HANDOFF_LIBERTY_REFERENCE to the earlier hand-off folder"; exit 1; }
+	@mkdir -p $(HANDOFF_LIBERTY)
+	@failed=0; for level in pcl_engine pcl_top; do for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) $(HANDOFF_FLOW)/compare_liberty.py \
+	    --reference $(HANDOFF_LIBERTY_REFERENCE)/$$level/$${level}_$$corner.lib \
+	    --new $(HANDOFF)/$$level/$${level}_$$corner.lib \
+	    --report $(HANDOFF_LIBERTY)/$${level}_$$corner.txt --label "$$level $$corner" > /dev/null || failed=1; \
+	  grep -m1 -i "arcs" $(HANDOFF_LIBERTY)/$${level}_$$corner.txt; \
+	done; done; exit $$failed
