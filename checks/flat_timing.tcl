@@ -263,6 +263,54 @@ if {[info exists ::env(FLAT_CLOCK_PINS)] && $::env(FLAT_CLOCK_PINS)} {
     }
     puts $dump end
     close $dump
+
+    # top port registers
+    # The spine registers that launch into or capture from each of the top's own ports through
+    # logic alone, in every clock domain, grouped by the port's name without its bit. Their
+    # clock arrival sets the arcs of the top's Liberty view.
+    set top_registers {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [cell_of $pin]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[group_of $cell] eq "spine" && ![string match fakeram* $master]} {
+            dict set top_registers $cell $pin
+        }
+    }
+    set port_registers {}
+    foreach {side ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
+        foreach port $ports {
+            set name [get_full_name $port]
+            if {[string match scan_* $name] || [string match *rst_n $name]} {
+                continue
+            }
+            set port_group [regsub {\[[0-9]+\]$} $name ""]
+            if {![dict exists $port_registers [list $port_group $side]]} {
+                dict set port_registers [list $port_group $side] {}
+            }
+            if {$side eq "in"} {
+                set ends [get_fanout -from $port -flat -endpoints_only]
+            } else {
+                set ends [get_fanin -to $port -flat -startpoints_only]
+            }
+            foreach end $ends {
+                set cell [cell_of $end]
+                if {[dict exists $top_registers $cell]} {
+                    dict set port_registers [list $port_group $side] $cell 1
+                }
+            }
+        }
+    }
+    set dump [open $out/top_port_registers.tsv w]
+    puts $dump [join {port side pin early late} "\t"]
+    foreach key [lsort [dict keys $port_registers]] {
+        lassign $key port_group side
+        foreach cell [lsort [dict keys [dict get $port_registers $key]]] {
+            set pin [dict get $top_registers $cell]
+            puts $dump [join [concat [list $port_group $side [get_full_name $pin]] [arrivals $pin]] "\t"]
+        }
+    }
+    puts $dump end
+    close $dump
 }
 
 report_line end

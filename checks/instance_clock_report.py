@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 from statistics import mean
 
@@ -9,6 +10,11 @@ from reporting import CannotRun, run
 COLUMNS = ["instance", "side", "group", "pin", "early", "late"]
 HEADER = ["instance", "clk pin", "earliest", "latest", "own earliest", "own latest", "bank lead",
           "in mean", "in worst", "out mean", "out worst"]
+PORT_COLUMNS = ["port", "side", "pin", "early", "late"]
+PORT_SECTION = "Top port registers"
+PORT_HEADER = ["port", "side", "registers", "early min", "early mean", "early max", "late min", "late mean",
+               "late max"]
+FIGURES = [(arrival, statistic) for arrival in ("early", "late") for statistic in ("min", "mean", "max")]
 
 
 def read_boundary(folder, instances):
@@ -46,6 +52,80 @@ def read_boundary(folder, instances):
     return clock_pins, ports
 
 
+def read_port_registers(folder):
+    path = os.path.join(folder, "top_port_registers.tsv")
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} is missing")
+    lines = open(path).read().split("\n")
+    if lines[0].split("\t") != PORT_COLUMNS:
+        raise CannotRun(f"{path}: unexpected header {lines[0]!r}")
+    if "end" not in lines:
+        raise CannotRun(f"{path} ends early, without its end line")
+    groups = {}
+    for number, line in enumerate(lines[1:lines.index("end")], 2):
+        words = line.split("\t")
+        try:
+            if len(words) != len(PORT_COLUMNS) or words[1] not in ("in", "out"):
+                raise ValueError
+            early, late = float(words[3]), float(words[4])
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+        found = groups.setdefault((words[0], words[1]), {"early": [], "late": []})
+        found["early"].append(early)
+        found["late"].append(late)
+    if not groups:
+        raise CannotRun(f"{path} lists no port registers")
+    return groups
+
+
+def port_figures(found):
+    # Figures are kept as printed, so that a report compared with itself moves by exactly zero.
+    figures = {"registers": len(found["early"])}
+    for arrival, statistic in FIGURES:
+        value = {"min": min, "mean": mean, "max": max}[statistic](found[arrival])
+        figures[(arrival, statistic)] = round(value, 1)
+    return figures
+
+
+def read_reference(path, corners):
+    if not os.path.exists(path):
+        raise CannotRun(f"reference {path} is missing")
+    lines = open(path).read().split("\n")
+    if PORT_SECTION not in lines:
+        raise CannotRun(f"reference {path} has no section {PORT_SECTION!r}")
+    reference = {}
+    corner = None
+    table = False
+    for number, line in enumerate(lines[lines.index(PORT_SECTION) + 1:], lines.index(PORT_SECTION) + 2):
+        words = line.split()
+        if line.startswith("Against the reference") or line in ("PASS", "FAIL"):
+            break
+        if line.startswith("Corner "):
+            corner = line.split()[1]
+            reference[corner] = {}
+            table = False
+        elif words and words[0] == "port" and corner is not None:
+            if re.split(r"\s{2,}", line.strip()) != PORT_HEADER:
+                raise CannotRun(f"{path}:{number}: unexpected header {line!r}")
+            table = True
+        elif not words:
+            table = False
+        elif table:
+            try:
+                if len(words) != len(PORT_HEADER) or words[1] not in ("in", "out"):
+                    raise ValueError
+                figures = {"registers": int(words[2])}
+                for column, figure in enumerate(FIGURES, 3):
+                    figures[figure] = float(words[column])
+            except ValueError:
+                raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+            reference[corner][(words[0], words[1])] = figures
+    for corner in corners:
+        if not reference.get(corner):
+            raise CannotRun(f"reference {path} has no top port registers at {corner}")
+    return reference
+
+
 def skew(launch, capture):
     pairs = [max(capture) - min(launch), min(capture) - max(launch)]
     return mean(capture) - mean(launch), max(pairs, key=abs)
@@ -58,6 +138,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--pairs", nargs=2, action="append", required=True)
+    parser.add_argument("--reference")
+    parser.add_argument("--port-register-tolerance", type=float, default=10.0)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -116,6 +198,55 @@ def main():
             report.table(["port registers", "in engine", "in spine", "out engine", "out spine"],
                          [[instance] + [len(ports[(instance, side)][group]) for side in ("in", "out")
                                         for group in ("engine", "spine")] for instance in order])
+
+        port_groups = {}
+        for corner in args.corners:
+            found = read_port_registers(os.path.join(args.sessions, f"{args.mode}_{corner}"))
+            port_groups[corner] = {key: port_figures(registers) for key, registers in found.items()}
+        report.add("")
+        report.add(PORT_SECTION)
+        report.add("")
+        report.add("Clock arrival in ps at the top's own registers that launch into or capture from each of its")
+        report.add("ports through logic alone, grouped by the port's name without its bit. Early and late are")
+        report.add("taken at each register's clock pin, as in the corners above.")
+        for corner in args.corners:
+            report.add("")
+            report.add(f"Corner {corner}")
+            report.add("")
+            groups = port_groups[corner]
+            report.table(PORT_HEADER, [[*key, groups[key]["registers"]] +
+                                       [f"{groups[key][figure]:.1f}" for figure in FIGURES] for key in sorted(groups)])
+
+        if args.reference is None:
+            return
+        reference = read_reference(args.reference, args.corners)
+        report.add("")
+        report.add(f"Against the reference {args.reference}, as this build less the reference, with a tolerance of "
+                   f"{args.port_register_tolerance:.1f} ps")
+        for corner in args.corners:
+            groups = port_groups[corner]
+            for key in sorted(set(reference[corner]) ^ set(groups)):
+                where = "the reference has" if key in groups else "these sessions have"
+                raise CannotRun(f"{where} no {key[1]} port registers of {key[0]} at {corner}")
+            rows = []
+            for key in sorted(groups):
+                figures, earlier = groups[key], reference[corner][key]
+                for arrival in ("early", "late"):
+                    row = [key[0], key[1], arrival, figures["registers"], earlier["registers"]]
+                    for statistic in ("min", "mean", "max"):
+                        value, before = figures[(arrival, statistic)], earlier[(arrival, statistic)]
+                        change = round(value - before, 1)
+                        row += [f"{value:.1f}", f"{before:.1f}", f"{change:+.1f}"]
+                        if abs(change) > args.port_register_tolerance:
+                            report.miss(f"{arrival} {statistic} of the {key[1]} port registers of {key[0]} at "
+                                        f"{corner} moves {change:+.1f} ps from the reference ({value:.1f} against "
+                                        f"{before:.1f}), more than {args.port_register_tolerance:.1f} ps")
+                    rows.append(row)
+            report.add("")
+            report.add(f"Corner {corner}")
+            report.add("")
+            report.table(["port", "side", "arrival", "registers", "reference", "min", "reference", "change", "mean",
+                          "reference", "change", "max", "reference", "change"], rows)
 
     return run("Instance clock report from checks/instance_clock_report.py (make instance-clock-report)",
                args.report, body)

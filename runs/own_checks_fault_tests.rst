@@ -531,3 +531,52 @@ project root::
     python3 $S --reference $R/handoff-1.0/pcl_engine/pcl_engine_slow.lib \
       --new $R/handoff-1.1/pcl_engine/pcl_engine_slow.lib \
       --report $O/fault/engine_bound.txt --label "pcl_engine slow" --fail-above 0
+
+Top port registers against release 1.1
+--------------------------------------
+
+The instance clock report's comparison of the top port registers (``--reference``) was first run
+on the two ``func`` clock-pin sessions of the 1.1 databases, the signed-off engine and the ECO
+top at SS and FF with both constraint files, against the 1.1 report that these sessions had
+just regenerated. It passed with every figure unchanged. It was then run on three bad
+references and on sessions without the new list. Each of these ended on ``FAIL`` with exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - the ``upd_data`` row at SS raised by 12.0 ps in a copy of the 1.1 report
+     - six misses, such as ``MISSED early min of the in port registers of upd_data at SS moves
+       -12.0 ps from the reference (492.2 against 504.2), more than 10.0 ps``
+   * - the 1.1 report as committed before, without the section
+     - ``CANNOT RUN: reference .../fault/before.txt has no section 'Top port registers'``
+   * - the ``ring_node_address`` row at FF deleted from a copy of the 1.1 report
+     - ``CANNOT RUN: the reference has no in port registers of ring_node_address at FF``
+   * - the 1.1 sign-off sessions, written before ``top_port_registers.tsv`` existed
+     - ``CANNOT RUN: .../func_SS/top_port_registers.tsv is missing``
+
+A copy with the same row raised by exactly 10.0 ps passed, since the tolerance is a bound that
+may be reached. The new sessions' ``clock_pins.tsv``, ``instance_clock.tsv`` and ``timing.txt``
+are the same bytes as those of 1.1's own sign-off sessions, and the regenerated 1.1 report
+differs from the one committed before only by its first line and the new section. Commands, from
+the project root, with the sessions in ``/var/cache/pcl-clockref/timing``::
+
+    F=/var/cache/pcl-clockref/fault
+    R="python3 checks/instance_clock_report.py --mode func --corners SS FF --instances u_engine0
+      u_engine1 u_engine2 u_engine3 --pairs u_engine0 u_engine2 --pairs u_engine1 u_engine3"
+    S=/var/cache/pcl-clockref/timing
+    $R --sessions $S --reference runs/instance_clock_report_1.1.txt --report $F/self.report
+    sed '74s/.*/upd_data  in  128  504.2  506.8  507.9  577.1  580.8  582.4/' \
+      runs/instance_clock_report_1.1.txt > $F/moved.txt
+    $R --sessions $S --reference $F/moved.txt --report $F/moved.report
+    sed '74s/.*/upd_data  in  128  502.2  504.8  505.9  575.1  578.8  580.4/' \
+      runs/instance_clock_report_1.1.txt > $F/edge.txt
+    $R --sessions $S --reference $F/edge.txt --report $F/edge.report
+    git show HEAD:runs/instance_clock_report_1.1.txt > $F/before.txt
+    $R --sessions $S --reference $F/before.txt --report $F/before.report
+    sed '92d' runs/instance_clock_report_1.1.txt > $F/nogroup.txt
+    $R --sessions $S --reference $F/nogroup.txt --report $F/nogroup.report
+    $R --sessions /var/cache/pcl-build-release11/pcl_top_eco/checks/timing --report $F/nofile.report
+
+The line numbers are those of the regenerated 1.1 report.
