@@ -46,9 +46,9 @@ export TOP_CLOCK_SDC = $(DESIGN_DIR)/../../constraints/pcl_top.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # The hold margin covers the largest optimism of the repair's estimate against extraction at FF
-# on the top's endpoints, far inputs aside (specification, section Hold margins and port minimum
-# delays).
-export HOLD_SLACK_MARGIN = 11
+# on the top's endpoints, inputs over 150 um from their registers aside (specification, section
+# Hold margins and port minimum delays).
+export HOLD_SLACK_MARGIN = 12
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_hold.tcl

@@ -1,8 +1,9 @@
 # hold of far inputs
-# The global route's estimate counts a long input wire slower than extraction does (up to 27.4 ps
-# on the ring inputs, 165 um from their ports), so a path from a port to a register more than
-# 50 um away is held to a margin of 28 ps by hold cells ahead of the register.
-set far 50.0
+# The global route's estimate counts a long input wire slower than extraction does: up to 11.5 ps
+# on inputs 50 to 150 um from their registers, which the general margin covers, and up to 27.4 ps
+# on the ring inputs, 165 um away. A path from a port to a register more than 150 um away is held
+# to a margin of 28 ps by hold cells ahead of the register.
+set far 150.0
 set margin 28.0
 set hold_cell HB1xp67_ASAP7_75t_R
 
