@@ -17,6 +17,8 @@ CHECKS_MIRRORED_PAIRS := u_engine0:u_engine2 u_engine1:u_engine3
 CHECKS_MODES := func shift
 CHECKS_CORNERS := SS FF
 CHECKS_CLOCK_MODE := func
+# The top's port registers are held to their clock arrival in release 1.1.
+CHECKS_CLOCK_REFERENCE ?= $(CHECKS_ROOT)/runs/instance_clock_report_1.1.txt
 
 # libraries and views, as the engine's flow names them
 CHECKS_FLOW_VALUE = $(wordlist 2,100000,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -35,6 +37,7 @@ CHECKS_SKEW_PS := 100
 CHECKS_SPREAD_BUDGET_PS := 50
 CHECKS_LEAD_BUDGET_PS := 30
 CHECKS_LEAD_CORNER := SS
+CHECKS_PORT_REGISTER_TOLERANCE_PS := 10
 CHECKS_ENGINE_INSERTION_PS := 319.0
 CHECKS_ENGINE_PIN_SLEW_PS := 76.5
 CHECKS_HOLD_PERCENT := 5
@@ -87,12 +90,16 @@ checks-clock: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_C
 		--spread-budget $(CHECKS_SPREAD_BUDGET_PS) --lead-budget $(CHECKS_LEAD_BUDGET_PS) \
 		--lead-corner $(CHECKS_LEAD_CORNER) --report $(CHECKS_BUILD)/clock_report.txt
 
-# insertion and boundary skew of each instance, with a copy kept in runs
+# insertion and boundary skew of each instance, and the clock arrival of the top's port registers,
+# with a copy kept in runs
+# make instance-clock-report CHECKS_CLOCK_REFERENCE=REPORT also holds the port registers to an
+# earlier report's figures, such as runs/instance_clock_report_1.1.txt.
 instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_CLOCK_MODE)_$(corner)))
 	$(PYTHON) $(CHECKS_ROOT)/checks/instance_clock_report.py --sessions $(CHECKS_BUILD)/timing \
 		--mode $(CHECKS_CLOCK_MODE) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
 		$(foreach pair,$(CHECKS_MIRRORED_PAIRS),--pairs $(subst :, ,$(pair))) \
-		--report $(CHECKS_BUILD)/instance_clock_report.txt
+		$(if $(CHECKS_CLOCK_REFERENCE),--reference $(abspath $(CHECKS_CLOCK_REFERENCE))) \
+		--port-register-tolerance $(CHECKS_PORT_REGISTER_TOLERANCE_PS) --report $(CHECKS_BUILD)/instance_clock_report.txt
 	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # the engine's latest insertion at SS from its clock pin, before the top is built, at the pin slew
