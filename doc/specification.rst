@@ -389,7 +389,7 @@ on, and a margin kept inside it holds in every instance. Its inputs hold against
 by the earliest top register of each group, its outputs stay stable until the latest merge
 register has taken them, and its flow repairs hold to a margin of 12 ps, the measured error of
 the repair's estimate. The top then needs only its own margin on the spine's paths and its ports,
-which its flow repairs to 11 ps against the engine's views (1.0 and 1.1: 15 ps at both levels). The spine's
+which its flow repairs to 12 ps against the engine's views (1.0 and 1.1: 15 ps at both levels). The spine's
 registers are clocked at the engines' mean register arrival, within the 50 ps spread, in both
 orientations, as the mirrored engines have the same branch and the same insertion.
 
@@ -407,9 +407,11 @@ margin has to cover is the error of the parasitic estimate that the repair works
 the sign-off extraction at FF. On the 1.1 engine the estimate was at most 11.2 ps optimistic at
 placement and 11.1 ps at global route, over the endpoints that end under 30 ps at sign-off, so
 the engine repairs to 12 ps. At the top the same measure gave 10.0 ps at placement and 10.9 ps at
-global route, far inputs aside, so the top repairs to 11 ps. The estimate of a long input wire is
-worse: 27.4 ps optimistic at global route on the ring inputs, 165 um from their ports, so the top
-keeps its separate step for inputs more than 50 um from their registers, at 28 ps.
+global route on its own registers, and up to 11.5 ps at global route on inputs 50 to 150 um from
+their registers, so the top repairs to 12 ps. The estimate of a longer input wire is worse:
+27.4 ps optimistic at global route on the ring inputs, 165 um from their ports, so the top keeps
+its separate step after global route for inputs more than 150 um from their registers, at 28 ps
+(1.0 and 1.1: beyond 50 um at 20 ps).
 
 In both levels the repair pads only the endpoints that miss the margin. The margin already holds
 the estimate's error, and padding the endpoints that meet it narrowly as well took 671 buffers at
