@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # The tree's insertion moves with the placement (45 ps less than 1.1's in a trial), and the top
 # matches its spine and port registers to the engine's insertion. Buffers go in behind the root
 # buffer until the mean register arrival at the slow corner, by this stage's estimate, is 1.1's
-# again; the last one is then sized to come nearest. The engine's clock arcs and the top's port
+# again; the last two are then sized to come nearest. The engine's clock arcs and the top's port
 # registers then stay where they were.
 proc register_clock_mean {} {
     set banks [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
@@ -53,21 +53,31 @@ while {[llength $root_buffers] < 8 && $target - $arrival > $step / 2} {
 }
 set sized ""
 if {[llength $root_buffers]} {
-    set last [lindex $root_buffers end]
-    set best ""
+    # the last two buffers are sized together to come nearest
+    set tuned [lrange $root_buffers end-1 end]
+    set best {}
     set best_error 1e30
-    foreach size $root_sizes {
-        replace_cell [get_cells $last] $size
-        estimate_parasitics -placement
-        set error [expr {abs([register_clock_mean] - $target)}]
-        if {$error < $best_error} {
-            set best $size
-            set best_error $error
+    foreach first $root_sizes {
+        replace_cell [get_cells [lindex $tuned 0]] $first
+        foreach second [expr {[llength $tuned] > 1 ? $root_sizes : [list {}]}] {
+            if {$second ne ""} {
+                replace_cell [get_cells [lindex $tuned 1]] $second
+            }
+            estimate_parasitics -placement
+            set error [expr {abs([register_clock_mean] - $target)}]
+            if {$error < $best_error} {
+                set best [list $first $second]
+                set best_error $error
+            }
         }
     }
-    replace_cell [get_cells $last] $best
+    foreach name $tuned size $best {
+        if {$size ne ""} {
+            replace_cell [get_cells $name] $size
+        }
+    }
     estimate_parasitics -placement
-    set sized " the last sized $best,"
+    set sized " sized [join [lsearch -all -inline -not $best {}] { and }],"
 }
 set arrival [register_clock_mean]
 set report [open $::env(REPORTS_DIR)/4_clock_root.txt w]

@@ -96,10 +96,43 @@ dict for {entry pins} $groups {
 
 # spine delay
 # The spine's registers must reach the tap delay plus the engine's own insertion, so that spine
-# and engine port registers are clocked together.
+# and engine port registers are clocked together. The engine's insertion is held to 1.1's at its
+# root, and the spine is aimed at 1.1's mean arrival, so that the top's port registers keep their
+# clock arrival of 1.1; the last delay buffer is sized to come nearest to it, as a whole buffer is
+# a step of about 18 ps.
 set pin_slew [get_property [lindex $engine_pins 0] slew_max_rise]
-set aim [expr {[lindex [spread $engine_pins clk slow] 1] + [engine_insertion slow $pin_slew]}]
-set chain [delay_to [[$block findInst clk_spine_head] findITerm A] $spine_registers clk $aim clk_spine_delay]
+set engine_aim [expr {[lindex [spread $engine_pins clk slow] 1] + [engine_insertion slow $pin_slew]}]
+set aim $::env(PCL_SPINE_MEAN_SLOW)
+set head_entry [[$block findInst clk_spine_head] findITerm A]
+set chain [delay_to $head_entry $spine_registers clk $aim clk_spine_delay]
+set spine_sized ""
+if {$chain > 0} {
+    set last [[$head_entry getNet] getITerms]
+    set last_buffer ""
+    foreach iterm $last {
+        if {[$iterm isOutputSignal] && [string match clk_spine_delay* [[$iterm getInst] getName]]} {
+            set last_buffer [[$iterm getInst] getName]
+        }
+    }
+    if {$last_buffer eq ""} {
+        error "clock_repair: no spine delay buffer drives the spine head"
+    }
+    set best ""
+    set best_error 1e30
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+        replace_cell [get_cells $last_buffer] $size
+        estimate_parasitics -placement
+        set error [expr {abs([mean_of $spine_registers clk] - $aim)}]
+        if {$error < $best_error} {
+            set best $size
+            set best_error $error
+        }
+    }
+    replace_cell [get_cells $last_buffer] $best
+    estimate_parasitics -placement
+    set spine_sized ", the last $best"
+}
 
 # ring_clk delay
 # In shift mode scan_en is timed from both clocks. ring_clk's tree is delayed until its registers'
@@ -127,7 +160,8 @@ foreach inst [$block getInsts] {
 # clock report
 set report [open $::env(REPORTS_DIR)/4_clock_trunk.txt a]
 puts $report [format "spine groups: %d, %d buffers to the latest at %.1f ps" [dict size $groups] $group_buffers $latest]
-puts $report [format "spine delay: %d buffers, aim %.1f ps at the slow corner" $chain $aim]
+puts $report [format "spine delay: %d buffers%s, aim %.1f ps at the slow corner (engine pin and insertion %.1f ps), mean %.1f ps" \
+    $chain $spine_sized $aim $engine_aim [mean_of $spine_registers clk]]
 puts $report [format "ring_clk delay: %d buffers" $ring_chain]
 close $report
 write_clock_report $::env(REPORTS_DIR)/4_clock_trunk.txt $engine_pins $spine_registers $ring_registers
@@ -139,6 +173,16 @@ scan_leaves {16 17} 0 $::env(REPORTS_DIR)/4_scan_leaves.txt
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(TOP_CLOCK_SDC)
+
+# The clk inputs' budgets count from the mean register arrival. Flat timing takes that mean over
+# the engines' registers as well, and there it lies 15 ps earlier at FF than in the top's own
+# timing with the engines as views (14.6 to 14.9 ps on the inputs' worst endpoints of the first
+# 1.2 layout). The flow repairs hold on these inputs for the flat reference, so their minimum delay
+# is lowered by that much here; the sign-off constraints are not changed. The later stages read
+# the constraints that this stage writes.
+set flat_reference_ps 15
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_reference_ps}] \
+    [get_ports {key_valid key_tuple* key_tag* upd_valid upd_data* upd_addr* upd_ctrl*}]
 estimate_parasitics -placement
 
 # one delay cell on each scan hop that misses, then the general repair with the repair's settings

@@ -43,6 +43,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
 export TOP_CLOCK_SDC = $(DESIGN_DIR)/../../constraints/pcl_top.sdc
+# The spine's mean register arrival at the slow corner, by the clock stage's estimate, in 1.1
+# (reports/4_clock_trunk.txt), which the spine keeps so that the top's port registers do.
+export PCL_SPINE_MEAN_SLOW = 540.8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # The hold margin covers the largest optimism of the repair's estimate against extraction at FF
