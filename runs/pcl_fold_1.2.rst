@@ -98,7 +98,7 @@ and the four-state check of the netlists (1,910 cycles, no unknown output). ``ma
 27 files with a manifest of release 1.2, both mode SDC files hold the straps' input delays against
 ``ring_clk``, and the top's Liberty view has setup and hold arcs from ``ring_clk`` to each strap.
 ``make pcl_top-abstract-timing`` found the view within its bounds on every port, the straps
-included (flat setup +5,642.5 ps and hold +65.6 ps).
+included (flat setup +5,281.7 ps and hold +154.1 ps at SS, +5,642.5 ps and +65.6 ps at FF).
 
 The hold repair of 1.2, the clock figures that the plan holds against 1.1 and the release bars
 were not part of this run. ``make signoff`` copied its instance clock report to ``runs/``, and the
