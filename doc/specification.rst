@@ -494,7 +494,8 @@ registers, and the tree builder makes a tree on each of them, on the output of e
 and on ``ring_clk``. The registers behind one clock gate, or behind none, form a group. Each group
 is delayed by buffers at its entry until its mean arrival at SS matches that of the latest group,
 and the head is then delayed until the spine's mean arrival at SS is the engine pin arrival plus
-the engine's own insertion. That insertion is the mean of the early and late arrival at the
+the engine's own insertion (from release 1.2, 1.1's mean arrival, with the engine's insertion
+held to 1.1's; section Release 1.2). That insertion is the mean of the early and late arrival at the
 engine's registers, from its clock pin, at the slew that the branch delivers there. It is measured
 on the routed engine with the sign-off command's own extraction, at each input slew of the view's
 tables, in the same session that writes the engine's timing view of that corner, so the view's
@@ -580,6 +581,67 @@ their order on each edge, and the supply layers M8, V8 and M9. The eight strap p
 removed cells are excepted by name. The check does not count fill cells, and an exception that
 matches no change fails it, so the fill cells that the new cells displace are listed in the ECO
 report instead (18 in the ECO run of this release).
+
+Release 1.2
+-----------
+
+Release 1.2 is a new spin of both levels with the function of 1.1. The strap change is part of the
+sources, and the hold repair, which took 9.90% of each engine's standard-cell area in 1.1, is
+mended at its causes. The causes were measured first, on the 1.1 databases rebuilt from commit
+91e0e1a (record "Hold repair causes in release 1.1"):
+
+- scan hops (723 buffers an engine): 1,379 of the 2,992 hops joined flops on different clock
+  leaves, and 722 of the buffers sat on them. Their skew was near zero; what they paid for is the
+  part of the clock path that the two flops do not share, derated and not given back by common
+  path pessimism removal;
+- functional paths (623 an engine) and SRAM inputs (398), at a margin of 15 ps and with the
+  repair padding endpoints that already met it;
+- input ports (567 an engine) and reset removal (11), from minimum delays of 0 at the mean edge,
+  where flat timing showed the top's launching registers 0.7 to 15.5 ps later;
+- at the top, scan hops (382), functional paths (167) and the chip's input ports (626).
+
+The fixes, each at its cause:
+
+- Scan hops. After the tree is built, the chains are stitched again by clock leaf: the leaves are
+  walked out from the scan ports and back, band by band, each leaf's flops in a nearest-next
+  path, and each chain keeps its length, its ports and its place in the top's stitching (four
+  chains of 749 flops an engine; chains 16 and 17 of the top, each in its own clock domain, with
+  every synchroniser's stages kept together). A hop that then misses the margin gets one delay
+  cell at its scan input, sized until it holds.
+- Resets. The removal check follows from ``rst_n``'s minimum delay, which now comes from flat
+  timing. Where it still misses the margin, delay cells go in at the root of the reset
+  distribution, which every reset pin shares, never at a flop.
+- Margins and port delays. Section Hold margins and port minimum delays.
+- Cells. The HB delay cells are allowed for hold repair in the engine, as at the top. No
+  register is SLVT.
+- Repair. The repair pads only endpoints that miss the margin.
+
+Every buffer or delay cell that a step adds for hold carries a name that starts with ``hold``
+(the repair's ``hold<N>``, the scan hops' ``hold_scan``, the reset root's ``hold_reset``, the top's
+far inputs' ``hold_far``), and the hold-buffer check counts these and every delay cell, whatever
+its name, against 5% of the standard-cell area of the engine and of the block.
+
+The engine's clock tree came out 44 ps faster than 1.1's in the first trial, as the tree builder
+follows the placement. The top matches its spine and port registers to the engine's insertion, so
+a faster engine would have moved every clock arc of the top's Liberty. The engine's root takes
+buffers behind the tree's root buffer until the mean register arrival at SS, by the clock tree
+stage's own estimate, is 1.1's (336.5 ps); the last two are sized together to come nearest. The
+engine's latest insertion from its clock pin at SS is checked before the top is built, at the pin
+slew under which 1.1's engine gave 314.0 ps (76.5 ps), against 319.0 ps. The top's spine is aimed
+at 1.1's mean arrival (540.8 ps at SS by the same estimate) and its last delay buffer is sized to
+come nearest, so that the top's port registers keep their clock arrival; the instance clock report
+holds each port group within 10 ps of 1.1's at SS and FF.
+
+The top's ``clk`` inputs count their budgets from the mean register arrival. Flat timing takes
+that mean over the engines' registers too, and there it lies about 15 ps earlier at FF than in the
+top's own timing with the engines as views (14.6 to 14.9 ps on the inputs' worst endpoints of the
+first 1.2 layout, which failed flat hold by 6.9 ps). The top's layout flow lowers these inputs'
+minimum delay by 15 ps for its own repair, so that they are padded for the flat reference where
+their setup allows; the constraints that sign-off reads are unchanged. Holding every input to a
+larger margin after global route instead cost 24 ps of setup on the update inputs.
+
+The top's outline and pins are those of the 1.1 hand-off LEF, and the engine's those of 1.0, so
+that the chip takes 1.2 in place of 1.1; the LEF pin check holds both.
 
 Sizes
 -----
