@@ -29,13 +29,23 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location"
 
 # engine port budgets, derived in the specification's section on port budgets
+# The minimums are the spine registers' clock offsets at FF, measured flat in 1.1 (specification,
+# section Hold margins and port minimum delays).
 [[timing.port]]
-name = ["key_*", "upd_*", "rst_n"]
+name = ["key_*"]
+input_ns = [0.010, 0.55]
+
+[[timing.port]]
+name = ["upd_*"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
+name = ["rst_n"]
+input_ns = [0.014, 0.55]
+
+[[timing.port]]
 name = ["res_*"]
-output_ns = [-0.05, 0.45]
+output_ns = [-0.013, 0.45]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en"]

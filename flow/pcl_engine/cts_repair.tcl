@@ -1,3 +1,56 @@
+# clock buffers beside a strap
+# Beside an SRAM's halo the core grid loses an M5 strap, and a stretch of rows is fed along its
+# M1 and M2 rails from the strap on one side alone. A leaf buffer of the tree placed 4 um down
+# such a rail drew 4.8 mV of VSS drop in a trial, against 3.5 mV allowed. Every buffer of the tree
+# whose centre lies more than half a strap pitch from the nearest core M5 strap that crosses its
+# row moves to that strap, and is placed legally again.
+set block [ord::get_db_block]
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+            # the core grid's straps are 0.12 um wide, the SRAM grid's 0.216 um
+            if {[$box getDX] > [ord::microns_to_dbu 0.15]} continue
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+if {![llength $straps]} {
+    error "cts_repair: no core M5 strap found"
+}
+set reach [ord::microns_to_dbu 2.7]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach strap $straps {
+        lassign $strap x y0 y1
+        if {$middle < $y0 || $middle > $y1} continue
+        if {$nearest eq "" || abs($x - $centre) < abs($nearest - $centre)} {
+            set nearest $x
+        }
+    }
+    if {$nearest ne "" && abs($nearest - $centre) > $reach} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $nearest - $centre}] $y
+        lappend moved [format "%s %.2f um" [$inst getName] [ord::dbu_to_microns [expr {abs($nearest - $centre)}]]]
+    }
+}
+if {[llength $moved]} {
+    detailed_placement
+}
+set report [open $::env(REPORTS_DIR)/4_clock_straps.txt w]
+puts $report "[llength [lsort -unique [lmap strap $straps { lindex $strap 0 }]]] core M5 straps; [llength $moved] clock buffers moved to the nearest strap"
+foreach line $moved {
+    puts $report "  $line"
+}
+close $report
+
 # scan chains by clock leaf, now that the leaves are known
 source $::env(DESIGN_DIR)/../common/scan_leaves.tcl
 scan_leaves {0 1 2 3} 1 $::env(REPORTS_DIR)/4_scan_leaves.txt

@@ -98,7 +98,7 @@ dict for {entry pins} $groups {
 # The spine's registers must reach the tap delay plus the engine's own insertion, so that spine
 # and engine port registers are clocked together. The engine's insertion is held to 1.1's at its
 # root, and the spine is aimed at 1.1's mean arrival, so that the top's port registers keep their
-# clock arrival of 1.1; the last delay buffer is sized to come nearest to it, as a whole buffer is
+# clock arrival of 1.1; the last delay buffers are sized to come nearest to it, as a whole buffer is
 # a step of about 18 ps.
 set pin_slew [get_property [lindex $engine_pins 0] slew_max_rise]
 set engine_aim [expr {[lindex [spread $engine_pins clk slow] 1] + [engine_insertion slow $pin_slew]}]
@@ -107,31 +107,51 @@ set head_entry [[$block findInst clk_spine_head] findITerm A]
 set chain [delay_to $head_entry $spine_registers clk $aim clk_spine_delay]
 set spine_sized ""
 if {$chain > 0} {
-    set last [[$head_entry getNet] getITerms]
-    set last_buffer ""
-    foreach iterm $last {
-        if {[$iterm isOutputSignal] && [string match clk_spine_delay* [[$iterm getInst] getName]]} {
-            set last_buffer [[$iterm getInst] getName]
-        }
+    # A buffer short of the aim takes one more, and the last three buffers of the chain are then
+    # sized one after another, each to the size that comes nearest; a size moves the mean by a few
+    # ps where a whole buffer moves it by about 18.
+    if {$aim - [mean_of $spine_registers clk] > 3.0} {
+        add_delay $head_entry clk_spine_delay
+        estimate_parasitics -placement
+        incr chain
     }
-    if {$last_buffer eq ""} {
+    set tuned {}
+    set entry $head_entry
+    while {[llength $tuned] < 3} {
+        set driver ""
+        foreach iterm [[$entry getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match clk_spine_delay* [[$iterm getInst] getName]]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        lappend tuned [$driver getName]
+        set entry [$driver findITerm A]
+    }
+    if {![llength $tuned]} {
         error "clock_repair: no spine delay buffer drives the spine head"
     }
-    set best ""
-    set best_error 1e30
-    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
-            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
-        replace_cell [get_cells $last_buffer] $size
-        estimate_parasitics -placement
-        set error [expr {abs([mean_of $spine_registers clk] - $aim)}]
-        if {$error < $best_error} {
-            set best $size
-            set best_error $error
+    set sizes {}
+    foreach name $tuned {
+        set best ""
+        set best_error 1e30
+        # No weaker cell than the chain's own: a BUFx2 there read 11 ps later by this estimate than
+        # by the extraction of the routed top.
+        foreach size {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+            replace_cell [get_cells $name] $size
+            estimate_parasitics -placement
+            set error [expr {abs([mean_of $spine_registers clk] - $aim)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
         }
+        replace_cell [get_cells $name] $best
+        estimate_parasitics -placement
+        lappend sizes $best
     }
-    replace_cell [get_cells $last_buffer] $best
-    estimate_parasitics -placement
-    set spine_sized ", the last $best"
+    set spine_sized ", the last ones [join $sizes {, }]"
 }
 
 # ring_clk delay
