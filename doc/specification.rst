@@ -408,10 +408,10 @@ the sign-off extraction at FF. On the 1.1 engine the estimate was at most 11.2 p
 placement and 11.1 ps at global route, over the endpoints that end under 30 ps at sign-off, so
 the engine repairs to 12 ps. At the top the same measure gave 10.0 ps at placement and 10.9 ps at
 global route on its own registers, and up to 11.5 ps at global route on inputs 50 to 150 um from
-their registers, so the top repairs to 12 ps. The estimate of a longer input wire is worse:
-27.4 ps optimistic at global route on the ring inputs, 165 um from their ports, so the top keeps
-its separate step after global route for inputs more than 150 um from their registers, at 28 ps
-(1.0 and 1.1: beyond 50 um at 20 ps).
+their registers, so the top repairs to 12 ps. The estimate of the ring inputs' long wires is
+worse: 27.4 ps optimistic at global route on 1.1's top, and at least 35.6 ps on a 1.2 trial. The
+ring inputs have 4 ns of setup budget, so the top's separate step after global route holds every
+path from a ring input to 45 ps (1.0 and 1.1: every input beyond 50 um at 20 ps).
 
 In both levels the repair pads only the endpoints that miss the margin. The margin already holds
 the estimate's error, and padding the endpoints that meet it narrowly as well took 671 buffers at
@@ -628,8 +628,9 @@ buffers behind the tree's root buffer until the mean register arrival at SS, by 
 stage's own estimate, is 1.1's (336.5 ps); the last two are sized together to come nearest. The
 engine's latest insertion from its clock pin at SS is checked before the top is built, at the pin
 slew under which 1.1's engine gave 314.0 ps (76.5 ps), against 319.0 ps. The top's spine is aimed
-at 1.1's mean arrival (540.8 ps at SS by the same estimate) and its last delay buffer is sized to
-come nearest, so that the top's port registers keep their clock arrival; the instance clock report
+at 1.1's mean arrival (540.8 ps at SS by the same estimate) and its last three delay buffers are
+sized to come nearest, none weaker than the chain's own cell, so that the top's port registers
+keep their clock arrival; the instance clock report
 holds each port group within 10 ps of 1.1's at SS and FF.
 
 The top's ``clk`` inputs count their budgets from the mean register arrival. Flat timing takes
@@ -639,6 +640,11 @@ first 1.2 layout, which failed flat hold by 6.9 ps). The top's layout flow lower
 minimum delay by 15 ps for its own repair, so that they are padded for the flat reference where
 their setup allows; the constraints that sign-off reads are unchanged. Holding every input to a
 larger margin after global route instead cost 24 ps of setup on the update inputs.
+
+The engine's core grid loses an M5 strap beside an SRAM's halo, where a stretch of rows is fed
+along its rails from one side. A leaf buffer of the 1.2 tree placed there drew 0.71% of VSS drop,
+against the engine's 0.5%, so every buffer of the engine's tree lies within half a strap pitch of
+a core M5 strap that crosses its row, and is moved to the nearest one otherwise.
 
 The top's outline and pins are those of the 1.1 hand-off LEF, and the engine's those of 1.0, so
 that the chip takes 1.2 in place of 1.1; the LEF pin check holds both.

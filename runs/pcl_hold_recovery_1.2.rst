@@ -80,6 +80,20 @@ Engine
        trials, against 314.0 ps in 1.1. A target 3.7 ps lower, to match the views' mean of 1.1,
        could not be reached: two buffers of any size gave 336.0 ps at least, one gave 314 ps
 
+   * - E6
+     - E5 with every buffer of the tree within half a strap pitch (2.7 um) of a core M5 strap
+       that crosses its row
+     - 29
+     - 1
+     - as E5
+     - as E5
+     - kept. The full sign-off of E5 failed IR: VSS drop 0.71% and VDD 0.55% at
+       ``clkbuf_leaf_15_clk`` (104.3, 122.6), against 0.5%. Moving the tree's buffers off the
+       edge rows (9 buffers) left it at 0.69%: the drop followed the buffer along one rail, fed
+       from the M5 strap at x = 99.6 um alone, as the core grid has no strap between it and the
+       SRAM ``u_level3_bank`` halo at 105.1 um. Two buffers moved 3.6 and 4.5 um; drop 0.464%
+       (sign-off ``ir`` check alone)
+
 Top
 ---
 
@@ -137,10 +151,40 @@ Top
      - all groups within 10 ps at SS and FF
      - kept. Sign-off slack of the top: setup +24.3, hold +2.4 ps; flat setup +28.7 ps at SS
 
-Figures of T5 with E5
+   * - T6
+     - T5 on E6's views
+     - as T5
+     - not judged
+     - every group 10.6 to 13.3 ps early at SS
+     - the spine's mean by the clock stage's estimate fell to 532.0 ps with five buffers, 8.8 ps
+       short of its aim, and sizing the last buffer moves it by 3 ps at most
+   * - T7
+     - one more buffer when 3 ps short, then the last three sized one after another from
+       ``BUFx2`` to ``BUFx8``
+     - as T5
+     - not judged
+     - every group about 11 ps early at SS, with the estimate's mean at 540.9 ps
+     - the ``BUFx2`` that the sizing chose read 11 ps later by the estimate than by extraction
+   * - T8
+     - T7 with no cell weaker than the chain's ``BUFx4``
+     - 10, 356 and 81 repair, 7 far
+     - -10.9 at FF, -10.1 at SS (``ring_in_data[5]``)
+     - all groups within 10 ps
+     - ``ring_in_data[5]`` was held to 28 ps by the global route's estimate and read -7.6 ps
+       after extraction (the flow's final report): the estimate erred by at least 35.6 ps, where
+       1.1 gave 27.4 ps at most
+   * - T9
+     - every ring input path held to 45 ps after global route, whatever its length
+     - 20 ring cells
+     - +7.7 at FF, +36.6 at SS
+     - all groups within 10 ps
+     - kept. Top sign-off slack setup +33.0, hold +12.4 ps; flat setup +35.0 ps at SS; every own
+       check passes
+
+Figures of T9 with E6
 ---------------------
 
-Hold-buffer check (every cell named ``hold*`` and every delay cell): engine 591 cells, 41.19 um2,
-2.30% of 1,792.25 um2; top 880 cells, 64.47 um2, 6.79% of 948.91 um2; block 2.82%. The same
+Hold-buffer check (every cell named ``hold*`` and every delay cell): engine 530 cells, 37.63 um2,
+2.11% of 1,787.11 um2; top 772 cells, 56.86 um2, 6.08% of 935.96 um2; block 2.57%. The same
 check on the rebuilt 1.1 databases: engine 9.90% of 1,966.94 um2, top 9.64%, block 9.87%. The
 release figures are those of the release run.
