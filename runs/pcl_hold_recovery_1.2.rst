@@ -167,7 +167,7 @@ Top
      - the ``BUFx2`` that the sizing chose read 11 ps later by the estimate than by extraction
    * - T8
      - T7 with no cell weaker than the chain's ``BUFx4``
-     - 10, 356 and 81 repair, 7 far
+     - not counted
      - -10.9 at FF, -10.1 at SS (``ring_in_data[5]``)
      - all groups within 10 ps
      - ``ring_in_data[5]`` was held to 28 ps by the global route's estimate and read -7.6 ps
