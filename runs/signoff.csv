@@ -3,35 +3,35 @@ pcl_engine,bench_latency_cycles,20
 pcl_engine,bench_mlookups_per_s,914.8
 pcl_engine,bench_workload_end_ns,41142
 pcl_engine,bench_workload_start_ns,684
-pcl_engine,cell_area_um2,1966.94
+pcl_engine,cell_area_um2,1787.11
 pcl_engine,core_area_um2,18759.4
 pcl_engine,die_area_um2,19970.6
 pcl_engine,excepted_endpoints,0
 pcl_engine,exceptions,1
-pcl_engine,hold_slack_ns,0.012164
+pcl_engine,hold_slack_ns,0.009508
 pcl_engine,period_ns,1
-pcl_engine,power_mw,94.4174
-pcl_engine,setup_slack_ns,0.103285
+pcl_engine,power_mw,93.941
+pcl_engine,setup_slack_ns,0.105952
 pcl_engine,synth_cells,8631
 pcl_engine,timed_endpoints,17642
-pcl_engine,wire_length_um,133540
+pcl_engine,wire_length_um,129031
 pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
 pcl_top,bench_workload_start_ns,684
-pcl_top,cell_area_um2,966.289
+pcl_top,cell_area_um2,935.963
 pcl_top,core_area_um2,90884
 pcl_top,die_area_um2,92197.9
 pcl_top,excepted_endpoints,1388
 pcl_top,exceptions,9
-pcl_top,hold_slack_ns,0.006607
+pcl_top,hold_slack_ns,0.012422
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,382.215
-pcl_top,setup_slack_ns,0.043539
-pcl_top,synth_cells,3884
+pcl_top,power_mw,380.218
+pcl_top,setup_slack_ns,0.032978
+pcl_top,synth_cells,3888
 pcl_top,timed_endpoints,9124
-pcl_top,wire_length_um,108297
+pcl_top,wire_length_um,111676
 pcl_top_eco,bench_latency_cycles,20
 pcl_top_eco,bench_mlookups_per_s,914.8
 pcl_top_eco,bench_workload_end_ns,41142
