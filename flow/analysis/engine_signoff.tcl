@@ -20,7 +20,7 @@ puts "worst hold, extracted: [worst_slack -min]"
 
 # endpoints, hold buffers and clock pins
 dump_endpoints $out/signoff.tsv
-dump_hold_buffers $out/hold_buffers.tsv {^hold[0-9]+$}
+dump_hold_buffers $out/hold_buffers.tsv {^hold}
 dump_clock_pins $out/clock_pins.tsv
 
 # scan multiplexer inputs ahead of the asynchronous flops

@@ -46,7 +46,7 @@ puts "worst hold: [worst_slack -min]"
 
 # endpoints, top hold buffers and clock pins
 dump_endpoints $out/endpoints.tsv
-dump_hold_buffers $out/hold_buffers.tsv {^hold(_far)?[0-9]*$}
+dump_hold_buffers $out/hold_buffers.tsv {^hold}
 dump_clock_pins $out/clock_pins.tsv
 
 # port registers across each engine boundary

@@ -104,9 +104,11 @@ proc hold_sinks {cell} {
 proc dump_hold_buffers {path pattern} {
     set out [open $path w]
     puts $out [join {buffer master sink sink_master endpoint end_master start slack start_clock end_clock} "\t"]
-    foreach cell [get_cells -quiet hold*] {
+    # a hold buffer: a cell whose name matches the pattern, or any delay cell, as the hold-buffer
+    # check counts them
+    foreach cell [get_cells -quiet *] {
         set name [get_full_name $cell]
-        if {![regexp $pattern [lindex [split $name /] end]]} {
+        if {![regexp $pattern [lindex [split $name /] end]] && ![regexp {^HB[0-9]xp67} [get_property $cell ref_name]]} {
             continue
         }
         foreach sink [hold_sinks $cell] {
