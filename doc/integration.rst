@@ -8,18 +8,19 @@ is a complete classifier with its own ports, clocks, resets, ring node, scan cha
 and the two placements are independent. The function, the ports and the command formats are
 given in the PCL specification and the PCL interface.
 
-These notes describe release 1.1, in which the ring node's address comes from the strap pins
-``ring_node_address``, so that both placements can sit on one ring. Release 1.1 is a functional
-ECO on the routed top of release 1.0. The engine, the outline, the clock tree, the supply mesh and
-every 1.0 pin are unchanged, and the figures of 1.0 hold for 1.1 except where a 1.1 figure is
-given.
+These notes describe release 1.2. The ring node's address comes from the strap pins
+``ring_node_address``, so that both placements can sit on one ring, as in release 1.1, where it was
+added as a functional ECO on the routed top of release 1.0. Release 1.2 builds both levels anew
+from sources that hold the strap change, with the hold repair mended at its causes. The top's
+outline and every pin's shape, layer and place are those of the 1.1 LEF, and the engine's those of
+1.0, so the chip takes 1.2 in place of 1.1 with no change to its floorplan. The top's port
+registers keep their clock arrival within 10 ps of 1.1's at SS and FF. Section Changes from
+release 1.1 lists what moved in the timing views.
 
-Figures are taken from the runs named beside them. These are the full sign-off runs of
-``pcl_engine`` at commit 8d9a57a and of ``pcl_top`` at eedbb0f, with the engines timed by their
-views, and the project's own checks (flat timing, clock reports, scan shift and the cell shares),
-which ran at 81fb5d7 on the outputs of those two runs. The 1.1 figures come from the sign-off of
-the ECO's configuration and the own checks on the ECO database (run record "ECO of release 1.1",
-sources at 380c278).
+Figures are taken from the runs named beside them. The 1.2 figures come from the sign-off runs of
+both levels and the project's own checks at commit 4a41ca2 (flat timing, clock reports, scan
+shift and the cell shares), which the release run repeated from a clean checkout. Figures that a
+section gives for 1.0 or 1.1 name their runs, and hold for 1.2 where the section says so.
 
 Outline
 -------
@@ -134,6 +135,12 @@ count from the clock pins, with the driving cell that the constraints assume.
    "SS", "528.7", "521.1", "582.4", "65.2"
    "TT", "394.3", "387.1", "not measured", "not measured"
    "FF", "317.0", "307.7", "348.1", "38.9"
+
+In release 1.2 the latest sink is 589.8 ps at SS and 353.2 ps at FF, and the skew over the domain
+60.0 ps and 36.9 ps (own checks at 4a41ca2). The top's port registers lie within 9.0 ps of their
+1.1 arrival in every port group at SS and FF (instance clock report, section Top port registers,
+beside 1.1's), so the mean arrivals above hold for 1.2 to within that. The engine's latest
+insertion from its clock pin is 315.1 ps at SS in flat timing, against 314.0 ps in 1.1.
 
 The mean arrivals come from the sign-off of ``pcl_top`` at eedbb0f, with the engines timed by their
 views. There the 332 ``clk`` port registers lie within 15.2 ps of their mean at SS, against a limit
@@ -384,11 +391,14 @@ Hand-off
 --------
 
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
-manifest, which names release 1.1 and the commit of each file. The top's views come from the ECO
-database with the constraints of both files, and the engine's views are those of release 1.0,
-copied unchanged. At commit 91e0e1a, ``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 views
-into ``build/handoff-1.0``. From release 1.2 on, ``make handoff`` builds the views of the top's own
-database and names release 1.2.
+manifest, which names release 1.2 and the commit of each file. Both levels' views come from their
+1.2 databases, the top's with its one constraints file, which holds the straps' constraints under
+``ring_clk`` in both modes. Each timing view is written in a session of its own, one corner a
+session. At commit 91e0e1a, ``make handoff`` builds the 1.1 views (the top's from the ECO
+database), and ``make handoff HANDOFF_RELEASE=1.0`` the 1.0 views. ``make
+handoff-liberty-compare HANDOFF_LIBERTY_REFERENCE=FOLDER`` compares every arc of both levels'
+views at every corner with an earlier hand-off; section Changes from release 1.1 gives the
+result against 1.1's.
 
 .. list-table::
    :header-rows: 1
