@@ -580,3 +580,24 @@ the project root, with the sessions in ``/var/cache/pcl-clockref/timing``::
     $R --sessions /var/cache/pcl-build-release11/pcl_top_eco/checks/timing --report $F/nofile.report
 
 The line numbers are those of the regenerated 1.1 report.
+
+Hold-buffer share at 5% and the engine's insertion
+--------------------------------------------------
+
+The hold-buffer check of release 1.2 counts every cell whose name starts with ``hold`` and every
+delay cell (``HB*xp67``), whatever its name, and holds the engine and the block at 5%. Run on the
+1.1 sign-off outputs rebuilt from 91e0e1a, it failed, as it should: engine 9.90%, block 9.87%
+(top's own cells 9.64%, of which 284 delay cells carry port or repair names, such as ``input*``
+and ``rebuffer*``, that the 1.1 check's pattern ``hold[0-9]+`` did not count)::
+
+    make checks-hold-buffers CHECKS_BUILD=/var/cache/pcl-analysis/release11/checks \
+      CHECKS_ENGINE_OUT=/var/cache/pcl-build-release11/signoff/pcl_engine \
+      CHECKS_TOP_OUT=/var/cache/pcl-build-release11/signoff/pcl_top_eco \
+      CHECKS_ENGINE_LEF=/var/cache/pcl-build-release11/pcl_engine/views/pcl_engine.lef
+
+The engine insertion check (``checks/engine_insertion.py``) reads the engine's slow clock table
+at a pin slew. On 1.1's table at 76.5 ps it gave 314.0 ps and passed against 319.0 ps; against a
+limit of 310.0 ps it failed with ``MISSED latest insertion 314.0 ps over 310.0 ps``; on a copy of
+the table with one header word changed it failed with ``CANNOT RUN: ... unexpected header``. It
+also refuses a slew outside the table's range. In the first 1.2 trial with buffers at the clock
+port it failed on the real design (343.6 ps), as recorded in "Hold repair recovery of release 1.2".
