@@ -450,6 +450,606 @@ between the launching register and the reference register, which a chip register
 The view was not timed at TT or in mode ``shift``. The comparison and its causes are recorded in
 the run record Abstract of pcl_top against flat timing.
 
+Changes from release 1.1
+------------------------
+
+Outline, pins, ports, function, constraints and port budgets of ``pcl_top`` are those of 1.1. The
+LEF pin check holds the top's outline and every pin's shape, layer and place to the 1.1 LEF, and
+the engine's to the 1.0 LEF. What moved is inside: the hold cells, the scan order, the clock trees'
+cells, and with them the timing views.
+
+Every arc of the 1.2 Liberty views of both levels at every corner was compared with 1.1's (``make
+handoff-liberty-compare`` in the release run at 4a41ca2, against the 1.1 hand-off built from
+91e0e1a). Both levels have the same arcs as in 1.1, none added or lost: 641 at the top and 454 at
+the engine. The table gives, for each arc, the least and the greatest change of its table entries,
+1.2 less 1.1, where the two views share index points; the views' slew and load indices differ
+between the releases on most tables, and entries at points that only one view has are counted in
+the reports, not compared. The extremes lie at the tables' corners (the largest slews and loads).
+The full reports are ``build/handoff-liberty/LEVEL_CORNER.txt`` of a run of that target.
+
+- The clock tree arcs of ``clk`` moved later by 5 to 12 ps, and ``ring_clk``'s by about 20 ps at
+  SS. The top's port registers themselves lie within 9.0 ps of their 1.1 arrival in every port
+  group at SS and FF (instance clock report, flat).
+- The inputs' setup and hold checks moved by tens of picoseconds in both directions over the
+  tables. The top now pads its ``clk`` inputs for flat timing's reference register, so their hold
+  requirement mostly fell and their setup requirement rose; the port budgets still hold with the
+  bounds of the abstract record (abstract against flat: every port within bounds in the release
+  run).
+- The ring inputs and the straps are held to 45 ps inside the top, so their hold requirement
+  fell and their setup requirement rose by up to 216 ps at SS, against a 4 ns budget.
+- The outputs' delays changed most at the largest loads of their tables, where the output
+  buffers now differ (``scan_out`` and ``ring_out_data`` by up to 545 and 338 ps at SS); at the
+  loads of the port budgets the abstract comparison bounds them.
+- The engine's views changed on every port group, as its hold cells, scan order and tree are new.
+  The chip times the top's views, which include the engines; the engine's views serve the top.
+- The area in the views fell from 41,371.2 to 40,618.6 um2 at the top and from 10,100.5 to
+  9,920.7 um2 at the engine.
+
+.. list-table:: Arc changes of 1.2 against 1.1, least and greatest over each table, in ps
+   :header-rows: 1
+
+   * - Level
+     - Pin or bus
+     - Clock
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``pcl_top``
+     - ``clk``
+     - 
+     - max_clock_tree_path
+     - +7.04 to +8.94
+     - +5.62 to +6.33
+     - +4.76 to +4.88
+   * - ``pcl_top``
+     - ``clk``
+     - 
+     - min_clock_tree_path
+     - +11.49 to +11.89
+     - +8.85 to +9.59
+     - +6.78 to +7.83
+   * - ``pcl_top``
+     - ``clk``
+     - ``clk``
+     - min_pulse_width
+     - -2.01 to +6.53
+     - -0.17 to +3.40
+     - +2.01 to +3.93
+   * - ``pcl_top``
+     - ``clk``
+     - ``clk``
+     - minimum_period
+     - +5.49 to +5.49
+     - +4.80 to +4.80
+     - +7.40 to +7.40
+   * - ``pcl_top``
+     - ``key_ready``
+     - ``clk``
+     - rising_edge
+     - -148.80 to +10.92
+     - -67.57 to +92.80
+     - -30.37 to +135.28
+   * - ``pcl_top``
+     - ``key_tag``
+     - ``clk``
+     - hold_rising
+     - -104.27 to +39.54
+     - -60.39 to +26.40
+     - -35.72 to +17.89
+   * - ``pcl_top``
+     - ``key_tag``
+     - ``clk``
+     - setup_rising
+     - -49.56 to +107.28
+     - -33.08 to +60.92
+     - -21.90 to +35.63
+   * - ``pcl_top``
+     - ``key_tuple``
+     - ``clk``
+     - hold_rising
+     - -59.50 to +44.60
+     - -35.38 to +28.35
+     - -22.57 to +19.48
+   * - ``pcl_top``
+     - ``key_tuple``
+     - ``clk``
+     - setup_rising
+     - -43.33 to +66.34
+     - -27.90 to +40.26
+     - -18.41 to +28.17
+   * - ``pcl_top``
+     - ``key_valid``
+     - ``clk``
+     - hold_rising
+     - +28.88 to +43.28
+     - +21.61 to +30.03
+     - +15.97 to +20.28
+   * - ``pcl_top``
+     - ``key_valid``
+     - ``clk``
+     - setup_rising
+     - -38.23 to -26.13
+     - -23.59 to -17.54
+     - -16.97 to -13.74
+   * - ``pcl_top``
+     - ``res_action``
+     - ``clk``
+     - rising_edge
+     - -31.11 to +24.17
+     - -34.24 to +26.43
+     - -37.74 to +28.96
+   * - ``pcl_top``
+     - ``res_hit``
+     - ``clk``
+     - rising_edge
+     - -64.27 to -0.01
+     - -43.13 to -0.01
+     - -32.18 to -0.01
+   * - ``pcl_top``
+     - ``res_priority``
+     - ``clk``
+     - rising_edge
+     - -30.38 to +35.03
+     - -33.45 to +38.68
+     - -36.97 to +42.96
+   * - ``pcl_top``
+     - ``res_tag``
+     - ``clk``
+     - rising_edge
+     - -36.27 to +30.18
+     - -40.00 to +29.09
+     - -44.28 to +32.15
+   * - ``pcl_top``
+     - ``res_valid``
+     - ``clk``
+     - rising_edge
+     - -3.35 to +6.32
+     - -3.76 to +2.24
+     - -4.28 to +0.36
+   * - ``pcl_top``
+     - ``ring_clk``
+     - 
+     - max_clock_tree_path
+     - +18.82 to +20.36
+     - +13.71 to +15.28
+     - +10.87 to +12.31
+   * - ``pcl_top``
+     - ``ring_clk``
+     - 
+     - min_clock_tree_path
+     - +19.16 to +20.56
+     - +13.80 to +15.23
+     - +10.54 to +11.76
+   * - ``pcl_top``
+     - ``ring_clk``
+     - ``ring_clk``
+     - min_pulse_width
+     - -0.15 to +1.53
+     - -0.11 to +0.87
+     - -0.43 to +0.26
+   * - ``pcl_top``
+     - ``ring_clk``
+     - ``ring_clk``
+     - minimum_period
+     - +237.86 to +237.86
+     - +162.11 to +162.11
+     - +115.31 to +115.31
+   * - ``pcl_top``
+     - ``ring_in_data``
+     - ``ring_clk``
+     - hold_rising
+     - -94.54 to -7.25
+     - -53.64 to -2.11
+     - -31.30 to -0.81
+   * - ``pcl_top``
+     - ``ring_in_data``
+     - ``ring_clk``
+     - setup_rising
+     - +9.91 to +106.61
+     - +2.47 to +60.31
+     - +0.29 to +35.22
+   * - ``pcl_top``
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - hold_rising
+     - -18.04 to -0.46
+     - -7.46 to +9.49
+     - -2.23 to +11.06
+   * - ``pcl_top``
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - setup_rising
+     - +10.46 to +27.89
+     - -3.94 to +14.80
+     - -9.55 to +6.58
+   * - ``pcl_top``
+     - ``ring_node_address``
+     - ``ring_clk``
+     - hold_rising
+     - -156.04 to +62.81
+     - -107.19 to +45.11
+     - -75.57 to +39.82
+   * - ``pcl_top``
+     - ``ring_node_address``
+     - ``ring_clk``
+     - setup_rising
+     - -81.46 to +215.93
+     - -64.32 to +138.15
+     - -56.50 to +83.44
+   * - ``pcl_top``
+     - ``ring_out_data``
+     - ``ring_clk``
+     - rising_edge
+     - -319.05 to +338.04
+     - -326.56 to +189.73
+     - -327.03 to +158.50
+   * - ``pcl_top``
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - rising_edge
+     - -279.62 to -25.32
+     - -304.69 to -50.53
+     - -316.05 to -58.40
+   * - ``pcl_top``
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - setup_rising
+     - -50.47 to -50.13
+     - -24.37 to -24.17
+     - -13.03 to -12.80
+   * - ``pcl_top``
+     - ``rst_n``
+     - ``clk``
+     - setup_rising
+     - -168.67 to -152.35
+     - -105.64 to -92.52
+     - -68.52 to -59.63
+   * - ``pcl_top``
+     - ``rst_n``
+     - ``ring_clk``
+     - setup_rising
+     - -105.41 to -86.87
+     - -72.08 to -58.62
+     - -52.85 to -43.95
+   * - ``pcl_top``
+     - ``scan_en``
+     - ``clk``
+     - hold_rising
+     - +24.22 to +52.50
+     - +19.52 to +37.29
+     - +20.09 to +32.40
+   * - ``pcl_top``
+     - ``scan_en``
+     - ``clk``
+     - setup_rising
+     - -22.89 to +3.72
+     - -8.69 to +3.20
+     - -2.63 to +5.06
+   * - ``pcl_top``
+     - ``scan_en``
+     - ``ring_clk``
+     - hold_rising
+     - +42.39 to +44.16
+     - +27.21 to +33.07
+     - +17.37 to +27.79
+   * - ``pcl_top``
+     - ``scan_en``
+     - ``ring_clk``
+     - setup_rising
+     - -84.24 to -73.87
+     - -70.29 to -62.41
+     - -53.15 to -49.33
+   * - ``pcl_top``
+     - ``scan_in``
+     - ``clk``
+     - hold_rising
+     - -101.58 to +118.89
+     - -55.59 to +73.01
+     - -33.97 to +45.40
+   * - ``pcl_top``
+     - ``scan_in``
+     - ``clk``
+     - setup_rising
+     - -121.57 to +124.00
+     - -74.09 to +69.14
+     - -46.35 to +42.44
+   * - ``pcl_top``
+     - ``scan_in``
+     - ``ring_clk``
+     - hold_rising
+     - +37.52 to +44.93
+     - +31.11 to +35.70
+     - +26.05 to +29.95
+   * - ``pcl_top``
+     - ``scan_in``
+     - ``ring_clk``
+     - setup_rising
+     - -50.52 to -42.13
+     - -38.53 to -33.88
+     - -31.62 to -28.10
+   * - ``pcl_top``
+     - ``scan_out``
+     - ``clk``
+     - rising_edge
+     - -544.90 to +260.41
+     - -431.86 to +213.49
+     - -382.97 to +258.45
+   * - ``pcl_top``
+     - ``scan_out``
+     - ``ring_clk``
+     - rising_edge
+     - -1.64 to +137.65
+     - -1.58 to +89.06
+     - -1.56 to +63.40
+   * - ``pcl_top``
+     - ``upd_addr``
+     - ``clk``
+     - hold_rising
+     - -46.02 to +79.67
+     - -30.14 to +46.29
+     - -20.89 to +27.92
+   * - ``pcl_top``
+     - ``upd_addr``
+     - ``clk``
+     - setup_rising
+     - -96.70 to +100.46
+     - -57.18 to +72.61
+     - -36.95 to +54.51
+   * - ``pcl_top``
+     - ``upd_ctrl``
+     - ``clk``
+     - hold_rising
+     - -30.70 to +37.88
+     - -24.35 to +32.36
+     - -17.85 to +24.99
+   * - ``pcl_top``
+     - ``upd_ctrl``
+     - ``clk``
+     - setup_rising
+     - -20.40 to +27.37
+     - -14.75 to +22.64
+     - -11.91 to +18.05
+   * - ``pcl_top``
+     - ``upd_data``
+     - ``clk``
+     - hold_rising
+     - -67.12 to +69.01
+     - -53.04 to +39.55
+     - -42.69 to +24.61
+   * - ``pcl_top``
+     - ``upd_data``
+     - ``clk``
+     - setup_rising
+     - -103.87 to +72.20
+     - -63.48 to +58.40
+     - -41.05 to +46.75
+   * - ``pcl_top``
+     - ``upd_ready``
+     - ``clk``
+     - rising_edge
+     - +2.21 to +90.22
+     - +2.96 to +62.98
+     - +3.48 to +56.68
+   * - ``pcl_top``
+     - ``upd_valid``
+     - ``clk``
+     - hold_rising
+     - -15.53 to +18.92
+     - -12.81 to +16.86
+     - -11.57 to +14.14
+   * - ``pcl_top``
+     - ``upd_valid``
+     - ``clk``
+     - setup_rising
+     - -22.21 to +3.69
+     - -14.90 to +8.13
+     - -10.74 to +7.76
+   * - ``pcl_engine``
+     - ``clk``
+     - 
+     - max_clock_tree_path
+     - +1.97 to +8.96
+     - -2.43 to +0.10
+     - -4.12 to -3.14
+   * - ``pcl_engine``
+     - ``clk``
+     - 
+     - min_clock_tree_path
+     - +6.78 to +8.10
+     - +5.51 to +6.48
+     - +3.83 to +5.21
+   * - ``pcl_engine``
+     - ``key_epoch``
+     - ``clk``
+     - hold_rising
+     - +41.35 to +63.38
+     - +31.04 to +44.77
+     - +23.81 to +33.84
+   * - ``pcl_engine``
+     - ``key_epoch``
+     - ``clk``
+     - setup_rising
+     - -64.03 to -39.07
+     - -45.06 to -29.69
+     - -33.76 to -23.16
+   * - ``pcl_engine``
+     - ``key_tuple``
+     - ``clk``
+     - hold_rising
+     - +32.07 to +69.73
+     - +24.27 to +48.00
+     - +16.96 to +36.47
+   * - ``pcl_engine``
+     - ``key_tuple``
+     - ``clk``
+     - setup_rising
+     - -69.11 to -27.37
+     - -47.94 to -22.48
+     - -36.97 to -17.22
+   * - ``pcl_engine``
+     - ``key_valid``
+     - ``clk``
+     - hold_rising
+     - +34.08 to +54.00
+     - +27.62 to +38.11
+     - +22.49 to +28.77
+   * - ``pcl_engine``
+     - ``key_valid``
+     - ``clk``
+     - setup_rising
+     - +3.17 to +11.85
+     - -1.27 to +6.53
+     - -1.76 to +2.12
+   * - ``pcl_engine``
+     - ``res_action``
+     - ``clk``
+     - rising_edge
+     - -248.74 to +102.89
+     - -160.92 to +167.71
+     - -115.75 to +216.80
+   * - ``pcl_engine``
+     - ``res_hit``
+     - ``clk``
+     - rising_edge
+     - -38.56 to +140.78
+     - -26.55 to +158.81
+     - -9.41 to +180.34
+   * - ``pcl_engine``
+     - ``res_priority``
+     - ``clk``
+     - rising_edge
+     - -236.52 to +480.40
+     - -143.38 to +371.02
+     - -109.50 to +331.21
+   * - ``pcl_engine``
+     - ``res_valid``
+     - ``clk``
+     - rising_edge
+     - -86.32 to +345.28
+     - -53.76 to +213.13
+     - -37.60 to +144.02
+   * - ``pcl_engine``
+     - ``rst_n``
+     - ``clk``
+     - hold_rising
+     - -11.41 to -2.92
+     - -11.54 to -3.30
+     - -11.22 to -4.48
+   * - ``pcl_engine``
+     - ``rst_n``
+     - ``clk``
+     - setup_rising
+     - -16.78 to -7.54
+     - -6.97 to +1.89
+     - +3.18 to +10.51
+   * - ``pcl_engine``
+     - ``scan_en``
+     - ``clk``
+     - hold_rising
+     - +41.82 to +60.27
+     - +28.55 to +41.51
+     - +20.27 to +30.73
+   * - ``pcl_engine``
+     - ``scan_en``
+     - ``clk``
+     - setup_rising
+     - -53.80 to -17.07
+     - -29.82 to -9.71
+     - -16.37 to -3.70
+   * - ``pcl_engine``
+     - ``scan_in``
+     - ``clk``
+     - hold_rising
+     - +7.29 to +38.32
+     - +7.07 to +26.95
+     - +6.32 to +24.04
+   * - ``pcl_engine``
+     - ``scan_in``
+     - ``clk``
+     - setup_rising
+     - -34.46 to +1.15
+     - -23.80 to -3.28
+     - -21.97 to -3.38
+   * - ``pcl_engine``
+     - ``scan_out``
+     - ``clk``
+     - rising_edge
+     - -13.51 to +342.66
+     - -14.21 to +210.53
+     - -17.51 to +141.44
+   * - ``pcl_engine``
+     - ``upd_data``
+     - ``clk``
+     - hold_rising
+     - +9.93 to +29.09
+     - +6.02 to +23.79
+     - +5.74 to +19.22
+   * - ``pcl_engine``
+     - ``upd_data``
+     - ``clk``
+     - setup_rising
+     - -24.66 to -3.88
+     - -22.26 to -3.78
+     - -17.83 to -2.40
+   * - ``pcl_engine``
+     - ``upd_entry``
+     - ``clk``
+     - hold_rising
+     - +17.68 to +28.28
+     - +11.91 to +22.72
+     - +9.71 to +17.87
+   * - ``pcl_engine``
+     - ``upd_entry``
+     - ``clk``
+     - setup_rising
+     - -24.51 to -13.53
+     - -22.13 to -10.14
+     - -16.66 to -6.78
+   * - ``pcl_engine``
+     - ``upd_op``
+     - ``clk``
+     - hold_rising
+     - +17.86 to +24.16
+     - +11.93 to +19.47
+     - +9.57 to +15.70
+   * - ``pcl_engine``
+     - ``upd_op``
+     - ``clk``
+     - setup_rising
+     - -19.59 to -13.69
+     - -18.97 to -10.17
+     - -14.38 to -6.75
+   * - ``pcl_engine``
+     - ``upd_target``
+     - ``clk``
+     - hold_rising
+     - +20.38 to +25.66
+     - +13.44 to +20.82
+     - +10.74 to +16.72
+   * - ``pcl_engine``
+     - ``upd_target``
+     - ``clk``
+     - setup_rising
+     - -20.97 to -16.30
+     - -20.23 to -11.80
+     - -15.47 to -7.89
+   * - ``pcl_engine``
+     - ``upd_valid``
+     - ``clk``
+     - hold_rising
+     - +40.75 to +58.01
+     - +30.61 to +39.64
+     - +21.55 to +28.52
+   * - ``pcl_engine``
+     - ``upd_valid``
+     - ``clk``
+     - setup_rising
+     - -18.32 to +2.39
+     - -10.33 to +3.07
+     - -7.55 to -3.20
+
+
 Checks
 ------
 
