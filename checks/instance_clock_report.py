@@ -221,7 +221,10 @@ def main():
             return
         reference = read_reference(args.reference, args.corners)
         report.add("")
-        report.add(f"Against the reference {args.reference}, as this build less the reference, with a tolerance of "
+        # the reference's path relative to the project, so that the committed copy names no checkout
+        shown = os.path.relpath(args.reference) if os.path.abspath(args.reference).startswith(os.getcwd()) \
+            else args.reference
+        report.add(f"Against the reference {shown}, as this build less the reference, with a tolerance of "
                    f"{args.port_register_tolerance:.1f} ps")
         for corner in args.corners:
             groups = port_groups[corner]
