@@ -1110,6 +1110,18 @@ Checks
      - 91e0e1a (1.1)
      - SIGNOFF PASS on all three, own checks pass on both top databases, release bars passed,
        27 hand-off files and the manifest, 159,963,490 bytes (record "Release 1.1 runs")
+   * - ``make signoff`` from a clean checkout: both levels from the 1.2 sources, sign-off, own
+       checks, ring pair, compare mutants, scan shift, four-state check, instance clock report
+     - 4a41ca2 (1.2)
+     - SIGNOFF PASS at ``pcl_engine`` (29) and ``pcl_top`` (30), every own check passing, 3,088 s
+       (record "Release 1.2 runs")
+   * - ``make handoff``, ``make pcl_top-abstract-timing``, ``make handoff-liberty-compare``
+     - 4a41ca2 (1.2)
+     - 27 files and the manifest, 153,482,250 bytes; abstract within bounds on every port; every
+       arc compared with 1.1's
+   * - ``signoff run --release`` at both levels
+     - 4a41ca2 (1.2)
+     - SIGNOFF PASS at both levels, release bars passed
 
 Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
 only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208

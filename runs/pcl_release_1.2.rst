@@ -10,7 +10,49 @@ of 4a41ca2 with an empty build folder.
 Release run
 -----------
 
-RELEASE_RUN_TABLE
+The release run cloned the repository at 4a41ca2 into a new folder with an empty build folder
+and ran, one after another, on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``
+     - exit 0. SIGNOFF PASS at ``pcl_engine`` (29 checks, record within 2% of the recorded
+       figures) and ``pcl_top`` (30 checks); own checks all PASS: engine insertion 316.4 ps
+       before the top was built, flat setup +35.0 ps at SS and hold +7.7 ps at FF in both modes,
+       clock report, hold buffers (engine 2.11%, block 2.57%), SLVT, utilization, LEF pins equal
+       to 1.1's top and 1.0's engine; ring pair 66 frames; compare mutants 9 of 9; scan shift
+       through 4 and 18 chains; four-state check; instance clock report with every top port group
+       within 10 ps of 1.1's
+     - 3,088 s
+   * - ``make handoff``
+     - exit 0: 27 files and the manifest, 153,482,250 bytes, release 1.2
+     - 73 s
+   * - ``make pcl_top-abstract-timing``
+     - exit 0: the top's Liberty view against flat timing at SS and FF, conservative and within
+       the bounds on every port (input setup 15, input hold 3, output 70, resets 20 ps)
+     - 11 s
+   * - ``make handoff-liberty-compare`` against the 1.1 hand-off
+     - exit 0: 454 engine arcs and 641 top arcs at each corner, none added or lost; the
+       differences are in PCL integration, section Changes from release 1.1
+     - 5 s
+   * - ``signoff run signoff/pcl_engine.toml --release``
+     - SIGNOFF PASS, 29 checks, release bars passed
+     - 708 s
+   * - ``signoff run signoff/pcl_top.toml --release``
+     - SIGNOFF PASS, 30 checks, release bars passed
+     - 1,357 s
+
+The hand-off manifest names the commit as ``4a41ca2...-dirty``: ``make signoff`` rewrote
+``runs/instance_clock_report.txt`` in the clean checkout, because the report printed the path of
+its 1.1 reference with the checkout's folder. The figures were the same. The report names the
+reference relative to the project from e19fffc on; the views were built from 4a41ca2's sources
+with that one report file changed.
+
+CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed 9 of 9 steps at 8e25e17 in 383 s.
 
 Before and after
 ----------------
