@@ -52,7 +52,8 @@ its 1.1 reference with the checkout's folder. The figures were the same. The rep
 reference relative to the project from e19fffc on; the views were built from 4a41ca2's sources
 with that one report file changed.
 
-CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed 9 of 9 steps at 8e25e17 in 383 s.
+CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed 9 of 9 steps at 8e25e17 in 383 s, and at
+41aa973, the commit of this record, in 330 s.
 
 Before and after
 ----------------
