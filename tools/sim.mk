@@ -11,8 +11,11 @@ BENCH_PERIOD_NS ?= 1.0
 BENCH_SRC ?= $(SIM_ROOT)
 BENCH_DIR ?= $(SIM_ROOT)/build/bench
 
-# the kit's clock gate model, read as a library so that only the cells in use are built
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit's models of the clock gate and the reset bypass cells, read as libraries so that only
+# the cells in use are built
+SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(addprefix -v $(SIM_KIT)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+               asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 SIM_RTL = $(shell cd $(SIM_ROOT) && python3 -c \
             'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
           $(patsubst $(SIM_ROOT)/%,%,$(wildcard $(SIM_ROOT)/rtl/models/*.sv))
@@ -31,7 +34,7 @@ SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --ti
 $(BENCH_DIR)/pcl_tb: $(addprefix $(BENCH_SRC)/,$(BENCH_FILES) $(SIM_RTL))
 	mkdir -p $(@D)
 	cd $(SIM_ROOT) && $(SIM_VERILATOR) -Mdir $(@D)/obj --top-module pcl_tb -o $@ \
-	  $^ -v $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+	  $^ $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 .PHONY: bench bench-build bench-one xcheck ring-pair compare-mutants
 
@@ -62,7 +65,7 @@ bench-one: $(BENCH_DIR)/pcl_tb
 
 xcheck:
 	cd $(SIM_ROOT) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	  --top pcl_xcheck_tb tb/pcl_xcheck_tb.sv $(SIM_RTL) -v $(SIM_CELLS)
+	  --top pcl_xcheck_tb tb/pcl_xcheck_tb.sv $(SIM_RTL) $(SIM_CELLS)
 
 # two pcl_top on one ring, each with its own straps
 RING_PAIR_DIR := $(SIM_ROOT)/build/ring_pair
@@ -70,7 +73,7 @@ RING_PAIR_DIR := $(SIM_ROOT)/build/ring_pair
 $(RING_PAIR_DIR)/pcl_ring_pair_tb: $(addprefix $(SIM_ROOT)/,tb/pcl_ring_pair_tb.sv $(SIM_RTL))
 	mkdir -p $(@D)
 	cd $(SIM_ROOT) && $(SIM_VERILATOR) -Mdir $(@D)/obj --top-module pcl_ring_pair_tb -o $@ \
-	  $^ -v $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+	  $^ $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 ring-pair: $(RING_PAIR_DIR)/pcl_ring_pair_tb
 	@cd $(SIM_ROOT) && log=$(RING_PAIR_DIR)/run.log; \

@@ -40,6 +40,11 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 read_rtl -top $top {*}$sources
 link_design $top
 set_dont_touch [get_cells -hierarchical *.u_cell]
+# The reset bypass keeps its three kit cells, so that scan_mode blocks the raw reset at one pin.
+set bypass [get_cells -quiet -hierarchical {*.u_functional *.u_test_reset *.u_select}]
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
