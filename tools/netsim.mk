@@ -1,5 +1,6 @@
-# Gate-level simulation of the layout netlists: scan shift through every chain, and the four-state
-# reset check. Each target prints one result line and fails when its check cannot run.
+# Gate-level simulation of the layout netlists: scan shift through every chain, the chain length,
+# the four-state reset check and test mode entry and exit. Each target prints one result line and
+# fails when its check cannot run.
 
 NETSIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NETSIM_DIR := $(NETSIM_ROOT)/build/netsim
@@ -105,7 +106,8 @@ $(TOP_PLACED_NETLIST): $(TOP_RESULTS)/3_3_place_gp.odb
 	@laypnr -no_init -threads 1 -exit $(@D)/write_placed.tcl > $(@D)/write_placed.log 2>&1 \
 	  || { tail -20 $(@D)/write_placed.log; exit 1; }
 
-.PHONY: netsim netsim-scan-engine netsim-scan-top netsim-scan-placed netsim-xcheck
+.PHONY: netsim netsim-scan-engine netsim-scan-top netsim-scan-placed netsim-scan-length \
+        netsim-xcheck netsim-test-mode
 
 netsim-scan-engine: $(NETSIM_CELLS)/stamp
 	$(call netsim_scan,pcl_engine,pcl_engine_scan_tb,$(ENGINE_NETLIST),--chains 4)
@@ -119,6 +121,31 @@ netsim-scan-placed: $(TOP_PLACED_NETLIST)
 	@$(MAKE) --no-print-directory netsim-scan-top ENGINE_NETLIST=$(ENGINE_PLACED_NETLIST) \
 	  TOP_ROUTED_NETLIST=$(TOP_PLACED_NETLIST)
 
+# chain length
+# The trace alone, with the top's chains held to the specification's longest chain.
+SCAN_MAX_LENGTH ?= 800
+
+netsim-scan-length:
+	@dir=$(NETSIM_DIR)/pcl_top_length; mkdir -p $$dir; $(NETSIM_START); \
+	$(call netsim_need,scan length pcl_top,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
+	$(PYTHON) $(NETSIM_ROOT)/tb/scan_chains.py --top pcl_top --chains 18 --clock 17=ring_clk \
+	  $(NETSIM_TOP_THROUGH) $(NETSIM_TOP_OFF_CHAIN) --max-length $(SCAN_MAX_LENGTH) \
+	  --json $$dir/chains.json $(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST) > $$dir/trace.log 2>&1; \
+	status=$$?; \
+	longest=$$(sed -n 's/^longest \(chain [0-9]*\): \([0-9]*\) flops (\(.*\)), limit.*/\1 with \2 flops (\3)/p' \
+	  $$dir/trace.log); \
+	over=$$(grep -c 'over the limit' $$dir/trace.log); \
+	if [ $$over -ne 0 ]; then \
+	  printf "%s\n" "scan length pcl_top: FAIL, longest $$longest, over the limit of $(SCAN_MAX_LENGTH) ($$over of 18 chains over it, $$dir/trace.log)"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || [ -z "$$longest" ]; then \
+	  reason=$$(grep -m1 '^scan_chains:' $$dir/trace.log || tail -n 1 $$dir/trace.log); \
+	  printf "%s\n" "scan length pcl_top: FAIL, $${reason:-exit status $$status} ($$dir/trace.log)"; \
+	  exit 1; \
+	fi; \
+	echo "scan length pcl_top: pass, longest $$longest, limit $(SCAN_MAX_LENGTH), in $(NETSIM_SECONDS) s"
+
 # four-state reset check
 # The RTL check's bench, run on the top netlist with the engine netlist in its four places.
 netsim-xcheck: $(NETSIM_CELLS)/stamp
@@ -129,4 +156,18 @@ netsim-xcheck: $(NETSIM_CELLS)/stamp
 	$(call netsim_verdict,xcheck netlists,$$dir/xcheck.log,XCHECK PASS,XCHECK FAIL); \
 	echo "xcheck netlists: pass, $$(echo $$result | sed 's/^XCHECK PASS: //') in $(NETSIM_SECONDS) s"
 
-netsim: netsim-scan-engine netsim-scan-top netsim-xcheck
+# test mode entry and exit
+# The top netlist with the engine netlist in its four places. TEST_MODE_PLUSARGS takes the
+# bench's options, such as +break_rule.
+TEST_MODE_PLUSARGS ?=
+
+netsim-test-mode: $(NETSIM_CELLS)/stamp
+	@dir=$(NETSIM_DIR)/test_mode; mkdir -p $$dir; $(NETSIM_START); \
+	$(call netsim_need,test mode netlists,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
+	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_test_mode_tb tb/pcl_test_mode_tb.sv \
+	  $(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST) $(NETSIM_MODELS) $(NETSIM_LIBS) $(TEST_MODE_PLUSARGS) \
+	  > $$dir/test_mode.log 2>&1; status=$$?; \
+	$(call netsim_verdict,test mode netlists,$$dir/test_mode.log,TEST MODE PASS,TEST MODE FAIL\|^error:); \
+	echo "test mode netlists: pass, $$(echo $$result | sed 's/^TEST MODE PASS: //'), in $(NETSIM_SECONDS) s"
+
+netsim: netsim-scan-engine netsim-scan-top netsim-scan-length netsim-xcheck netsim-test-mode
