@@ -205,6 +205,14 @@ Resets
 asynchronously and released through a two-flop synchroniser in its own domain. In mode ``shift``
 ``scan_mode`` bypasses both synchronisers.
 
+``scan_mode`` may change only while ``rst_n`` and ``ring_rst_n`` are both asserted. The bypass
+selects between the synchroniser's output and the raw reset with no consensus term, so a change
+while a reset is released can pulse the reset pins of that domain, or hold them asserted until the
+synchroniser releases. With both resets asserted, every reset pin stays asserted across the
+change. After ``scan_mode`` rises, each reset pin follows its port directly, and after it falls,
+each is released through its synchroniser again, at the second rising edge of its clock
+after the port.
+
 While the core is in reset, ``key_ready``, ``upd_ready`` and ``res_valid`` are low. Every pipeline
 valid bit is cleared, so no result of a key accepted before the reset appears after it. The roots
 return to empty nodes, the epoch to 0, and ``CONTROL`` to its reset value. The SRAMs keep their
@@ -228,7 +236,7 @@ reset, so each flop with one keeps its cell and takes its scan input through an 
 which selects it while ``scan_en`` is high. Each engine has four chains on ``clk``, and the top has
 chain 16 on ``clk`` and chain 17 on ``ring_clk``. On a chain, the first stage of every data
 synchroniser is followed by its own second stage, so that it feeds no other flop and never ends a
-chain.
+chain. No chain may hold more than 800 flops.
 
 The reset synchroniser stages stay off the chains because ``scan_mode`` bypasses their output in
 test mode, so what they hold reaches no logic during test.

@@ -601,3 +601,57 @@ limit of 310.0 ps it failed with ``MISSED latest insertion 314.0 ps over 310.0 p
 the table with one header word changed it failed with ``CANNOT RUN: ... unexpected header``. It
 also refuses a slew outside the table's range. In the first 1.2 trial with buffers at the clock
 port it failed on the real design (343.6 ps), as recorded in "Hold repair recovery of release 1.2".
+
+Chain length and test mode of release 1.3
+-----------------------------------------
+
+The chain length check (``make netsim-scan-length``) and the test mode bench (``make
+netsim-test-mode``) were each run on bad inputs, and every run below ended on one ``FAIL`` line
+with make exiting with 2. The length check ran on the 1.2 routed top, whose chain 16 still holds
+every spine flop on ``clk``. The bench ran on the synthesized 1.3 top (a copy of it in
+``build/netsim/inputs``), with the 1.2 routed engine in its four places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - chain length
+     - the 1.2 routed top, limit 800
+     - ``scan length pcl_top: FAIL, longest chain 16 with 1409 flops (1409 pcl_top), over the
+       limit of 800 (1 of 18 chains over it, ...)``
+   * - test mode
+     - ``+break_rule``: ``scan_mode`` lowered with both resets released and both synchronisers
+       held by stopped clocks
+     - ``test mode netlists: FAIL, error: core reset pins moved from 11111 to 00000 at 275.7 ns,
+       scan_mode to 0 at 275.7 ns``, and the ring pin alike, ``TEST MODE FAIL: 2 of 35 checks
+       failed``
+   * - test mode
+     - ``A`` of ``u_core_reset.u_test_reset`` tied high, so that ``rst_n`` reaches the core
+       select in ``func``
+     - ``error: core reset pins released with rst_n, not through the synchroniser``, at both
+       releases in ``func``, 6 of 35 checks failed
+   * - test mode
+     - the 1.2 routed top, which has no bypass cells
+     - ``test mode netlists: FAIL, tb/pcl_test_mode_tb.sv:72: error: u_core_reset.u_select is not
+       declared in the scope that the path reaches``
+
+The same inputs passed where they should. The length check passed on the 1.2 top with
+``SCAN_MAX_LENGTH=1409`` (``longest chain 16 with 1409 flops (1409 pcl_top), limit 1409``), and
+the bench passed on the unedited 1.3 top without the plusarg (``35 checks, scan_mode changed twice
+under reset``). The trace of chain segments was tried on a copy of the 1.2 routed top edited by a
+short script, which moved 39 flops of chain 16 ahead of chain 0 of ``u_engine0`` and 5 behind its
+chain 1. The trace gave ``39 pcl_top + 749 u_engine0`` and ``749 u_engine0 + 5 pcl_top``, and the
+scan shift passed on these lengths, with the first known bit of chain 0 after 788 clocks. No
+routed top of 1.3 has been run. Commands, from the project root, with four threads::
+
+    export NETSIM_THREADS=4 S=build/netsim/inputs/pcl_top_synth_1.3.v F=build/netsim/faults
+    make netsim-scan-length
+    make netsim-scan-length SCAN_MAX_LENGTH=1409
+    make netsim-test-mode TOP_ROUTED_NETLIST=$S TEST_MODE_PLUSARGS=+break_rule
+    perl -0pe 's/(\\u_core_reset\.u_test_reset  \(\s*\.Y\(\w+\),\s*\.A\()scan_mode/${1}1'"'"'b1/' \
+      $S > $F/top_test_reset_open.v
+    make netsim-test-mode TOP_ROUTED_NETLIST=$F/top_test_reset_open.v
+    make netsim-test-mode
+    make netsim-test-mode TOP_ROUTED_NETLIST=$S

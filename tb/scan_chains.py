@@ -3,8 +3,9 @@
 A chain runs from scan_in[i] through buffers, inverters, scan flops (by their SI pin), scan
 multiplexers (by the AND input beside scan_en, ahead of the D pin of a flop with an asynchronous
 reset) and the scan ports
-of instances of modules defined in the same files, to a scan_out port. Every flop must sit on
-exactly one chain, except those named with --off-chain, and every chain on one clock edge.
+of instances of modules defined in the same files, to a scan_out port. A chain may hold flops of
+the top module ahead of an instance and behind it. Every flop must sit on exactly one chain,
+except those named with --off-chain, and every chain on one clock edge.
 """
 
 import argparse
@@ -573,6 +574,22 @@ def register_name(instance):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", instance.lstrip("\\"))
 
 
+def chain_parts(flops, top):
+    """The runs of a chain in shift order, as [place, flops], where place is an instance or top."""
+    parts = []
+    for flop in flops:
+        place = flop[0] if len(flop) > 1 else top
+        if parts and parts[-1][0] == place:
+            parts[-1][1] += 1
+        else:
+            parts.append([place, 1])
+    return parts
+
+
+def parts_text(parts):
+    return " + ".join(f"{count} {place}" for place, count in parts) or "none"
+
+
 def clock_text(clock):
     kind, name, falling = clock
     edge = "falling" if falling else "rising"
@@ -591,6 +608,8 @@ def main():
                         help="an instance that the chain must pass")
     parser.add_argument("--off-chain", action="append", default=[], metavar="REGISTER",
                         help="a flop of the top module that stays off the chains")
+    parser.add_argument("--max-length", type=int,
+                        help="the most flops that a chain may hold")
     parser.add_argument("--json")
     parser.add_argument("--plusargs")
     arguments = parser.parse_args()
@@ -634,7 +653,17 @@ def main():
                       "first": "/".join(segment["flops"][0]) if segment["flops"] else None,
                       "last": "/".join(segment["flops"][-1]) if segment["flops"] else None,
                       "instances": sorted({flop[0] for flop in segment["flops"] if len(flop) > 1})}
+            parts = chain_parts(segment["flops"], arguments.top)
+            record["own"] = sum(len(flop) == 1 for flop in segment["flops"])
+            record["below"] = record["length"] - record["own"]
+            record["parts"] = parts
             chains.append(record)
+            places = [place for place, _ in parts if place != arguments.top]
+            for instance in sorted({place for place in places if places.count(place) > 1}):
+                errors.append(f"chain {chain}: enters {instance} {places.count(instance)} times")
+            if arguments.max_length is not None and record["length"] > arguments.max_length:
+                errors.append(f"chain {chain}: {record['length']} flops, over the limit of "
+                              f"{arguments.max_length}")
             if segment["exit"] != finish:
                 errors.append(f"chain {chain}: {start} comes out at {segment['exit']}, "
                               f"not {finish}")
@@ -677,10 +706,16 @@ def main():
 
     for record in chains:
         print(f"chain {record['chain']:2d}  {record['scan_in']:>12} -> {record['scan_out']:<12} "
-              f"{record['length']:5d} flops  {record['inversions']:5d} inversions  "
-              f"{', '.join(record['clocks'])}")
+              f"{record['length']:5d} flops  {record['own']:5d} own  {record['below']:5d} below  "
+              f"{record['inversions']:5d} inversions  {', '.join(record['clocks'])}  "
+              f"({parts_text(record['parts'])})")
     total = sum(record["length"] for record in chains)
-    print(f"{len(chains)} chains, {total} flops")
+    own = sum(record["own"] for record in chains)
+    print(f"{len(chains)} chains, {total} flops, {own} of them in {arguments.top}")
+    if chains and arguments.max_length is not None:
+        longest = max(chains, key=lambda record: (record["length"], -record["chain"]))
+        print(f"longest chain {longest['chain']}: {longest['length']} flops "
+              f"({parts_text(longest['parts'])}), limit {arguments.max_length}")
     print(f"{len(off_chain)} flops off the chains"
           + "".join(f"\n  {name}/{instance}" for name, instance in off_chain))
     if arguments.json:
