@@ -17,6 +17,8 @@ CHECKS_MIRRORED_PAIRS := u_engine0:u_engine2 u_engine1:u_engine3
 CHECKS_MODES := func shift
 CHECKS_CORNERS := SS FF
 CHECKS_CLOCK_MODE := func
+CHECKS_SCAN_MODE := shift
+CHECKS_SCAN_FLOP_CELLS := SDFHx*
 # The top's port registers are held to their clock arrival in release 1.1.
 CHECKS_CLOCK_REFERENCE ?= $(CHECKS_ROOT)/runs/instance_clock_report_1.1.txt
 
@@ -44,6 +46,10 @@ CHECKS_HOLD_PERCENT := 5
 CHECKS_HOLD_NAMES := hold.*
 CHECKS_DELAY_CELLS := HB[0-9]xp67_ASAP7_75t_(L|R|SL)
 CHECKS_SLVT_PERCENT := 32
+# scan hops across the engine boundary, and scan input ports, that the flat timing must find
+CHECKS_LAUNCHED_HOPS := 16
+CHECKS_CAPTURED_HOPS := 0
+CHECKS_SCAN_INPUTS := 18
 CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
@@ -67,6 +73,7 @@ $(call checks_status,$(1)_$(2)): checks-always
 		FLAT_TOP_SPEF=$(CHECKS_TOP)/parasitics/$(2).spef FLAT_ENGINE_SPEF=$(CHECKS_ENGINE)/parasitics/$(2).spef \
 		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC=$(CHECKS_ROOT)/constraints/pcl_top.sdc FLAT_ROOT=$(CHECKS_ROOT) \
 		FLAT_OUT=$$(@D) FLAT_CLOCK=clk FLAT_CLOCK_PINS=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
+		FLAT_SCAN_PATHS=$(if $(filter $(1),$(CHECKS_SCAN_MODE)),1,0) FLAT_SCAN_FLOP_CELLS='$(CHECKS_SCAN_FLOP_CELLS)' \
 		timeout $(CHECKS_TIMEOUT) laypnr -no_init -threads $(CHECKS_THREADS) -exit \
 		$(CHECKS_ROOT)/checks/flat_timing.tcl > session.log 2>&1; echo $$$$? > $$@
 endef
@@ -80,6 +87,8 @@ $(call checks_serial,$(CHECKS_SESSIONS))
 checks-timing: $(foreach session,$(CHECKS_SESSIONS),$(call checks_status,$(session)))
 	$(PYTHON) $(CHECKS_ROOT)/checks/flat_timing.py --sessions $(CHECKS_BUILD)/timing \
 		--modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
+		--scan-mode $(CHECKS_SCAN_MODE) --launched-hops $(CHECKS_LAUNCHED_HOPS) \
+		--captured-hops $(CHECKS_CAPTURED_HOPS) --scan-inputs $(CHECKS_SCAN_INPUTS) \
 		--report $(CHECKS_BUILD)/flat_timing.txt
 
 # clock arrivals of each instance and the spine
