@@ -200,6 +200,142 @@ foreach instance $instances {
     }
 }
 
+# spine scan flops
+# A spine flop with an asynchronous reset keeps its cell and takes its scan input through an AO22
+# named after it, so it is found by that name.
+set scan_flop_cells [setting FLAT_SCAN_FLOP_CELLS]
+set muxed {}
+foreach mux [get_cells -quiet *_scan_mux] {
+    dict set muxed [string range [get_full_name $mux] 0 end-9] 1
+}
+set spine_registers {}
+foreach cell [all_registers -cells] {
+    if {[group_of [get_full_name $cell]] eq "spine"} {
+        lappend spine_registers $cell
+    }
+}
+
+# clock arrival of the spine's scan flops and of each engine's registers
+set arrivals {}
+foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
+    set cell [cell_of $pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set group [group_of $cell]
+    if {$group eq "spine"} {
+        if {![string match $scan_flop_cells $master] && ![dict exists $muxed $cell]} {
+            continue
+        }
+        set group spine_scan
+    } elseif {[string match fakeram* $master]} {
+        continue
+    }
+    lassign [arrivals $pin] early late
+    dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+}
+foreach group [concat spine_scan $instances] {
+    if {![dict exists $arrivals $group]} {
+        report_line [list clock_group $group 0]
+        continue
+    }
+    set values [dict get $arrivals $group]
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    set values [lsort -real $values]
+    report_line [list clock_group $group [llength $values] [format %.2f [expr {$total / [llength $values]}]] \
+        [format %.2f [lindex $values 0]] [format %.2f [lindex $values end]]]
+}
+
+# scan boundary hops and scan inputs
+if {[info exists ::env(FLAT_SCAN_PATHS)] && $::env(FLAT_SCAN_PATHS)} {
+    foreach instance $instances {
+        foreach {side pattern} {in scan_in out scan_out} {
+            set hops {}
+            set objects {}
+            foreach pin [get_pins -quiet $instance/$pattern*] {
+                foreach {check delay} {setup max hold min} {
+                    if {$side eq "in"} {
+                        set ends [find_timing_paths -from $spine_registers -through $pin -path_delay $delay \
+                            -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+                    } else {
+                        set ends [find_timing_paths -through $pin -to $spine_registers -path_delay $delay \
+                            -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+                    }
+                    set point [expr {$side eq "in" ? "startpoint" : "endpoint"}]
+                    foreach end $ends {
+                        set register [get_cells -of_objects [get_property $end $point]]
+                        set key [list [get_full_name $pin] [get_full_name $register]]
+                        dict set objects $key [list $pin $register]
+                        set slack [get_property $end slack]
+                        if {![dict exists $hops $key $check] || $slack < [dict get $hops $key $check]} {
+                            dict set hops $key $check $slack
+                        }
+                    }
+                }
+            }
+            report_line [list hops $instance $side [dict size $hops]]
+            dict for {key slacks} $hops {
+                set row [list hop $instance $side {*}$key]
+                foreach check {setup hold} {
+                    if {[dict exists $slacks $check]} {
+                        lappend row [format %.1f [dict get $slacks $check]]
+                    } else {
+                        lappend row none
+                    }
+                }
+                report_line $row
+                puts $paths "\nhop $instance $side $key"
+                lassign [dict get $objects $key] pin register
+                with_output_to_variable text {
+                    if {$side eq "in"} {
+                        report_checks -from $register -through $pin -path_delay min_max \
+                            -format full_clock_expanded -digits 1
+                    } else {
+                        report_checks -through $pin -to $register -path_delay min_max \
+                            -format full_clock_expanded -digits 1
+                    }
+                }
+                puts $paths $text
+            }
+        }
+    }
+
+    set scan_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {[string match {scan_in\[*} $name]} {
+            dict set scan_inputs $name $port
+        }
+    }
+    report_line [list scan_inputs [dict size $scan_inputs]]
+    foreach name [lsort -dictionary [dict keys $scan_inputs]] {
+        set port [dict get $scan_inputs $name]
+        set row [list scan_input $name]
+        foreach delay {max min} {
+            set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+            if {![llength $ends]} {
+                lappend row none - 0
+                continue
+            }
+            set worst [lindex $ends 0]
+            foreach end $ends {
+                if {[get_property $end slack] < [get_property $worst slack]} {
+                    set worst $end
+                }
+            }
+            lappend row [format %.1f [get_property $worst slack]] [get_full_name [get_property $worst endpoint]] \
+                [llength $ends]
+        }
+        report_line $row
+        puts $paths "\nscan input $name"
+        with_output_to_variable text {
+            report_checks -from $port -path_delay min_max -format full_clock_expanded -digits 1
+        }
+        puts $paths $text
+    }
+}
+
 # clock pins
 # Each register and bank clock pin of the domain, with the port registers that face each engine
 # across its boundary on the key, update and result ports.
