@@ -601,3 +601,68 @@ limit of 310.0 ps it failed with ``MISSED latest insertion 314.0 ps over 310.0 p
 the table with one header word changed it failed with ``CANNOT RUN: ... unexpected header``. It
 also refuses a slew outside the table's range. In the first 1.2 trial with buffers at the clock
 port it failed on the real design (343.6 ps), as recorded in "Hold repair recovery of release 1.2".
+
+Scan boundary hops and scan inputs in flat timing
+-------------------------------------------------
+
+The flat timing check times the scan hops across each engine boundary and the paths from each
+``scan_in`` port in mode ``shift``, and counts both. It was run on the signed-off databases of
+release 1.2, whose chains 0 to 15 run from the ports straight into the engines, so that no hop is
+launched by the spine. It failed there on the count, as it should, with exit 2 from make::
+
+    make checks-timing CHECKS_THREADS=4
+
+.. code-block:: text
+
+    boundary hops: FAIL (0 launched by the spine at SS, 16 expected; 0 launched by the spine at FF, 16 expected)
+    scan inputs: PASS (18 ports at each corner, every path at 0 ps or more)
+    MISSED boundary hops: 0 launched by the spine at SS, 16 expected
+    MISSED boundary hops: 0 launched by the spine at FF, 16 expected
+    FAIL
+
+The sections that were there before came out unchanged. To see the hops found at all, a copy of
+the 1.2 top's netlist was rewired in ``build/checks/probe``: ``u_engine0/scan_in[3]`` taken from
+the ``QN`` of the spine flop ``u_sequencer.queue_data[85]``, and that flop's ``SI`` taken from
+``u_engine0/scan_out[3]``, with the SPEF of the release. The report summaries were then edited
+in copies of the sessions. Each run ended on ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - the rewired top
+     - one hop each way in ``u_engine0`` (launched: setup +9632.9 ps at SS, hold +69.8 ps at FF;
+       captured: hold +25.2 ps at FF), ``1 launched by the spine at SS, 16 expected``, ``1
+       captured by the spine at SS, 0 expected``, ``no path from scan_in[3] at SS`` and ``16
+       scan input ports with a timed path at SS, 18 expected``
+   * - the hold slack of the launched hop at FF set to -3.0 ps, with the counts expected set to 1
+     - ``boundary hops: FAIL (hold -3.0 ps u_sequencer.queue_data[85]$_DFFE_PP_ ->
+       u_engine0/scan_in[3] at FF)``
+   * - the ``hops`` line of ``u_engine2`` out deleted at SS
+     - ``CANNOT RUN: the shift_SS session has no out hop section for u_engine2``
+   * - the ``clock_group`` line of ``u_engine1`` deleted in ``func`` at FF
+     - ``CANNOT RUN: the func_FF session has no clock arrival of u_engine1``
+
+Commands, from the project root, with ``P=build/checks/probe`` holding a copy of the top's
+``layout/final.v`` and links to its ``parasitics/SS.spef`` and ``FF.spef``::
+
+    perl -0pe 's/\.scan_in\(\{net686,/.scan_in({_01306_,/;
+      s/(\\u_sequencer\.queue_data\[85\]\$_DFFE_PP_  \(.*?\.SI\()net2077/${1}net598/s' \
+      build/signoff/pcl_top/layout/final.v > $P/pcl_top/layout/final.v
+    make checks-timing CHECKS_THREADS=4 CHECKS_TOP_OUT=$P/pcl_top CHECKS_BUILD=$PWD/$P/checks
+    R="python3 checks/flat_timing.py --modes func shift --corners SS FF --instances u_engine0
+      u_engine1 u_engine2 u_engine3 --scan-mode shift --launched-hops 16 --captured-hops 0
+      --scan-inputs 18"
+    cp -r $P/checks/timing $P/negative
+    sed -i 's/^\(hop\tu_engine0\tin\t.*\t\)69\.8$/\1-3.0/' $P/negative/shift_FF/timing.txt
+    $R --sessions $P/negative --launched-hops 1 --captured-hops 1 --report $P/negative.txt
+    cp -r build/checks/timing $P/nosection
+    sed -i '/^hops\tu_engine2\tout/d' $P/nosection/shift_SS/timing.txt
+    $R --sessions $P/nosection --report $P/nosection.txt
+    cp -r build/checks/timing $P/noclock
+    sed -i '/^clock_group\tu_engine1/d' $P/noclock/func_FF/timing.txt
+    $R --sessions $P/noclock --report $P/noclock.txt
+
+The net names are those of the 1.2 layout. No database of release 1.3 was at hand, so the check
+has not yet passed on a design with hops.
