@@ -1,5 +1,6 @@
 # Hand-off views of both levels, written from the routed databases into build/handoff with a
-# manifest of sizes and sums. Each view is written one corner, or one mode, to a session.
+# manifest of sizes and sums. Each view is written in a session of its own, with one corner and
+# one mode.
 
 HANDOFF_FLOW := $(FLOW_ROOT)/flow/handoff
 HANDOFF_EXTRACTION := $(FLOW_ROOT)/build/handoff-extraction
@@ -11,7 +12,7 @@ HANDOFF_SPEF_fast := FF
 HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
 
 # top inputs
-HANDOFF_RELEASE := 1.2
+HANDOFF_RELEASE := 1.3
 HANDOFF_TOP_DB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_STAGE := $(TOP_FINAL)
 HANDOFF_TOP_SDC := $(TOP_SDC)
@@ -28,11 +29,14 @@ HANDOFF_MODEL := $(FLOW_ROOT)/build/handoff-model
 HANDOFF_TIMING := $(FLOW_ROOT)/build/handoff-timing
 
 # The abstract's hold checks are set for the SDC's driving cell, and every check of the abstract
-# takes HANDOFF_GUARD_PS. Its port slacks must lie within HANDOFF_BOUNDS below flat timing (see
-# the abstract's run record).
+# takes HANDOFF_GUARD_PS. Its port slacks must lie within HANDOFF_BOUNDS_<mode> below flat timing.
+# The func bounds are those of the abstract's run record. Shift keeps them until the 1.3 layout
+# is measured: on the 1.2 layout the shift views' worst ports lay as far below flat as func's, at
+# 12.4 ps for input setup, 1.9 for input hold, 57.4 for outputs and 13.4 for the resets.
 HANDOFF_DRIVER := BUFx4_ASAP7_75t_R
 HANDOFF_GUARD_PS := 2
-HANDOFF_BOUNDS := input_setup=15 input_hold=3 output=70 reset=20
+HANDOFF_BOUNDS_func := input_setup=15 input_hold=3 output=70 reset=20
+HANDOFF_BOUNDS_shift := input_setup=15 input_hold=3 output=70 reset=20
 
 # Each library list is asked of the top's flow once, when a recipe first needs it.
 HANDOFF_TOP_VALUE = $(filter %.lib %.lib.gz,$(shell $(TOP_ORFS) print-$(1)))
@@ -125,53 +129,68 @@ $(HANDOFF_TOP)/pcl_top_%.sdc: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SDC) $(HANDOFF_FLO
 	test -s $@
 
 # top abstract
-# Written from both levels' netlists and the sign-off extraction, one corner a session. The
-# session also writes the reference register's arrivals, a model with ideal clocks for the reset
-# checks, and the driving cell's delay into each input's routed net.
+# Written from both levels' netlists and the sign-off extraction, one corner and one mode a
+# session. The session also writes the reference register's arrivals, a model with ideal clocks
+# for the reset checks, and the driving cell's delay into each input's routed net.
+# The raw resets are blocked by scan_mode in func and reach every reset pin in shift, so each mode
+# has views of its own.
+# The func views keep their 1.2 names, which the chip reads, and are written in mode flow. Flow
+# has func's clock and scan_mode, so every arc of func is in them, and with scan_en free they
+# also hold the arcs of scan_en and of the ring chain's scan input, which the chip's layout flow
+# needs at 1 ns for its hold repair.
+HANDOFF_VIEW_func := pcl_top
+HANDOFF_VIEW_shift := pcl_top_shift
+HANDOFF_SESSION_func := flow
+HANDOFF_SESSION_shift := shift
+
 define handoff_abstract
-$(HANDOFF_MODEL)/pcl_top_$(1).lib: $(HANDOFF_TOP_EXTRACTION)/layout/final.v \
+$(HANDOFF_MODEL)/$(3).lib: $(HANDOFF_TOP_EXTRACTION)/layout/final.v \
 		$(HANDOFF_TOP_EXTRACTION)/parasitics/$(HANDOFF_SPEF_$(1)).spef $(HANDOFF_ENGINE)/pcl_engine.v \
 		$(HANDOFF_ENGINE)/pcl_engine_$(1).spef $(HANDOFF_TOP_SDC) $(HANDOFF_FLOW)/abstract.tcl
 	mkdir -p $$(@D) $(HANDOFF_TOP)
-	cd $$(@D) && VIEW_CORNER=$(1) VIEW_SDC="$(HANDOFF_TOP_SDC)" VIEW_DIR=$(HANDOFF_TOP) VIEW_WORK=$$(@D) \
+	cd $$(@D) && VIEW_CORNER=$(1) VIEW_MODE=$(HANDOFF_SESSION_$(2)) VIEW_NAME=$(3) \
+		VIEW_SDC="$(HANDOFF_TOP_SDC)" VIEW_DIR=$(HANDOFF_TOP) VIEW_WORK=$$(@D) \
 		VIEW_TOP_NETLIST=$(HANDOFF_TOP_EXTRACTION)/layout/final.v VIEW_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
 		VIEW_TOP_SPEF=$(HANDOFF_TOP_EXTRACTION)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
 		VIEW_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(1).spef VIEW_DRIVER=$(HANDOFF_DRIVER) \
 		VIEW_LIBS="$$(HANDOFF_CELLS_$(1)) $$(HANDOFF_SRAM_LIBS)" \
-		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/abstract.tcl > $$(@D)/pcl_top_$(1).lib.log 2>&1 \
-		|| { tail -20 $$(@D)/pcl_top_$(1).lib.log; rm -f $$@; exit 1; }
-	test -s $$@ && test -s $$(@D)/pcl_top_$(1)_ideal.lib && test -s $(HANDOFF_TOP)/pcl_top_$(1)_clock.txt
-	grep -q '^end$$$$' $$(@D)/pcl_top_$(1)_drive.txt
+		$(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/abstract.tcl > $$(@D)/$(3).lib.log 2>&1 \
+		|| { tail -20 $$(@D)/$(3).lib.log; rm -f $$@; exit 1; }
+	test -s $$@ && test -s $$(@D)/$(3)_ideal.lib && test -s $(HANDOFF_TOP)/$(3)_clock.txt
+	grep -q '^end$$$$' $$(@D)/$(3)_drive.txt
 
-$(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt: $(HANDOFF_MODEL)/pcl_top_$(1).lib $(HANDOFF_MODEL)/pcl_top_wrapper.v \
+$(HANDOFF_MODEL)/$(3)_lumped.txt: $(HANDOFF_MODEL)/$(3).lib $(HANDOFF_MODEL)/pcl_top_wrapper.v \
 		$(HANDOFF_FLOW)/pin_drive.tcl
 	cd $$(@D) && DRIVE_LIBS="$$(HANDOFF_CELLS_$(1))" DRIVE_MODEL=$$< DRIVE_WRAPPER=$(HANDOFF_MODEL)/pcl_top_wrapper.v \
 		DRIVE_CELL=$(HANDOFF_DRIVER) DRIVE_OUT=$$@ $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/pin_drive.tcl \
-		> $$(@D)/pcl_top_$(1)_lumped.log 2>&1 || { tail -20 $$(@D)/pcl_top_$(1)_lumped.log; rm -f $$@; exit 1; }
+		> $$(@D)/$(3)_lumped.log 2>&1 || { tail -20 $$(@D)/$(3)_lumped.log; rm -f $$@; exit 1; }
 	grep -q '^end$$$$' $$@
 
-$(HANDOFF_TOP)/pcl_top_$(1).lib: $(HANDOFF_MODEL)/pcl_top_$(1).lib $(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt \
-		$(HANDOFF_FLOW)/model_edits.py
-	$(PYTHON) $(HANDOFF_FLOW)/model_edits.py --model $$< --ideal $(HANDOFF_MODEL)/pcl_top_$(1)_ideal.lib \
-		--reset-pins rst_n ring_rst_n --routed-drive $(HANDOFF_MODEL)/pcl_top_$(1)_drive.txt \
-		--lumped-drive $(HANDOFF_MODEL)/pcl_top_$(1)_lumped.txt --guard $(HANDOFF_GUARD_PS) --out $$@
+$(HANDOFF_TOP)/$(3).lib: $(HANDOFF_MODEL)/$(3).lib $(HANDOFF_MODEL)/$(3)_lumped.txt $(HANDOFF_FLOW)/model_edits.py
+	$(PYTHON) $(HANDOFF_FLOW)/model_edits.py --model $$< --ideal $(HANDOFF_MODEL)/$(3)_ideal.lib \
+		--reset-pins rst_n ring_rst_n --routed-drive $(HANDOFF_MODEL)/$(3)_drive.txt \
+		--lumped-drive $(HANDOFF_MODEL)/$(3)_lumped.txt --guard $(HANDOFF_GUARD_PS) --out $$@
 
-$(HANDOFF_TOP)/pcl_top_$(1)_clock.txt: $(HANDOFF_MODEL)/pcl_top_$(1).lib
+$(HANDOFF_TOP)/$(3)_clock.txt: $(HANDOFF_MODEL)/$(3).lib
 	test -s $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_abstract,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_abstract,$(corner),$(mode),$(HANDOFF_VIEW_$(mode))_$(corner)))))
 
 # manifest
-# Every expected file, with the corner or mode that it belongs to.
+# Every expected file, as CORNER:MODE with '-' for neither. The engine's views serve the top in
+# every mode.
+HANDOFF_EVERY_MODE := $(subst $(eval) ,$(comma),$(HANDOFF_MODES))
 HANDOFF_FILES := \
-	pcl_top/pcl_top.gds=- pcl_top/pcl_top.v=- pcl_top/pcl_top.pg.v=- pcl_top/pcl_top.lef=- \
-	$(foreach corner,$(HANDOFF_CORNERS),pcl_top/pcl_top_$(corner).spef=$(HANDOFF_SPEF_$(corner)) \
-		pcl_top/pcl_top_$(corner).lib=$(HANDOFF_SPEF_$(corner)) pcl_top/pcl_top_$(corner)_clock.txt=$(HANDOFF_SPEF_$(corner))) \
-	$(foreach mode,$(HANDOFF_MODES),pcl_top/pcl_top_$(mode).sdc=$(mode)) \
-	pcl_engine/pcl_engine.gds=- pcl_engine/pcl_engine.v=- pcl_engine/pcl_engine.pg.v=- pcl_engine/pcl_engine.lef=- \
-	$(foreach corner,$(HANDOFF_CORNERS),pcl_engine/pcl_engine_$(corner).spef=$(HANDOFF_SPEF_$(corner)) \
-		pcl_engine/pcl_engine_$(corner).lib=$(HANDOFF_SPEF_$(corner))) \
-	$(foreach mode,$(HANDOFF_MODES),pcl_engine/pcl_engine_$(mode).sdc=$(mode))
+	pcl_top/pcl_top.gds=-:- pcl_top/pcl_top.v=-:- pcl_top/pcl_top.pg.v=-:- pcl_top/pcl_top.lef=-:- \
+	$(foreach corner,$(HANDOFF_CORNERS),pcl_top/pcl_top_$(corner).spef=$(HANDOFF_SPEF_$(corner)):- \
+		$(foreach mode,$(HANDOFF_MODES),pcl_top/$(HANDOFF_VIEW_$(mode))_$(corner).lib=$(HANDOFF_SPEF_$(corner)):$(mode) \
+			pcl_top/$(HANDOFF_VIEW_$(mode))_$(corner)_clock.txt=$(HANDOFF_SPEF_$(corner)):$(mode))) \
+	$(foreach mode,$(HANDOFF_MODES),pcl_top/pcl_top_$(mode).sdc=-:$(mode)) \
+	pcl_engine/pcl_engine.gds=-:- pcl_engine/pcl_engine.v=-:- pcl_engine/pcl_engine.pg.v=-:- pcl_engine/pcl_engine.lef=-:- \
+	$(foreach corner,$(HANDOFF_CORNERS),pcl_engine/pcl_engine_$(corner).spef=$(HANDOFF_SPEF_$(corner)):- \
+		pcl_engine/pcl_engine_$(corner).lib=$(HANDOFF_SPEF_$(corner)):$(HANDOFF_EVERY_MODE)) \
+	$(foreach mode,$(HANDOFF_MODES),pcl_engine/pcl_engine_$(mode).sdc=-:$(mode))
 
 $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(word 1,$(subst =, ,$(file))))) \
 		$(HANDOFF_FLOW)/manifest.py handoff-always
@@ -186,48 +205,65 @@ handoff:
 	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 # abstract timing
-# The top's own timing model in a wrapper, against its port budgets at SS and FF, beside flat
-# timing of both levels on the sign-off extraction.
-HANDOFF_TIMING_CORNERS := SS FF
+# The top's own timing model in a wrapper, against its port budgets, beside flat timing of both
+# levels on the sign-off extraction, in each mode at the corners below.
+HANDOFF_TIMING_CORNERS_func := SS FF TT
+HANDOFF_TIMING_CORNERS_shift := SS FF
 HANDOFF_CORNER_SS := slow
+HANDOFF_CORNER_TT := typical
 HANDOFF_CORNER_FF := fast
 
 define handoff_timing
-$(HANDOFF_TIMING)/flat_$(1).tsv: $(HANDOFF_TOP_EXTRACTION)/layout/final.v $(HANDOFF_FLOW)/port_slack.tcl \
-		$(HANDOFF_ENGINE)/pcl_engine.v $(HANDOFF_TOP_SDC)
+$(HANDOFF_TIMING)/flat_$(1)_$(2).tsv: $(HANDOFF_TOP_EXTRACTION)/layout/final.v $(HANDOFF_FLOW)/port_slack.tcl \
+		$(HANDOFF_ENGINE)/pcl_engine.v $(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(2)).spef $(HANDOFF_TOP_SDC)
 	mkdir -p $$(@D)
-	cd $$(@D) && PORTS_SETUP=flat PORTS_OUT=$$@ PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(1))) $$(HANDOFF_SRAM_LIBS)" \
+	cd $$(@D) && PORTS_MODE=$(1) PORTS_SETUP=flat PORTS_OUT=$$@ \
+		PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(2))) $$(HANDOFF_SRAM_LIBS)" \
 		PORTS_TOP_NETLIST=$(HANDOFF_TOP_EXTRACTION)/layout/final.v PORTS_ENGINE_NETLIST=$(HANDOFF_ENGINE)/pcl_engine.v \
-		PORTS_TOP_SPEF=$(HANDOFF_TOP_EXTRACTION)/parasitics/$(1).spef \
-		PORTS_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(1)).spef PORTS_SDC="$(HANDOFF_TOP_SDC)" \
-		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > flat_$(1).log 2>&1 \
-		|| { tail -20 flat_$(1).log; rm -f $$@; exit 1; }
+		PORTS_TOP_SPEF=$(HANDOFF_TOP_EXTRACTION)/parasitics/$(2).spef \
+		PORTS_ENGINE_SPEF=$(HANDOFF_ENGINE)/pcl_engine_$(HANDOFF_CORNER_$(2)).spef PORTS_SDC="$(HANDOFF_TOP_SDC)" \
+		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > flat_$(1)_$(2).log 2>&1 \
+		|| { tail -20 flat_$(1)_$(2).log; rm -f $$@; exit 1; }
 	grep -q '^end$$$$' $$@
 
-$(HANDOFF_TIMING)/abstract_$(1).tsv: $(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib $(HANDOFF_MODEL)/pcl_top_wrapper.v \
-		$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt $(HANDOFF_FLOW)/port_slack.tcl
+$(HANDOFF_TIMING)/abstract_$(1)_$(2).tsv: $(HANDOFF_TOP)/$(HANDOFF_VIEW_$(1))_$(HANDOFF_CORNER_$(2)).lib \
+		$(HANDOFF_MODEL)/pcl_top_wrapper.v $(HANDOFF_TOP)/$(HANDOFF_VIEW_$(1))_$(HANDOFF_CORNER_$(2))_clock.txt \
+		$(HANDOFF_FLOW)/port_slack.tcl
 	mkdir -p $$(@D)
-	cd $$(@D) && PORTS_SETUP=abstract PORTS_OUT=$$@ PORTS_LIB=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1)).lib \
-		PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(1)))" PORTS_DRIVER=$(HANDOFF_DRIVER) \
-		PORTS_WRAPPER=$(HANDOFF_MODEL)/pcl_top_wrapper.v PORTS_CLOCKS=$(HANDOFF_TOP)/pcl_top_$(HANDOFF_CORNER_$(1))_clock.txt \
-		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > abstract_$(1).log 2>&1 \
-		|| { tail -20 abstract_$(1).log; rm -f $$@; exit 1; }
+	cd $$(@D) && PORTS_MODE=$(1) PORTS_SETUP=abstract PORTS_OUT=$$@ \
+		PORTS_LIB=$(HANDOFF_TOP)/$(HANDOFF_VIEW_$(1))_$(HANDOFF_CORNER_$(2)).lib \
+		PORTS_LIBS="$$(HANDOFF_CELLS_$(HANDOFF_CORNER_$(2)))" PORTS_DRIVER=$(HANDOFF_DRIVER) \
+		PORTS_WRAPPER=$(HANDOFF_MODEL)/pcl_top_wrapper.v \
+		PORTS_CLOCKS=$(HANDOFF_TOP)/$(HANDOFF_VIEW_$(1))_$(HANDOFF_CORNER_$(2))_clock.txt \
+		PORTS_REQUIRED="$(HANDOFF_TOP_GROUPS)" $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/port_slack.tcl > abstract_$(1)_$(2).log 2>&1 \
+		|| { tail -20 abstract_$(1)_$(2).log; rm -f $$@; exit 1; }
 	grep -q '^end$$$$' $$@
 endef
-$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(eval $(call handoff_timing,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS_$(mode)),\
+	$(eval $(call handoff_timing,$(mode),$(corner)))))
 
-$(HANDOFF_TIMING)/comparison.txt: $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING)/flat_$(corner).tsv \
-		$(HANDOFF_TIMING)/abstract_$(corner).tsv) $(HANDOFF_FLOW)/compare_ports.py
-	$(PYTHON) $(HANDOFF_FLOW)/compare_ports.py --dir $(HANDOFF_TIMING) --corners $(HANDOFF_TIMING_CORNERS) \
-		--release $(HANDOFF_RELEASE) --bound $(HANDOFF_BOUNDS) --out $@
+define handoff_comparison
+$(HANDOFF_TIMING)/comparison_$(1).txt: $(foreach corner,$(HANDOFF_TIMING_CORNERS_$(1)),\
+		$(HANDOFF_TIMING)/flat_$(1)_$(corner).tsv $(HANDOFF_TIMING)/abstract_$(1)_$(corner).tsv) \
+		$(HANDOFF_FLOW)/compare_ports.py
+	$(PYTHON) $(HANDOFF_FLOW)/compare_ports.py --dir $(HANDOFF_TIMING) --mode $(1) \
+		--corners $(HANDOFF_TIMING_CORNERS_$(1)) --release $(HANDOFF_RELEASE) --bound $(HANDOFF_BOUNDS_$(1)) --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_comparison,$(mode))))
+
+$(HANDOFF_TIMING)/comparison.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING)/comparison_$(mode).txt)
+	cat $^ > $@
 	cat $@
 
+# Both modes are compared even where the first fails.
 pcl_top-abstract-timing:
-	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_TIMING)/comparison.txt
+	$(MAKE) --no-print-directory -k -j1 -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_TIMING)/comparison.txt
 
 # Liberty against an earlier release
-# Every arc of both levels' views at every corner, against the views of the release that
+# Every arc of both levels' views at every corner and mode, against the views of the release that
 # HANDOFF_LIBERTY_REFERENCE holds (a hand-off folder of that release, built from its commit).
+# Where the reference has no shift view, the shift view is compared with its func view of the
+# same corner, and the report's label says so.
 HANDOFF_LIBERTY_REFERENCE ?=
 HANDOFF_LIBERTY := $(FLOW_ROOT)/build/handoff-liberty
 
@@ -235,10 +271,14 @@ HANDOFF_LIBERTY := $(FLOW_ROOT)/build/handoff-liberty
 handoff-liberty-compare: $(HANDOFF)/MANIFEST.tsv
 	@test -n "$(HANDOFF_LIBERTY_REFERENCE)" || { echo "set HANDOFF_LIBERTY_REFERENCE to the earlier hand-off folder"; exit 1; }
 	@mkdir -p $(HANDOFF_LIBERTY)
-	@failed=0; for level in pcl_engine pcl_top; do for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) $(HANDOFF_FLOW)/compare_liberty.py \
-	    --reference $(HANDOFF_LIBERTY_REFERENCE)/$$level/$${level}_$$corner.lib \
-	    --new $(HANDOFF)/$$level/$${level}_$$corner.lib \
-	    --report $(HANDOFF_LIBERTY)/$${level}_$$corner.txt --label "$$level $$corner" > /dev/null || failed=1; \
-	  grep -m1 -i "arcs" $(HANDOFF_LIBERTY)/$${level}_$$corner.txt; \
+	@failed=0; for view in pcl_engine/pcl_engine pcl_top/pcl_top pcl_top/pcl_top_shift; do for corner in $(HANDOFF_CORNERS); do \
+	  name=$$(basename $$view)_$$corner; reference=$(HANDOFF_LIBERTY_REFERENCE)/$${view}_$$corner.lib; \
+	  label=$$(echo $$name | sed 's/_/ /2g'); \
+	  if [ $$view = pcl_top/pcl_top_shift ] && [ ! -e $$reference ]; then \
+	    reference=$(HANDOFF_LIBERTY_REFERENCE)/pcl_top/pcl_top_$$corner.lib; \
+	    label="$$label, against the reference's func view (it has no shift view)"; \
+	  fi; \
+	  $(PYTHON) $(HANDOFF_FLOW)/compare_liberty.py --reference $$reference --new $(HANDOFF)/$${view}_$$corner.lib \
+	    --report $(HANDOFF_LIBERTY)/$$name.txt --label "$$label" > /dev/null || failed=1; \
+	  grep -m1 -i "arcs" $(HANDOFF_LIBERTY)/$$name.txt || { grep -m1 -A1 "CANNOT RUN" $(HANDOFF_LIBERTY)/$$name.txt; failed=1; }; \
 	done; done; exit $$failed
