@@ -4,6 +4,7 @@
 # register. The constraints are read without the driving cell, which the timing model would
 # otherwise count into every arc of the clock pins.
 set corner $::env(VIEW_CORNER)
+set view $::env(VIEW_NAME)
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
@@ -19,6 +20,12 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# An inherited SIGNOFF_MODE would put a view of mode flow into another mode unseen.
+unset -nocomplain ::env(SIGNOFF_MODE)
+if {$::env(VIEW_MODE) ne "flow"} {
+    set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+}
+puts "view $view: corner $corner, mode $::env(VIEW_MODE)"
 set ::env(PCL_VIEWS) 1
 set ::clock_tree_built 1
 foreach sdc $::env(VIEW_SDC) {
@@ -60,8 +67,8 @@ if {[llength $missing]} {
 }
 
 file mkdir $::env(VIEW_WORK)
-set library $::env(VIEW_WORK)/pcl_top_$corner.lib
-write_timing_model -library_name pcl_top_$corner -cell_name pcl_top $library
+set library $::env(VIEW_WORK)/$view.lib
+write_timing_model -library_name $view -cell_name pcl_top $library
 
 # The chip balances its clocks against the insertion that the model gives each clock pin, so a
 # model without a clock tree arc for either clock is refused.
@@ -79,7 +86,7 @@ foreach clock {clk ring_clk} {
 # port reference
 # The register that the port budgets count from, as the SDC picks it from every register of both
 # levels, with its early and late arrival from the clock pin over the slews of the model's index.
-set reference [open $::env(VIEW_DIR)/pcl_top_${corner}_clock.txt w]
+set reference [open $::env(VIEW_DIR)/${view}_clock.txt w]
 puts $reference [join {clock reference slew early late} "\t"]
 foreach clock {clk ring_clk} {
     set pin [lindex [at_mean_arrival $clock] end]
@@ -97,7 +104,7 @@ close $reference
 # The resets are bounded by set_max_delay -ignore_clock_latency, but the model takes the clock
 # insertion off every check. A second model with ideal clocks gives their checks without it.
 unset_propagated_clock [all_clocks]
-write_timing_model -library_name pcl_top_$corner -cell_name pcl_top $::env(VIEW_WORK)/pcl_top_${corner}_ideal.lib
+write_timing_model -library_name $view -cell_name pcl_top $::env(VIEW_WORK)/${view}_ideal.lib
 set_propagated_clock [all_clocks]
 
 # driver effect on hold
@@ -115,7 +122,7 @@ foreach port $inputs {
     set ideal($port) [hold_slacks $port]
 }
 set_driving_cell -lib_cell $::env(VIEW_DRIVER) -pin Y $inputs
-set drive [open $::env(VIEW_WORK)/pcl_top_${corner}_drive.txt w]
+set drive [open $::env(VIEW_WORK)/${view}_drive.txt w]
 puts $drive [join {port rise fall} "\t"]
 foreach port $inputs {
     set gains [lmap before $ideal($port) after [hold_slacks $port] {

@@ -1,10 +1,11 @@
 """Compare the port slacks of the top's timing model with flat timing, group by group and port by port.
 
 The abstract must never read better than flat timing on any port, must pass wherever flat
-timing passes, and must stay within the stated bound below flat timing. Any fault fails the
-comparison.
+timing passes, must check every port that flat timing checks, and must stay within the stated
+bound below flat timing. Any fault fails the comparison, and so does a missing table.
 """
 import argparse
+import os
 import sys
 
 
@@ -13,6 +14,8 @@ def value(text):
 
 
 def read(path):
+    if not os.path.isfile(path):
+        sys.exit(f"compare_ports: {path} is missing")
     groups = {}
     ports = {}
     references = {}
@@ -45,6 +48,7 @@ def shown(number, width):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True)
+parser.add_argument("--mode", required=True, choices=("func", "shift"))
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--release", required=True)
 parser.add_argument("--bound", nargs="+", required=True, metavar="KIND=PS",
@@ -55,16 +59,16 @@ args = parser.parse_args()
 bounds = dict((kind, float(ps)) for kind, _, ps in (item.partition("=") for item in args.bound))
 if set(bounds) != {"input_setup", "input_hold", "output", "reset"}:
     sys.exit(f"compare_ports: bounds for input_setup, input_hold, output and reset expected, got {args.bound}")
-lines = [f"release {args.release}", "bound " + " ".join(f"{kind} {ps:g} ps" for kind, ps in bounds.items()), ""]
+lines = [f"release {args.release}, mode {args.mode}", "bound " + " ".join(f"{kind} {ps:g} ps" for kind, ps in bounds.items()), ""]
 faults = []
 for corner in args.corners:
-    flat_groups, flat_ports, flat_references, slew = read(f"{args.dir}/flat_{corner}.tsv")
-    abstract_groups, abstract_ports, abstract_references, _ = read(f"{args.dir}/abstract_{corner}.tsv")
+    flat_groups, flat_ports, flat_references, slew = read(f"{args.dir}/flat_{args.mode}_{corner}.tsv")
+    abstract_groups, abstract_ports, abstract_references, _ = read(f"{args.dir}/abstract_{args.mode}_{corner}.tsv")
     if set(flat_groups) != set(abstract_groups):
-        sys.exit(f"{corner}: the two runs report different groups")
+        sys.exit(f"{args.mode} {corner}: the two runs report different groups")
     if set(flat_ports) != set(abstract_ports):
-        sys.exit(f"{corner}: the two runs report different ports")
-    lines.append(corner)
+        sys.exit(f"{args.mode} {corner}: the two runs report different ports")
+    lines.append(f"{args.mode} {corner}")
     for clock in ("clk", "ring_clk"):
         for name, table in (("flat", flat_references), ("abstract", abstract_references)):
             early, late, pin = table[clock]
@@ -76,18 +80,20 @@ for corner in args.corners:
     spread = {}
     for key, (flat, group, side) in flat_ports.items():
         abstract = abstract_ports[key][0]
+        if flat is not None and abstract is None:
+            faults.append(f"{args.mode} {corner} {key[1]} {key[0]}: flat {flat:.1f}, the abstract has no check")
         if flat is None or abstract is None:
             continue
         difference = abstract - flat
         kind = "reset" if group == "resets" else ("output" if side == "to" else f"input_{key[1]}")
         if difference < -bounds[kind]:
-            faults.append(f"{corner} {key[1]} {key[0]}: abstract {abstract:.1f} lies more than {bounds[kind]:g} ps "
+            faults.append(f"{args.mode} {corner} {key[1]} {key[0]}: abstract {abstract:.1f} lies more than {bounds[kind]:g} ps "
                           f"below flat {flat:.1f}")
         spread.setdefault((group, key[1]), []).append(difference)
         if difference > 0.05:
-            faults.append(f"{corner} {key[1]} {key[0]}: abstract {abstract:.1f} reads better than flat {flat:.1f}")
+            faults.append(f"{args.mode} {corner} {key[1]} {key[0]}: abstract {abstract:.1f} reads better than flat {flat:.1f}")
         if flat >= 0 > abstract:
-            faults.append(f"{corner} {key[1]} {key[0]}: abstract {abstract:.1f} fails where flat {flat:.1f} passes")
+            faults.append(f"{args.mode} {corner} {key[1]} {key[0]}: abstract {abstract:.1f} fails where flat {flat:.1f} passes")
 
     for key, flat in flat_groups.items():
         abstract = abstract_groups[key]

@@ -1,7 +1,8 @@
-"""Write the hand-off manifest: every expected file with its size, sum, corner or mode, release and commit.
+"""Write the hand-off manifest: every expected file with its size, sum, corner, mode, release and commit.
 
-Each argument is PATH=TAG, with PATH under --root and TAG the corner or mode ('-' for neither).
-A missing or empty file, or any other file in the folder, fails the manifest.
+Each argument is PATH=CORNER:MODE, with PATH under --root, CORNER one of SS, TT and FF, and MODE
+the modes that the file serves, joined by commas ('-' for either where it has none). A missing
+or empty file, or any other file in the folder, fails the manifest.
 """
 import argparse
 import hashlib
@@ -37,9 +38,11 @@ args = parser.parse_args()
 expected = {}
 for item in args.files:
     path, separator, tag = item.partition("=")
-    if not separator or not path or not tag:
-        sys.exit(f"manifest: bad entry {item!r}, expected PATH=TAG")
-    expected[path] = tag
+    corner, colon, mode = tag.partition(":")
+    if not separator or not path or not colon or corner not in ("SS", "TT", "FF", "-") or not mode \
+            or any(name not in ("func", "shift") for name in mode.split(",")) and mode != "-":
+        sys.exit(f"manifest: bad entry {item!r}, expected PATH=CORNER:MODE")
+    expected[path] = (corner, mode)
 
 problems = []
 for path in expected:
@@ -71,10 +74,10 @@ for path in sorted(expected):
     full = os.path.join(args.root, path)
     size = os.path.getsize(full)
     total += size
-    rows.append([path, str(size), digest(full), expected[path], args.release, commit])
+    rows.append([path, str(size), digest(full), *expected[path], args.release, commit])
 
 with open(args.out + ".new", "w") as out:
-    out.write("\t".join(["file", "bytes", "sha256", "corner_or_mode", "release", "commit"]) + "\n")
+    out.write("\t".join(["file", "bytes", "sha256", "corner", "mode", "release", "commit"]) + "\n")
     for row in rows:
         out.write("\t".join(row) + "\n")
 os.replace(args.out + ".new", args.out)

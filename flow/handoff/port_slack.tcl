@@ -1,6 +1,10 @@
-# Worst setup and hold slack of every port of pcl_top in mode func, either flat (both netlists
-# with the sign-off extraction) or on the top's own timing model in a wrapper.
-set ::env(SIGNOFF_MODE) func
+# Worst setup and hold slack of every port of pcl_top in mode func or shift, either flat (both
+# netlists with the sign-off extraction) or on the top's own timing model in a wrapper.
+set mode $::env(PORTS_MODE)
+if {$mode ni {func shift}} {
+    error "mode $mode is neither func nor shift"
+}
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set out $::env(PORTS_OUT)
 file mkdir [file dirname $out]
@@ -45,7 +49,8 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     read_verilog $::env(PORTS_WRAPPER)
     link_design pcl_top_wrapper
 
-    create_clock -name clk -period 1000 [get_ports clk]
+    set period [expr {$mode eq "shift" ? 10000 : 1000}]
+    create_clock -name clk -period $period [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     foreach clock {clk ring_clk} {
         set_clock_uncertainty -setup 30 [get_clocks $clock]
@@ -58,7 +63,11 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     set_propagated_clock [all_clocks]
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
-    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_mode]
+    } else {
+        set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    }
     set_driving_cell -lib_cell $::env(PORTS_DRIVER) -pin Y [all_inputs]
     set_load 4 [all_outputs]
 
@@ -102,13 +111,13 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     }
     set slew [get_property [get_ports clk] slew_max_rise]
 
-    proc budget {direction clock max ports} {
+    proc budget {direction clock max ports args} {
         upvar #0 latency latency
         set ports [get_ports $ports]
         set pin [get_pins u_top/$clock]
         if {$direction eq "input"} {
-            set_input_delay -clock $clock -reference_pin $pin -max [expr {$max + $latency($clock,late)}] $ports
-            set_input_delay -clock $clock -reference_pin $pin -min $latency($clock,early) $ports
+            set_input_delay -clock $clock -reference_pin $pin -max [expr {$max + $latency($clock,late)}] {*}$args $ports
+            set_input_delay -clock $clock -reference_pin $pin -min $latency($clock,early) {*}$args $ports
         } else {
             set_output_delay -clock $clock -reference_pin $pin -max [expr {$max - $latency($clock,early)}] $ports
             set_output_delay -clock $clock -reference_pin $pin -min [expr {-$latency($clock,late)}] $ports
@@ -122,10 +131,16 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     budget input ring_clk 4000 {ring_in_valid ring_in_data*}
     budget input ring_clk 4000 ring_node_address*
     budget output ring_clk 4000 {ring_out_valid ring_out_data*}
-    budget input clk 300 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    # scan ports, 30% of their clock's period
+    set scan_budget [expr {0.3 * $period}]
+    if {$mode eq "shift"} {
+        budget input clk $scan_budget scan_en
+        budget input ring_clk 3000 scan_en -add_delay
+    }
+    budget input clk $scan_budget {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
         scan_in[15] scan_in[16]}
-    budget output clk 300 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    budget output clk $scan_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
         scan_out[13] scan_out[14] scan_out[15] scan_out[16]}
     budget input ring_clk 3000 {scan_in[17]}
@@ -134,7 +149,7 @@ if {$::env(PORTS_SETUP) eq "flat"} {
     # resets, bounded to one core period as in the SDC
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 
@@ -159,6 +174,7 @@ set groups {
     ring_scan_in  from {scan_in[17]}
     ring_scan_out to   {scan_out[17]}
     resets        from {rst_n ring_rst_n}
+    scan_enable   from scan_en
 }
 set required {}
 if {[info exists ::env(PORTS_REQUIRED)]} {
