@@ -391,7 +391,8 @@ Hand-off
 --------
 
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
-manifest, which names release 1.2 and the commit of each file. Both levels' views come from their
+manifest, which names release 1.2 and the commit of each file. From release 1.3 it holds 33, with
+the ``shift`` views of the top and their clock files. Both levels' views come from their
 1.2 databases, the top's with its one constraints file, which holds the straps' constraints under
 ``ring_clk`` in both modes. Each timing view is written in a session of its own, one corner a
 session. At commit 91e0e1a, ``make handoff`` builds the 1.1 views (the top's from the ECO
@@ -416,15 +417,43 @@ result against 1.1's.
    * - LEF
      - each level
    * - Liberty, carrying the clock insertion
-     - each level and corner (SS, TT, FF)
+     - ``pcl_top``, each corner (SS, TT, FF) and mode (``func``, ``shift``); ``pcl_engine``, each
+       corner, for both modes
    * - Clock arrivals of the reference register that the port budgets count from, at each slew
        of the Liberty view's index, with the earliest, latest and mean of each clock's registers
-     - ``pcl_top``, each corner (SS, TT, FF)
+     - ``pcl_top``, each corner (SS, TT, FF) and mode
    * - Manifest
-     - every file above, with its size, checksum, corner or mode, release and commit
+     - every file above, with its size, checksum, corner, mode, release and commit
 
 One set of RC rules serves every corner, so the SPEF files of the three corners hold the same wire
-parasitics. The top's LEF has 324 pins, the eight strap pins included, and every corner's Liberty
+parasitics.
+
+Release 1.3 gives the top one Liberty view for each corner and mode, because the raw resets are
+blocked by ``scan_mode`` in ``func`` and reach every reset pin in ``shift``, so the reset arcs
+differ between the modes. Each view is written in a session of its own with one corner's
+libraries and extraction, as the engine's views are.
+
+.. list-table:: Liberty views of ``pcl_top``
+   :header-rows: 1
+
+   * - File
+     - Chip mode
+     - Constraints read in mode
+     - Clock file
+   * - ``pcl_top_slow.lib``, ``pcl_top_typical.lib``, ``pcl_top_fast.lib``
+     - ``func``
+     - ``flow``
+     - ``pcl_top_CORNER_clock.txt``
+   * - ``pcl_top_shift_slow.lib``, ``pcl_top_shift_typical.lib``, ``pcl_top_shift_fast.lib``
+     - ``shift``
+     - ``shift``
+     - ``pcl_top_shift_CORNER_clock.txt``
+
+The ``func`` views keep the names of release 1.2. They are written in mode ``flow``, which has the
+clock and ``scan_mode`` of ``func`` but leaves ``scan_en`` free, so they hold every arc of ``func``
+and also the arcs of ``scan_en`` and of ``scan_in[17]``. The chip's own layout flow needs those
+arcs at 1 ns for its hold repair, and in ``func`` the chip holds ``scan_en`` low, so they do not
+count there. The engine's views are written in its mode ``flow`` and serve the top in both modes. The top's LEF has 324 pins, the eight strap pins included, and every corner's Liberty
 view has setup and hold checks for them against ``ring_clk``.
 
 The top's Liberty view is written from the netlists and the sign-off extraction of both levels,
@@ -442,13 +471,90 @@ so it reaches the engines' registers as flat timing does. The chip must time it 
 - ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency`` with no hold
   check. Their checks in the view carry no clock insertion.
 
-Timed so against the port budgets in mode ``func`` at SS and FF, every port of the view passes
-wherever flat timing passes, and reads no better than flat timing. Each port's slack lies below
-the flat slack by at most 3 ps for input hold, 15 ps for input setup, 20 ps for the resets and
-70 ps for outputs. The outputs' margin is the clock reconvergence credit that flat timing takes
-between the launching register and the reference register, which a chip register does not share.
-The view was not timed at TT or in mode ``shift``. The comparison and its causes are recorded in
-the run record Abstract of pcl_top against flat timing.
+In mode ``shift`` the chip times the ``shift`` views with the clock of that mode (10 ns), the scan
+ports' budgets of 30% of the period, ``scan_en`` from both clocks, and the resets bounded to one
+period.
+
+``make pcl_top-abstract-timing`` times each view against the port budgets of its mode, in a wrapper
+as the chip must, beside flat timing of both levels on the sign-off extraction, in ``func`` at SS,
+TT and FF and in ``shift`` at SS and FF. The comparison fails where a port of the view reads
+better than flat timing, fails a check that flat timing passes, has no check where flat timing
+has one, or lies below the flat slack by more than its bound. It also fails where the table of
+any mode or corner is missing. Every check of the view carries the 2 ps guard band, and slacks are compared to 0.1 ps.
+The outputs' bound is the clock reconvergence credit that flat timing takes between the
+launching register and the reference register, which a chip register does not share. The
+bounds are ``HANDOFF_BOUNDS_func`` and ``HANDOFF_BOUNDS_shift`` in ``tools/handoff.mk``, and the
+comparison and its causes are recorded in the run record Abstract of pcl_top against flat timing.
+
+.. list-table:: Bounds of the view below flat timing, in ps
+   :header-rows: 1
+
+   * - Port kind
+     - ``func`` (SS, TT, FF)
+     - ``shift`` (SS, FF)
+   * - Input setup
+     - 15
+     - 15
+   * - Input hold
+     - 3
+     - 3
+   * - Output, setup and hold
+     - 70
+     - 70
+   * - Reset (``rst_n``, ``ring_rst_n``), recovery
+     - 20
+     - 20
+
+The table below gives the development figures on the 1.2 layout: the views of both modes written
+from the 1.2 databases by the rules at commit e78a48c, and timed by ``make
+pcl_top-abstract-timing`` at the same commit. Each entry is the worst port of that kind, view
+less flat. No port read better than flat timing; the nearest came to 1.0 ps below it. The 1.3
+figures will be taken from the 1.3 build.
+
+.. list-table:: Worst port of the view against flat timing, development run on the 1.2 layout
+   at e78a48c, in ps
+   :header-rows: 1
+
+   * - Mode and corner
+     - Input setup
+     - Input hold
+     - Output
+     - Reset
+   * - ``func`` SS
+     - -12.4 (``key_tag[7]``)
+     - -1.9 (``ring_node_address[3]``)
+     - -57.4 (``ring_out_data[1]``)
+     - -13.4 (``ring_rst_n``)
+   * - ``func`` TT
+     - -10.4 (``key_tag[7]``)
+     - -1.9 (``ring_in_data[6]``)
+     - -42.0 (``ring_out_valid``)
+     - -10.1 (``ring_rst_n``)
+   * - ``func`` FF
+     - -8.2 (``key_tag[7]``)
+     - -1.9 (``ring_in_data[7]``)
+     - -32.8 (``scan_out[17]``)
+     - -8.7 (``ring_rst_n``)
+   * - ``shift`` SS
+     - -12.4 (``key_tag[7]``)
+     - -1.8 (``ring_in_data[6]``)
+     - -57.4 (``ring_out_data[1]``)
+     - -13.4 (``ring_rst_n``)
+   * - ``shift`` FF
+     - -8.2 (``key_tag[7]``)
+     - -1.9 (``ring_in_data[7]``)
+     - -32.8 (``scan_out[17]``)
+     - -8.7 (``ring_rst_n``)
+
+On the 1.2 layout the two modes' views differ only in the setup checks of ``rst_n`` (-3.48 ps at
+SS, +2.56 ps at TT and +2.64 ps at FF, ``shift`` less ``func``), because the bypass of 1.2 was
+merged by synthesis into one complex gate through which ``rst_n`` reaches every reset pin in
+both modes. The shift bounds are therefore those of ``func`` until the 1.3 layout is measured.
+The ``func`` views of that run were identical, byte for byte, to those of the 1.2 hand-off.
+
+``make handoff-liberty-compare`` compares the ``shift`` views as well. Where the earlier
+hand-off has no ``shift`` view, as 1.2 has none, each is compared with that hand-off's ``func``
+view of the same corner, and its report and summary line say so.
 
 Changes from release 1.1
 ------------------------
@@ -1122,6 +1228,11 @@ Checks
    * - ``signoff run --release`` at both levels
      - 4a41ca2 (1.2)
      - SIGNOFF PASS at both levels, release bars passed
+   * - Development: the hand-off with the views of both modes, ``make pcl_top-abstract-timing``
+       and ``make handoff-liberty-compare`` against the 1.2 hand-off, on the 1.2 databases
+     - e78a48c (1.3 rules)
+     - 33 files and the manifest; every port within bounds in ``func`` at SS, TT, FF and
+       ``shift`` at SS, FF; ``func`` views unchanged from 1.2
 
 Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
 only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208
@@ -1129,5 +1240,5 @@ windows and on 191 of the top's 952, and the markers in rules that stock blocks 
 not judged (15,328 in 13 rules in the engine, 126,055 in 15 rules in the top). The crossings of the
 reset fan-out are listed in the sign-off configuration but not verified by it. The grid's current
 density and the alignment of the chip's bump array were not checked, and no dynamic drop was
-computed. The top's Liberty views were not timed at TT or in mode ``shift``. The kit has no antenna
-rules.
+computed. The top's Liberty views of release 1.2 were not timed at TT or in mode ``shift``. The kit
+has no antenna rules.

@@ -333,10 +333,29 @@ Each new check was run once on a bad input, and failed, before it was used.
    * - Abstract bounds (``flow/handoff/compare_ports.py``)
      - the input hold bound cut from 3 ps to 0.5 ps, on the 1.1 comparison
      - ``abstract conservative and within the bound on every port: no``, 474 faults, exit 1
+   * - Abstract against flat by mode (``flow/handoff/compare_ports.py --mode shift``), on copies
+       of the shift tables of the development run on the 1.2 layout
+     - the view's hold slack of ``scan_en`` at FF raised to 20.0 ps; in a second copy the
+       view's recovery check of ``ring_rst_n`` at SS taken out; in a third the FF table of
+       the view deleted
+     - ``shift FF hold scan_en: abstract 20.0 reads better than flat 11.5``; ``shift SS setup
+       ring_rst_n: flat 9703.7, the abstract has no check``; ``abstract_shift_FF.tsv is
+       missing``; exit 1 each
+   * - Hand-off manifest with corner and mode (``flow/handoff/manifest.py``)
+     - ``pcl_top_shift_fast.lib`` deleted from a copy of the hand-off; an entry without a mode;
+       an entry with the mode ``test``
+     - ``manifest: missing pcl_top/pcl_top_shift_fast.lib``, ``bad entry ... expected
+       PATH=CORNER:MODE``, exit 1 each
+   * - Liberty against an earlier release, shift views (``make handoff-liberty-compare``)
+     - a reference folder without ``pcl_top_fast.lib``, so that the fast func view and the fast
+       shift view, which falls back to it, have no reference
+     - ``CANNOT RUN: .../pcl_top_fast.lib: No such file or directory`` for both, make exited
+       with 2
 
 The unchanged inputs passed: the GDS check on the ECO's merged GDS, the flat timing sessions
 with each file checked, the nine mutants all caught with the unchanged bench passing both runs,
-the ring pair with 66 frames, and the bounds as set in ``tools/handoff.mk``.
+the ring pair with 66 frames, and the bounds as set in ``tools/handoff.mk``. The comparison by
+mode, the manifest and the Liberty comparison passed on the unchanged hand-off and tables.
 
 LEF pin check
 -------------

@@ -201,3 +201,34 @@ pcl_top.def d70542519122f0e1cea84079f23a4a83c63f9784844b7fd18b8ba8e2cf37a104
 pcl_top.v   56b7ffa1c47868637bb5ebf9caac2c392d5c58b79a7373ba01f2a9ff227d53da
 pcl_top.gds 435c1b8fa999425cf87f70835826fa54e8f9768466c21dffbf9e194094eb4dc8
 =========== ================================================================
+
+Views by mode, development on the 1.2 layout
+--------------------------------------------
+
+For release 1.3 the top has a view for each mode. The ``func`` views are written as before, in
+the layout flow's mode, and the new ``shift`` views with ``SIGNOFF_MODE=shift``. Both were
+written from the 1.2 databases in a copy of the 1.2 build, by the rules at e78a48c (``make
+-o`` on the routed stage files, since that copy's stage sums name another folder), with
+``FLOW_THREADS=4``. The comparison ran in ``func`` at SS, TT and FF and in ``shift`` at SS and
+FF. The figures are the worst port of each kind, the view less flat, in ps.
+
+========= =========== ========== ====== =====
+Run       Input setup Input hold Output Reset
+========= =========== ========== ====== =====
+func SS   -12.4       -1.9       -57.4  -13.4
+func TT   -10.4       -1.9       -42.0  -10.1
+func FF   -8.2        -1.9       -32.8  -8.7
+shift SS  -12.4       -1.8       -57.4  -13.4
+shift FF  -8.2        -1.9       -32.8  -8.7
+========= =========== ========== ====== =====
+
+No port read better than flat timing. The nearest were hold checks of the key inputs, 1.0 ps
+below flat at SS. In ``shift``, ``scan_en`` has checks and lies 1.5 to 2.2 ps below flat for
+setup and 1.1 to 1.7 ps for hold, and ``scan_in[17]`` is timed by flat timing as well (7.0 ps
+below at SS). The ``func`` views came out byte for byte the same as those of the 1.2 hand-off.
+
+On this layout the two modes' views differ only in the setup checks of ``rst_n``, by -3.48 to
++2.64 ps. In flat timing ``rst_n`` reaches ``u_engine3/live[12]`` through the same complex gate
+(``_04009_``, OA222x2) in ``func`` and in ``shift``, where synthesis merged the 1.2 bypass, so the
+raw reset is not blocked in ``func`` here. The split of the reset arcs that the 1.3 bypass brings
+could not be seen, and the shift bounds stay those of ``func`` until the 1.3 layout is measured.
