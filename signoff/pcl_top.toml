@@ -40,9 +40,9 @@ names = ["upd_addr[11]", "upd_addr[12]", "upd_addr[13]"]
 reason = "upd_addr[13:11] are reserved in every update command, and the interface has the design ignore them"
 
 # reset synchronisers
-# In func the bypass mux is an OA222 that takes rst_n on two pins (a consensus term against
-# glitches). The check reduces its pins one at a time, so it reads the mux as passing rst_n even
-# with scan_mode held low. Only the two flops of each synchroniser can be verified as a chain.
+# In func scan_mode blocks each raw reset at the bypass's AND gate, so the raw reset reaches only
+# the two flops of its synchroniser, and every other register is reset from the synchroniser's
+# output in its own domain.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -62,23 +62,11 @@ reason = "ring_rst_n clears both flops of the ring reset synchroniser, whose fir
 # the core reset state, read by the ring node
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.u_sync.q", "rst_n"]
+from = ["u_core_reset.u_sync.q"]
 to = ["u_ring_node.u_core_reset_sync.capture"]
 stages = 2
 gated_by = ["scan_en"]
 reason = "the core reset enters the ring domain as a level through u_core_reset_sync, so that the node refuses writes while the core is in reset; scan_en selects the scan input of the mux ahead of each stage"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released by u_core_reset two clk edges late; the OA222 bypass mux holds rst_n on two pins, which the check cannot reduce under scan_mode low, so every core register, the ring node's core reset synchroniser and the engines' rst_n pins are listed here without a structural check"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released by u_ring_reset two ring_clk edges late; the bypass mux has the same OA222 form as the core's, so every ring node register is listed here without a structural check"
 
 # test mode
 [[crossing]]

@@ -1,10 +1,3 @@
-# hold cells at their causes
-# Ahead of the general repair, two kinds of hold miss are mended where they arise:
-# - a scan hop that misses gets one delay cell at its scan input, the smallest that holds it;
-# - a removal miss at the reset pins is mended once, by delay cells at the root of the reset
-#   distribution, which every reset pin shares.
-# Every cell added here is a hold cell and is named so (hold_scan*, hold_reset*).
-
 set ::hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc hold_misses {margin} {
@@ -18,6 +11,9 @@ proc hold_misses {margin} {
 
 proc hold_kind {pin} {
     set name [get_full_name $pin]
+    if {[regexp {^u_engine\d+/scan_in\[\d+\]$} $name]} {
+        return boundary
+    }
     if {[regexp {/SI$} $name]} {
         return scan
     }
@@ -51,19 +47,21 @@ proc driver_inst {pin} {
 }
 
 # scan hops
-proc hold_scan_cells {margin report} {
+# A hop that misses gets one delay cell at its scan input, the smallest that holds it. Hops into
+# an engine's chain (kind boundary) take a margin of their own.
+proc hold_scan_cells {margin report {kind scan}} {
     global hold_delay_cells
     set pins {}
     foreach miss [hold_misses $margin] {
         lassign $miss pin slack
-        if {[hold_kind $pin] eq "scan"} {
+        if {[hold_kind $pin] eq $kind} {
             lappend pins $pin
         }
     }
     set cells {}
     foreach pin $pins {
         insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins $pin \
-            -buffer_name hold_scan -net_name hold_scan
+            -buffer_name hold_$kind -net_name hold_$kind
         lappend cells [list $pin [driver_inst $pin]]
     }
     estimate_parasitics -placement
@@ -87,12 +85,14 @@ proc hold_scan_cells {margin report} {
             incr short
         }
     }
-    puts $report [format "scan hops: %d missed the margin of %.1f ps, one delay cell each; %d still short" \
-        [llength $pins] $margin $short]
+    puts $report [format "%s hops: %d missed the margin of %.1f ps, one delay cell each; %d still short" \
+        $kind [llength $pins] $margin $short]
     return [llength $pins]
 }
 
 # reset removal
+# A removal miss at the reset pins is mended once, by delay cells at the root of the reset
+# distribution, which every reset pin shares.
 proc reset_worst {margin} {
     set worst 1e30
     set pins {}

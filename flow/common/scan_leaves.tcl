@@ -1,16 +1,3 @@
-# scan chains by clock leaf
-# The chains are stitched by place before the tree is built. Once every flop hangs from a leaf of
-# the tree, they are stitched again so that a hop joins two flops of one leaf wherever it can: the
-# leaves are walked out from the chain's ports and back, each leaf's flops in a short path, and a
-# chain keeps its length. A hop between two leaves is timed on a skew that no common clock path
-# takes back; hold_cells.tcl gives such a hop one delay cell if it needs it.
-#
-# scan_leaves CHAINS POOLED REPORT
-#   CHAINS  the chain numbers, each with ports scan_in[N] and scan_out[N]
-#   POOLED  1: the chains' flops are pooled and cut into bands across the block, one a chain, at
-#           the chains' present lengths; 0: each chain keeps its own flops (one clock domain each)
-# The first stage of a synchroniser is always followed by its own second stage.
-
 proc scan_input_of {block inst} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
@@ -41,8 +28,8 @@ proc net_loads {net} {
     return $loads
 }
 
-# The next scan input behind a net, or the load on the net that leads to the chain's output port,
-# which keeps the repeaters and their sense on the way.
+# The next scan input behind a net, or the load on the net that leads to the chain's output port
+# or to a hardened block's scan input, which keeps the repeaters and their sense on the way.
 proc next_stage {net chain} {
     set front {}
     foreach iterm [net_loads $net] {
@@ -53,6 +40,12 @@ proc next_stage {net chain} {
             lassign $entry iterm first
             if {[dict exists $::scan_inputs [$iterm getId]]} {
                 return [list flop [dict get $::scan_inputs [$iterm getId]]]
+            }
+        }
+        foreach entry $front {
+            lassign $entry iterm first
+            if {[[[$iterm getInst] getMaster] isBlock] && [string match {scan_in\[*} [[$iterm getMTerm] getName]]} {
+                return [list block $first]
             }
         }
         set further {}
@@ -76,7 +69,7 @@ proc next_stage {net chain} {
     return [list none {}]
 }
 
-# head net, flops in order, and the load that leads to the output port
+# head net, flops in order, and the load that ends the stretch
 proc follow_chain {block chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set head ""
@@ -92,8 +85,8 @@ proc follow_chain {block chain} {
             }
             lappend order $found
             set net [[[$block findInst $found] findITerm QN] getNet]
-        } elseif {$kind eq "tail"} {
-            return [list $head $order $found]
+        } elseif {$kind eq "tail" || $kind eq "block"} {
+            return [list $head $order $found $kind]
         } else {
             error "scan_leaves: chain $chain stops at net [$net getName]"
         }
@@ -194,6 +187,11 @@ proc flop_sequence {walk names start} {
     return $sequence
 }
 
+# Once every flop hangs from a leaf of the tree, the chains are stitched again so that a hop joins
+# two flops of one leaf wherever it can. A chain's stretch runs from its scan_in port to its
+# scan_out port, or to a hardened block's scan input where the chain goes on inside the block,
+# which is left as it is. With pooled set, the chains' flops are shared out again in bands across
+# the block at the chains' present lengths; otherwise each chain keeps its own flops.
 proc scan_leaves {chains pooled report_file} {
     set block [ord::get_db_block]
 
@@ -215,14 +213,16 @@ proc scan_leaves {chains pooled report_file} {
     # present chains
     set heads [dict create]
     set tails [dict create]
+    set ends [dict create]
     set owned [dict create]
     foreach chain $chains {
-        lassign [follow_chain $block $chain] head order tail
+        lassign [follow_chain $block $chain] head order tail end
         if {$head eq ""} {
             error "scan_leaves: chain $chain has no flops"
         }
         dict set heads $chain $head
         dict set tails $chain $tail
+        dict set ends $chain $end
         dict set owned $chain $order
     }
 
@@ -285,8 +285,18 @@ proc scan_leaves {chains pooled report_file} {
     } else {
         foreach chain $chains {
             set names [dict get $owned $chain]
-            set walk [band_walk [leaf_centres $names] $along $across $outward]
-            dict set orders $chain [flop_sequence $walk $names [port_point $block scan_in\[$chain\]]]
+            set port [port_point $block scan_in\[$chain\]]
+            if {[dict get $ends $chain] eq "block"} {
+                # a segment ahead of a block walks its leaves out from the port towards the block
+                set walk {}
+                foreach entry [leaf_centres $names] {
+                    lappend walk [list [distance $port [lrange $entry 1 2]] $entry]
+                }
+                set walk [lmap pair [lsort -real -index 0 $walk] { lindex $pair 1 }]
+            } else {
+                set walk [band_walk [leaf_centres $names] $along $across $outward]
+            }
+            dict set orders $chain [flop_sequence $walk $names $port]
         }
     }
 

@@ -107,10 +107,11 @@ set head_entry [[$block findInst clk_spine_head] findITerm A]
 set chain [delay_to $head_entry $spine_registers clk $aim clk_spine_delay]
 set spine_sized ""
 if {$chain > 0} {
-    # A buffer short of the aim takes one more, and the last three buffers of the chain are then
-    # sized one after another, each to the size that comes nearest; a size moves the mean by a few
-    # ps where a whole buffer moves it by about 18.
-    if {$aim - [mean_of $spine_registers clk] > 3.0} {
+    # A chain short of the aim by more than 1 ps takes one more buffer, as a larger size can only
+    # make it faster. The last three buffers of the chain are then sized one after another, each to
+    # the size that comes nearest; a size moves the mean by a few ps where a whole buffer moves it
+    # by about 18.
+    if {$aim - [mean_of $spine_registers clk] > 1.0} {
         add_delay $head_entry clk_spine_delay
         estimate_parasitics -placement
         incr chain
@@ -186,9 +187,14 @@ puts $report [format "ring_clk delay: %d buffers" $ring_chain]
 close $report
 write_clock_report $::env(REPORTS_DIR)/4_clock_trunk.txt $engine_pins $spine_registers $ring_registers
 
-# scan chains 16 and 17 by clock leaf, now that the leaves are known
+# scan chains by clock leaf, now that the leaves are known
+# Chains 0 to 15 are ordered only in their segments ahead of the engines.
 source $::env(DESIGN_DIR)/../common/scan_leaves.tcl
-scan_leaves {16 17} 0 $::env(REPORTS_DIR)/4_scan_leaves.txt
+scan_leaves {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} 0 $::env(REPORTS_DIR)/4_scan_leaves.txt
+
+# The repair below once merged a scan multiplexer into the logic ahead of it (an AO32 in its
+# place), which hides the chain from every later step that follows it by name.
+set_dont_touch [get_cells *_scan_mux]
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -203,16 +209,22 @@ source $::env(TOP_CLOCK_SDC)
 set flat_reference_ps 15
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_reference_ps}] \
     [get_ports {key_valid key_tuple* key_tag* upd_valid upd_data* upd_addr* upd_ctrl*}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_reference_ps}] \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 estimate_parasitics -placement
 
 # one delay cell on each scan hop that misses, then the general repair with the repair's settings
-# for hold, which the global route stage reads as well
+# for hold, which the global route stage reads as well. A hop from a spine flop into an engine's
+# chain is timed against the engine's view, so it takes the spine's earliness against the engine's
+# registers in flat timing on top of the margin.
 source $::env(DESIGN_DIR)/../common/hold_cells.tcl
 set report [open $::env(REPORTS_DIR)/4_hold_cells.txt w]
 hold_scan_cells $::env(HOLD_SLACK_MARGIN) $report
+hold_scan_cells [expr {$::env(HOLD_SLACK_MARGIN) + $::env(PCL_SPINE_EARLINESS_FF)}] $report boundary
 close $report
 foreach inst [$block getInsts] {
-    if {[string match hold_scan* [$inst getName]]} {
+    if {[string match hold_scan* [$inst getName]] || [string match hold_boundary* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }

@@ -31,6 +31,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
+# The 13,393 clk flops over chains 0 to 16 make 788 a chain: 39 spine flops ahead of each engine
+# chain of 749, and 785 left on chain 16.
+export PCL_SCAN_SEGMENT = 39
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_report.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
@@ -52,6 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # on the top's endpoints, inputs over 150 um from their registers aside (specification, section
 # Hold margins and port minimum delays).
 export HOLD_SLACK_MARGIN = 12
+# The spine's earliest scan flop against the engines' latest register at FF in flat timing of
+# 1.2 (306.3 against 312.8 ps), which a hop from a spine flop into an engine's chain adds to the
+# margin (specification, section Scan chains of the top).
+export PCL_SPINE_EARLINESS_FF = 6.5
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_hold.tcl

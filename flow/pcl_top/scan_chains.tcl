@@ -68,8 +68,100 @@ proc port_net {block name} {
     return [$term getNet]
 }
 
+# engine segments
+# Each engine chain takes a segment of the spine's clk flops in front of the engine's scan input,
+# from the flops nearest that engine's scan pins, so that the chains share the clk flops evenly.
+# The engines take their flops in turn, and each engine's flops are cut into bands across its
+# four pins, the lowest band for the lowest pin. Synchronisers stay on chain 16 whole.
+set segment_size $::env(PCL_SCAN_SEGMENT)
+set engines {}
+for {set engine 0} {$engine < 4} {incr engine} {
+    set inst [$block findInst u_engine$engine]
+    if {$inst eq "NULL"} {
+        error "scan_chains: no u_engine$engine"
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach i {0 1 2 3} {
+        set box [[$inst findITerm scan_in\[$i\]] getBBox]
+        set sx [expr {$sx + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 4.0}]
+        set sy [expr {$sy + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] / 4.0}]
+    }
+    lappend engines [list $engine $inst $sx $sy]
+}
+
+set free {}
+foreach flop [dict get $domains clk] {
+    if {[regexp {sync\.(capture|q)\$} [[lindex $flop 2] getName]]} continue
+    lappend free $flop
+}
+set taken [dict create]
+foreach entry $engines {
+    dict set taken [lindex $entry 0] {}
+}
+for {set turn 0} {$turn < 4 * $segment_size} {incr turn} {
+    foreach entry $engines {
+        lassign $entry engine inst px py
+        set best -1
+        set best_distance 1e30
+        for {set k 0} {$k < [llength $free]} {incr k} {
+            lassign [lindex $free $k] fx fy
+            set d [expr {abs($fx - $px) + abs($fy - $py)}]
+            if {$d < $best_distance} {
+                set best $k
+                set best_distance $d
+            }
+        }
+        if {$best < 0} {
+            error "scan_chains: too few spine flops for the engine segments"
+        }
+        dict lappend taken $engine [lindex $free $best]
+        set free [lreplace $free $best $best]
+    }
+}
+set segmented [dict create]
+foreach entry $engines {
+    lassign $entry engine inst
+    set flops [lsort -real -index 1 [dict get $taken $engine]]
+    foreach i {0 1 2 3} {
+        set band [lrange $flops [expr {$i * $segment_size}] [expr {($i + 1) * $segment_size - 1}]]
+        set pin [$inst findITerm scan_in\[$i\]]
+        set previous [$pin getNet]
+        if {$previous eq "NULL"} {
+            error "scan_chains: u_engine$engine/scan_in\[$i\] has no net"
+        }
+        $pin disconnect
+
+        # from the port side, farthest from the pin first
+        lassign $entry engine inst px py
+        set band [lsort -real -decreasing -command [list apply {{px py a b} {
+            set da [expr {abs([lindex $a 0] - $px) + abs([lindex $a 1] - $py)}]
+            set db [expr {abs([lindex $b 0] - $px) + abs([lindex $b 1] - $py)}]
+            expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+        }} $px $py] $band]
+        foreach flop $band {
+            set input [lindex $flop 3]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $previous
+            set previous [[[lindex $flop 2] findITerm QN] getNet]
+            dict set segmented [[lindex $flop 2] getName] 1
+        }
+        $pin connect $previous
+        puts "scan_chains: chain [expr {4 * $engine + $i}] has $segment_size spine flops ahead of u_engine$engine"
+    }
+}
+set rest {}
+foreach flop [dict get $domains clk] {
+    if {![dict exists $segmented [[lindex $flop 2] getName]]} {
+        lappend rest $flop
+    }
+}
+dict set domains clk $rest
+
 # chains
-# Chain 16 holds the clk flops and chain 17 the ring_clk flops. Each starts at its port at the
+# Chain 16 holds the rest of the clk flops and chain 17 the ring_clk flops. Each starts at its port at the
 # spine's foot, runs north through the west half of its flops and comes back south through the
 # east half. Every stage inverts, as the scan flops have only QN.
 set ties {}
