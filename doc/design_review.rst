@@ -8,7 +8,9 @@ the plan and the requirements, and were checked against the design as it was bei
 Findings 12 to 18 came from the first full pass to GDS. Findings 19 to 22 came from the review of
 the plan for release 1.1, the ring node address straps, by a reviewer who had no part in it.
 Findings 23 to 27 came from the review of the plan for release 1.2, the hold repair recovery, by a
-reviewer who had no part in it; they are the review's findings 13 to 17. The last column names
+reviewer who had no part in it; they are the review's findings 13 to 17. Findings 28 to 32 came
+from the review of the plan for release 1.3, the top's test logic, by a reviewer who had no part in
+it; they are that review's findings 18 to 22. The last column names
 the test or run that covers each finding, and its state.
 
 .. list-table::
@@ -239,3 +241,48 @@ the test or run that covers each finding, and its state.
      - The straps' constraints join the top's constraints under ``ring_clk`` in both modes, and so
        the hand-off SDC of both modes.
      - the top's sdc, constrained and crossings checks, and the hand-off SDC of both modes
+   * - 28
+     - A segment behind an engine's scan output makes a hop from the engine's last chain flop into
+       a spine flop. The top's flow repairs it to 12 ps with the engine as a view, but flat timing
+       puts the spine 10 to 18 ps later at FF than the engine's registers and the estimate errs by
+       up to 11.5 ps, so the hop can end near -14 ps in flat hold at FF in shift.
+     - high
+     - A hop captured by a spine flop takes 12 ps plus the spine's lateness at FF (31.2 ps), a hop
+       launched by one takes 12 ps plus the spine's earliness (18.5 ps), derived in the
+       specification (Release 1.3) from flat timing, with delay cells and no lockup latch. The 1.3
+       segments all stand ahead of the engines, so only launched hops exist.
+     - flat hold at FF in mode ``shift`` over the four instances with the boundary hops reported
+       apart (``make checks-timing``): 16 hops, +51.5 ps at the least, at 48253c5
+   * - 29
+     - A segment ahead of a north engine puts the first register of its chain about 200 um from
+       its ``scan_in`` port, where the global route's estimate has erred by up to 35.6 ps.
+     - medium
+     - Every ``scan_in`` port whose first register lies over 150 um from it is held to 45 ps after
+       global route, as the ring inputs are (eight ports in 1.3).
+     - flat hold at FF in mode ``shift`` on every ``scan_in`` port (``make checks-timing``), and
+       the top's sign-off hold: both met at 48253c5
+   * - 30
+     - Holding the top's port registers within 10 ps of 1.2's would let them drift up to 19 ps
+       from the 1.1 arrivals that the chip balanced to.
+     - medium
+     - The reference stays the 1.1 instance clock report, within 10 ps.
+     - the instance clock report of 1.3 beside 1.1's (``make instance-clock-report``), and the
+       insertion figure: at 48253c5 insertion is 583.8 ps at SS, and the ring port groups miss
+       by up to 3.9 ps (pending list)
+   * - 31
+     - The AND-OR bypass without the OA222's consensus term pulses the core reset low when
+       ``scan_mode`` falls with ``rst_n`` high and the synchroniser released.
+     - low
+     - ``scan_mode`` may change only while both resets are asserted, stated in the specification
+       (Resets) and the integration notes.
+     - the gate-level test-mode entry and exit simulation of the routed top
+       (``make netsim-test-mode``), which fails when the rule is broken (``+break_rule``):
+       passes at 48253c5
+   * - 32
+     - The 1.2 ordering by clock leaf follows a chain only through scan inputs and repeaters, so it
+       stops at an engine's ``scan_in`` pin and cannot order a chain that gains a segment.
+     - low
+     - Each top segment is ordered by leaf as a stretch of its own between its port and the
+       engine's pin; the engine's part is left as the engine built it.
+     - the top's layout flow (``4_scan_leaves.txt``), and scan shift through every chain of the
+       routed netlists (``make netsim-scan-top``): 18 chains shift intact at 48253c5

@@ -15,7 +15,9 @@ from sources that hold the strap change, with the hold repair mended at its caus
 outline and every pin's shape, layer and place are those of the 1.1 LEF, and the engine's those of
 1.0, so the chip takes 1.2 in place of 1.1 with no change to its floorplan. The top's port
 registers keep their clock arrival within 10 ps of 1.1's at SS and FF. Section Changes from
-release 1.1 lists what moved in the timing views.
+release 1.1 lists what moved in the timing views. Release 1.3, which is built but not yet released,
+changes the top's test logic only: the chains (section Scan), the rule on ``scan_mode``, and a
+Liberty view of the top for each mode (section Hand-off). Its outline and pins are those of 1.1.
 
 Figures are taken from the runs named beside them. The 1.2 figures come from the sign-off runs of
 both levels and the project's own checks at commit 4a41ca2 (flat timing, clock reports, scan
@@ -283,11 +285,13 @@ is forwarded and answered. The minimum lengths are derived in the PCL specificat
 Scan
 ----
 
-The block has 18 chains. Chains 4e to 4e+3 lie in engine e (``u_engine0`` to ``u_engine3``), chain
-16 holds the spine's ``clk`` flops and chain 17 the ``ring_clk`` flops. Every functional flop is on
-a chain, except the four stages of the two reset synchronisers (``u_core_reset.u_sync.capture`` and
-``u_core_reset.u_sync.q`` on ``clk``, ``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q``
-on ``ring_clk``). In mode ``shift`` their output is bypassed, so what they hold reaches no logic.
+The block has 18 chains. Chain 4e+i enters at ``scan_in[4e+i]``, runs through 39 spine flops and
+then through chain i of engine e (``u_engine0`` to ``u_engine3``), and leaves at
+``scan_out[4e+i]``. Chain 16 holds the rest of the spine's ``clk`` flops and chain 17 the
+``ring_clk`` flops. Every functional flop is on a chain, except the four stages of the two reset
+synchronisers (``u_core_reset.u_sync.capture`` and ``u_core_reset.u_sync.q`` on ``clk``,
+``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q`` on ``ring_clk``). In mode ``shift``
+their output is bypassed, so what they hold reaches no logic.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -295,12 +299,12 @@ on ``ring_clk``). In mode ``shift`` their output is bypassed, so what they hold 
    * - Chains
      - Clock
      - Flops
-   * - 0 to 15, four in each engine
+   * - 0 to 15, 39 spine flops and 749 in an engine
      - ``clk``
-     - 749 each
+     - 788 each
    * - 16, spine
      - ``clk``
-     - 1,409
+     - 785
    * - 17, ring node and crossing
      - ``ring_clk``
      - 115
@@ -308,14 +312,17 @@ on ``ring_clk``). In mode ``shift`` their output is bypassed, so what they hold 
      -
      - 13,508
 
-The lengths come from the scan shift of the routed netlists (``make netsim``, own checks at
-81fb5d7), in which every chain shifted intact. The kit has no scan flop with an asynchronous reset,
-so each flop with one takes its scan input through an AO22 ahead of D, selected by ``scan_en``.
-Chains 16 and 17 follow the top's clock domains and are not balanced with the engines' chains.
+A pattern takes 788 shift cycles (1,409 in release 1.2, when chain 16 held every spine flop). The
+lengths come from the scan shift of the routed netlists of the first 1.3 build (``make netsim``,
+own checks at 48253c5), in which every chain shifted intact. The kit has no scan flop with an
+asynchronous reset, so each flop with one takes its scan input through an AO22 ahead of D,
+selected by ``scan_en``.
 
 In mode ``func`` the chip holds ``scan_mode`` and ``scan_en`` low. For test, ``scan_mode`` is held
 high, which bypasses both reset synchronisers, so ``rst_n`` and ``ring_rst_n`` reach the flops
-directly and must be held high while shifting. ``scan_en`` high shifts the chains and also enables
+directly and must be held high while shifting. ``scan_mode`` may change only while ``rst_n`` and
+``ring_rst_n`` are both asserted: the bypass has no consensus term, so a change with a reset
+released can pulse that domain's reset pins or hold them asserted until its synchroniser releases. ``scan_en`` high shifts the chains and also enables
 every clock gate. Both clocks run at 100 MHz in mode ``shift``. Every stage of a chain inverts,
 because the kit's scan flops have only an inverted output. The equivalence checks compared the
 netlists with the RTL with ``scan_en`` at 0 only.

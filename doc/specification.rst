@@ -233,8 +233,9 @@ In mode ``shift`` the tester holds ``rst_n`` and ``ring_rst_n`` high, and ``scan
 them straight to every reset pin. Every flop is then on a scan chain in its own clock domain, except
 the four stages of the two reset synchronisers. The kit has no scan flop with an asynchronous
 reset, so each flop with one keeps its cell and takes its scan input through an AO22 ahead of D,
-which selects it while ``scan_en`` is high. Each engine has four chains on ``clk``, and the top has
-chain 16 on ``clk`` and chain 17 on ``ring_clk``. On a chain, the first stage of every data
+which selects it while ``scan_en`` is high. Each engine has four chains on ``clk``. At the top,
+chain 4k+i runs through chain i of engine k, behind a segment of spine flops on ``clk``, chain 16
+holds the rest of the spine's ``clk`` flops and chain 17 the ``ring_clk`` flops. On a chain, the first stage of every data
 synchroniser is followed by its own second stage, so that it feeds no other flop and never ends a
 chain. No chain may hold more than 800 flops.
 
@@ -656,6 +657,80 @@ a core M5 strap that crosses its row, and is moved to the nearest one otherwise.
 
 The top's outline and pins are those of the 1.1 hand-off LEF, and the engine's those of 1.0, so
 that the chip takes 1.2 in place of 1.1; the LEF pin check holds both.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new spin of the top that mends its test logic. The engine's sources, constraints
+and scripts are those of 1.2, and its database and views were rebuilt byte for byte the same.
+
+The reset bypass of each reset synchroniser is instantiated from kit cells (an inverter, an AND2
+and an AO21) behind the synchroniser wrapper, as the clock gate is, and kept through synthesis and
+layout. In 1.2 it was a plain select, which synthesis mapped to an OA222 that took ``rst_n`` on two
+pins, so the crossing check, which reduces a cell's pins one at a time under case analysis, saw the
+raw reset pass that cell in mode ``func`` and every register behind ``rst_n`` and ``ring_rst_n``
+stood in the sign-off configuration as scheme ``other``, printed as not verified. Now ``scan_mode``
+low blocks the raw reset at the AND2 alone, and both resets' entries in ``func`` are of scheme
+``reset``. This is an RTL change after freeze, made for that reason only. The OA222's consensus
+term goes with it, which gives the rule on ``scan_mode`` in section Resets.
+
+Scan chains
+~~~~~~~~~~~
+
+The 13,393 ``clk`` flops are shared over chains 0 to 16: 13,393 / 17 is 787.8, so each engine chain
+of 749 takes a segment of 39 spine flops ahead of the engine's scan input, and chain 16 keeps 785.
+A pattern then takes 788 shift cycles, against 1,409 in 1.2. Each engine takes in turn the spine
+flops nearest its four scan pins after the first global placement, cut into bands across the
+pins. Synchroniser stages stay on chain 16, each first stage followed by its own second stage.
+After the tree is built each segment is ordered by clock leaf as a stretch of its own, from its
+port to the engine's pin, and the engine's part of the chain is left as the engine built it.
+
+.. list-table:: Scan chains of the top
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Engine flops
+     - Length
+   * - 4k+i (k, i = 0 to 3)
+     - ``clk``
+     - 39
+     - 749
+     - 788
+   * - 16
+     - ``clk``
+     - 785
+     - 0
+     - 785
+   * - 17
+     - ``ring_clk``
+     - 115
+     - 0
+     - 115
+
+A hop between a spine flop and an engine's chain crosses from the spine's leaves to the engine's,
+and their common clock path ends at the centre tap, so the 12 ps margin of hops inside one level
+does not cover it. Flat timing of the 1.2 layout at FF puts the spine's scan flops 9.6 to 10.5 ps
+later than each engine's registers on average and 18.3 to 19.2 ps later at the latest, and the
+earliest spine flop (306.3 ps) 6.5 ps before the latest engine register (312.8 ps). A hop launched
+by a spine flop into an engine's chain is therefore repaired at the top to 12 + 6.5 = 18.5 ps, and
+a hop captured by a spine flop from an engine's chain would take 12 + 19.2 = 31.2 ps. All the
+segments of 1.3 stand ahead of the engines, so only the first kind exists. A lockup latch gives
+half a shift period (5 ns) where the skew approaches the period; a skew of at most 31 ps is far
+from that and is covered by one delay cell, so no lockup latch is used. The hops are timed only in
+mode ``shift``, since ``scan_en`` is low in ``func``.
+
+A ``scan_in`` port whose first register lies over 150 um from the port is a long input, like the
+ring inputs, where the global route's estimate has erred by up to 35.6 ps. Those of the segments
+ahead of the two north engines (``scan_in[4]`` to ``[7]`` and ``[12]`` to ``[15]``, about 210 um)
+are held to 45 ps after global route as the ring inputs are. The ``clk`` scan inputs also take the
+15 ps lower minimum delay of the other ``clk`` inputs in the layout flow. The delay cells on
+boundary hops are named ``hold_boundary``, and those on the long inputs ``hold_long`` (the ring
+inputs' cells were ``hold_ring`` in 1.2).
+
+The top's Liberty views are written for each mode, since the resets' arcs differ between them
+(integration notes, section Hand-off).
 
 Sizes
 -----

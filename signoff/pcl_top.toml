@@ -29,10 +29,10 @@ gds = "build/pcl_engine/views/pcl_engine.gds"
 lib = { slow = "build/pcl_engine/views/pcl_engine_slow.lib", typical = "build/pcl_engine/views/pcl_engine_typical.lib", fast = "build/pcl_engine/views/pcl_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine0/scan_in[0]" = 0, "u_engine0/scan_in[1]" = 0, "u_engine0/scan_in[2]" = 0, "u_engine0/scan_in[3]" = 0, "u_engine1/scan_in[0]" = 0, "u_engine1/scan_in[1]" = 0, "u_engine1/scan_in[2]" = 0, "u_engine1/scan_in[3]" = 0, "u_engine2/scan_in[0]" = 0, "u_engine2/scan_in[1]" = 0, "u_engine2/scan_in[2]" = 0, "u_engine2/scan_in[3]" = 0, "u_engine3/scan_in[0]" = 0, "u_engine3/scan_in[1]" = 0, "u_engine3/scan_in[2]" = 0, "u_engine3/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location; each engine's scan inputs are driven by a segment of spine flops in place of the scan_in ports, and the engine reads them only while its scan_en is high, so they are held like the ports"
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,176 @@
+Test logic of the top in release 1.3
+====================================
+
+The first build of release 1.3 at 48253c5: the reset bypass from kit cells, the spine flops shared
+over the engine chains, the boundary hop and long scan input repair, and the top's views by mode.
+The engine was rebuilt unchanged. One whole sign-off run of the top was made, and the own checks on
+it. The clean ``make signoff``, the hand-off and the release run were not run in this build.
+
+Reset bypass
+------------
+
+Synthesis keeps the three cells of each bypass (``u_functional``, ``u_test_reset``,
+``u_select``), and every bench run passes on the new RTL (12 of 12 runs, 9.0 s). The top's netlist
+otherwise moved only by synthesis's own choices (3,889 cells against 3,884).
+
+The crossing report's entries for the resets, 1.2 (release run at 4a41ca2) against 1.3 (sign-off
+run at 48253c5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Mode
+     - 1.2
+     - 1.3
+   * - ``reset/rst_n``, verified
+     - func
+     - 2 crossings
+     - 2 crossings
+   * - ``reset/ring_rst_n``, verified
+     - func
+     - 2 crossings
+     - 2 crossings
+   * - ``other/rst_n``, not verified
+     - func
+     - 177 crossings
+     - entry removed
+   * - ``other/ring_rst_n``, not verified
+     - func
+     - 89 crossings
+     - entry removed
+   * - ``other`` on both resets, not verified
+     - shift
+     - 271 crossings
+     - 271 crossings
+
+In 1.3 the sign-off run prints ``listed with a reason, and not verified: other/rst_n`` only for the
+shift entry, where the tester drives the resets through the bypass. ``rst_n`` also left the
+synchroniser entry of the ring node's core reset synchroniser, which now takes only the core
+synchroniser's output.
+
+Layout runs
+-----------
+
+The engine's clock tree stage ran again, as the two scripts that both levels share were edited
+(their opening summaries removed, and a kind of hop that the engine does not have added). Its
+database came out the same, so routing was not run again, and its LEF and its three Liberty views
+are byte for byte those of the 1.2 release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Change
+     - Result
+   * - 1
+     - segments of 39 spine flops ahead of each engine chain, ordered by leaf; boundary margin
+       18.5 ps; long scan inputs held to 45 ps
+     - the chains as planned, 0 boundary hops under 18.5 ps, 8 long scan inputs
+       (``scan_in[4]`` to ``[7]``, ``[12]`` to ``[15]``) with 37 cells with the ring inputs; the
+       spine's mean 538.1 ps against the aim of 540.8, short by 2.7 ps, which the 3 ps threshold
+       for one more buffer let pass
+   * - 2
+     - one more spine buffer when short by over 1 ps
+     - mean 539.9 ps (1.2: 540.9). The scan trace stopped at ``command_engines[3]``: the repair after
+       the tree had merged the scan multiplexer of ``u_sequencer.drain[0]`` into the logic ahead of
+       it (an AO32, ``remap1633``), 261 of 262 multiplexers left
+   * - 3
+     - scan multiplexers kept from the repair (dont_touch)
+     - 262 multiplexers; scan shift passes through all 18 chains
+
+From the layout flow's own reports of run 3 (``4_scan_leaves.txt``, ``4_hold_cells.txt``)::
+
+    chain 0: 39 flops, 2 hops between leaves
+    ...
+    chain 16: 785 flops, 44 hops between leaves
+    chain 17: 115 flops, 6 hops between leaves
+    leaves 68, hops in one leaf 1402, hops between leaves 104, idle repeaters removed 2
+    scan hops: 30 missed the margin of 12.0 ps, one delay cell each; 6 still short
+    boundary hops: 0 missed the margin of 18.5 ps, one delay cell each; 0 still short
+
+The boundary hops needed no cell: the spine launches them late enough on its own (flat hold
++51.5 ps at FF at the least).
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run of the top at 48253c5 failed one check, ``equiv``::
+
+    FAIL  equiv        5 of 6 items passed, 142 s
+            fail macros: 16 of 768 macro inputs differ from the synthesised netlist:
+            u_engine3/scan_in[0], ...
+
+The engines' scan inputs are now driven by the segments' last flops in place of the ``scan_in``
+ports, which the comparison with ``scan_en`` at 0 still follows. The engine reads them only while
+its own ``scan_en`` is high, so the sign-off configuration holds them at 0 as it holds the ports.
+A run of ``equiv`` alone with that setting passed (6 of 6 items, its own ``--out``); the whole run
+with it is still to be made.
+
+Own checks on the sign-off run's layout and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.2 (release run)
+     - 1.3 (48253c5)
+   * - Longest chain, shift cycles a pattern
+     - 1,409
+     - 788
+   * - Scan shift, routed netlists
+     - 18 chains pass
+     - 18 chains pass (788 x 16, 785, 115)
+   * - Test-mode entry and exit, routed top
+     - not run
+     - pass, 35 checks
+   * - Boundary hop cells (``hold_boundary``)
+     - no boundary hops
+     - 0
+   * - Long input cells (ring and scan inputs)
+     - 20 (ring)
+     - 37 (ring and eight scan inputs)
+   * - Boundary hops, flat hold at FF, shift
+     - none
+     - +51.5 ps (16 hops, launched by the spine)
+   * - ``scan_in`` ports, flat hold at FF, shift
+     - pass
+     - pass (18 ports)
+   * - Flat setup at SS, func
+     - +35.0 ps
+     - +31.7 ps
+   * - Flat hold at FF, func / shift
+     - +7.7 ps
+     - +11.0 / +2.6 ps
+   * - Insertion at SS
+     - 589.8 ps
+     - 583.8 ps
+   * - Skew at SS / FF
+     - 60.0 / 36.9 ps
+     - 57.4 / 34.4 ps
+   * - Spread at SS / FF
+     - 37.6 / 27.3 ps
+     - 40.0 / 24.8 ps
+   * - Hold buffers, engine / top's own / block
+     - 2.11% / 6.08% / 2.57%
+     - 2.11% / 6.89% / 2.66%
+   * - Top port registers against 1.1's
+     - within 9.0 ps
+     - ring groups +11.7 to +13.9 ps at SS: fails
+
+The instance clock report fails on the ring port groups only (``ring_in_data``,
+``ring_node_address``, ``ring_out_data``, ``ring_out_valid``), at SS::
+
+    MISSED early mean of the in port registers of ring_node_address at SS moves +12.0 ps from the
+    reference (500.9 against 488.9), more than 10.0 ps
+
+The ring tree is padded until its registers' mean arrival by the clock stage's estimate is the
+spine's, within half a buffer. That estimate read the ring 1.6 ps later than 1.2's (541.6 against
+540.0 ps) where flat timing reads it 4.1 ps later (500.9 against 496.8 ps), and 1.2 already stood
+7.9 ps after 1.1. In 1.1 the same estimate read 541.2 ps for 488.9 ps flat, so the estimate does
+not carry the ring registers' flat arrival from one layout to the next. The miss stands in the
+pending list until the ring's padding is aimed from flat timing.
+
+Not run in this build: ``make signoff`` from a clean checkout, the engine's sign-off run (its
+layout is unchanged from 1.2's), ``make handoff`` and its comparisons on the 1.3 layout, the ring
+pair and the compare mutants, and the release run.
