@@ -148,7 +148,7 @@ record beside this file gives the paths, the cause and the fix.
      - 936.0 um2 of top cells, 6.08% hold buffers, 2.57% over the block
    * - ``pcl_top`` 1.3, spine flops shared over the engine chains, reset bypass cells (run 3)
      - 48253c5
-     - sign-off (SIGNOFF FAIL on ``equiv``, since fixed in the configuration)
+     - sign-off (SIGNOFF FAIL on ``equiv`` and ``rtl``, since passed with the configuration's fix)
      - flat +31.7
      - 0
      - flat +11.0 func, +2.6 shift

@@ -95,7 +95,8 @@ The boundary hops needed no cell: the spine launches them late enough on its own
 Sign-off and own checks
 -----------------------
 
-The whole sign-off run of the top at 48253c5 failed one check, ``equiv``::
+The whole sign-off run of the top at 48253c5 failed two checks, ``equiv`` and ``rtl``, on the same
+16 macro inputs::
 
     FAIL  equiv        5 of 6 items passed, 142 s
             fail macros: 16 of 768 macro inputs differ from the synthesised netlist:
@@ -104,8 +105,8 @@ The whole sign-off run of the top at 48253c5 failed one check, ``equiv``::
 The engines' scan inputs are now driven by the segments' last flops in place of the ``scan_in``
 ports, which the comparison with ``scan_en`` at 0 still follows. The engine reads them only while
 its own ``scan_en`` is high, so the sign-off configuration holds them at 0 as it holds the ports.
-A run of ``equiv`` alone with that setting passed (6 of 6 items, its own ``--out``); the whole run
-with it is still to be made.
+A run of ``equiv`` and ``rtl`` alone with that setting passed (6 of 6 items each, with its own
+``--out``); the whole run with it is still to be made.
 
 Own checks on the sign-off run's layout and extraction:
 
@@ -171,6 +172,28 @@ spine's, within half a buffer. That estimate read the ring 1.6 ps later than 1.2
 not carry the ring registers' flat arrival from one layout to the next. The miss stands in the
 pending list until the ring's padding is aimed from flat timing.
 
+Hand-off views
+--------------
+
+``make handoff`` built the 1.3 hand-off at f617cc8 (33 files, 155,466,081 bytes, each view with
+its corner and mode in the manifest). The engine's views equal 1.2's. ``make
+pcl_top-abstract-timing`` compared the top's views with flat timing of both levels on the 1.3
+extraction. The shift views at SS and FF are conservative and within their bounds on every port::
+
+    abstract conservative and within the bound on every port: yes
+
+The func views at SS, TT and FF are not, on the raw resets alone::
+
+    func SS setup rst_n: abstract 949.4 reads better than flat 932.8
+    func SS setup ring_rst_n: abstract 856.5 reads better than flat 831.7
+    func TT setup ring_rst_n: abstract 901.1 reads better than flat 886.8
+    abstract conservative and within the bound on every port: no
+
+With ``scan_mode`` blocking the raw resets in ``func``, ``rst_n`` and ``ring_rst_n`` now reach only
+their synchronisers' two flops, and the func views' reset arcs, which are written from a model
+with ideal clocks, no longer follow flat timing there. Every other port group of the func views is
+conservative and within its bound. The miss stands in the pending list until the reset arcs of the
+func views are written for the new structure.
+
 Not run in this build: ``make signoff`` from a clean checkout, the engine's sign-off run (its
-layout is unchanged from 1.2's), ``make handoff`` and its comparisons on the 1.3 layout, the ring
-pair and the compare mutants, and the release run.
+layout is unchanged from 1.2's), the ring pair and the compare mutants, and the release run.
