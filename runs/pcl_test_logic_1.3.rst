@@ -95,8 +95,17 @@ The boundary hops needed no cell: the spine launches them late enough on its own
 Sign-off and own checks
 -----------------------
 
-The whole sign-off run of the top at 48253c5 failed two checks, ``equiv`` and ``rtl``, on the same
-16 macro inputs::
+The whole sign-off run of the top at 48253c5 (26 min) passed 26 checks, DRC and gatesim included,
+with setup +26.3 ps and hold +11.7 ps (engines by their views; 1.2: +33.0 and +12.4), bench
+throughput 914.8 M lookups/s and latency 20 cycles, and failed four::
+
+    SIGNOFF FAIL pcl_top (not signed off): 26 passed; failed: equiv, rtl, levels, record
+
+``levels`` failed because the engine's sign-off run is older than the change to
+``pcl_reset_sync.sv``, a file that the engine does not use, and ``record`` because the endpoints
+under exceptions fell from the recorded 1,388 to 852, as the raw resets' bounds in ``func`` now
+reach only their synchronisers. Both stand in the pending list until the next whole run of both
+levels, which records the new figure. ``equiv`` and ``rtl`` failed on the same 16 macro inputs::
 
     FAIL  equiv        5 of 6 items passed, 142 s
             fail macros: 16 of 768 macro inputs differ from the synthesised netlist:
