@@ -178,8 +178,13 @@ The ring tree is padded until its registers' mean arrival by the clock stage's e
 spine's, within half a buffer. That estimate read the ring 1.6 ps later than 1.2's (541.6 against
 540.0 ps) where flat timing reads it 4.1 ps later (500.9 against 496.8 ps), and 1.2 already stood
 7.9 ps after 1.1. In 1.1 the same estimate read 541.2 ps for 488.9 ps flat, so the estimate does
-not carry the ring registers' flat arrival from one layout to the next. The miss stands in the
-pending list until the ring's padding is aimed from flat timing.
+not carry the ring registers' flat arrival from one layout to the next. The clock path of
+``u_ring_node.operation[0]`` at SS, flat on the 1.2 release layout against this one, puts the
+4.1 ps in two places: 2.1 ps ahead of the tree's root, where the ``ring_clk`` port's wire to the
+first delay buffer grew from 0.5 to 1.8 fF (port 3.5 ps against 1.0, first buffer 24.9 against
+23.7 ps), and 2.0 ps in the tree that the builder made below the root, whose leaf now drives 23
+sinks against 14. The miss stands in the pending list until the ring's padding is aimed from flat
+timing.
 
 Hand-off views
 --------------
