@@ -70,6 +70,59 @@ proc delay_to {entry pins clock aim prefix} {
     return $added
 }
 
+# A chain of delay buffers ahead of an entry, short of its aim by more than 1 ps, takes one more
+# buffer, as a larger size can only make it faster. The last three buffers of the chain are then
+# sized one after another, each to the size that comes nearest to the aim; a size moves the mean by
+# a few ps where a whole buffer moves it by about 18. The count of the chain's buffers is kept in
+# the caller's variable; returns the sizes for the report.
+proc tune_chain {entry count_name pins clock aim prefix} {
+    upvar 1 $count_name count
+    if {$count == 0} {
+        return ""
+    }
+    if {$aim - [mean_of $pins $clock] > 1.0} {
+        add_delay $entry $prefix
+        estimate_parasitics -placement
+        incr count
+    }
+    set tuned {}
+    while {[llength $tuned] < 3} {
+        set driver ""
+        foreach iterm [[$entry getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ${prefix}* [[$iterm getInst] getName]]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        lappend tuned [$driver getName]
+        set entry [$driver findITerm A]
+    }
+    if {![llength $tuned]} {
+        error "clock_repair: no buffer named $prefix drives [[$entry getInst] getName]"
+    }
+    set sizes {}
+    foreach name $tuned {
+        set best ""
+        set best_error 1e30
+        # No weaker cell than the chain's own: a BUFx2 there read 11 ps later by this estimate than
+        # by the extraction of the routed top.
+        foreach size {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+            replace_cell [get_cells $name] $size
+            estimate_parasitics -placement
+            set error [expr {abs([mean_of $pins $clock] - $aim)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        replace_cell [get_cells $name] $best
+        estimate_parasitics -placement
+        lappend sizes $best
+    }
+    return ", the last ones [join $sizes {, }]"
+}
+
 set block [ord::get_db_block]
 set tap [[[$block findInst clk_spine_head] findITerm A] getNet]
 unset_dont_touch [get_nets [$tap getName]]
@@ -105,60 +158,14 @@ set engine_aim [expr {[lindex [spread $engine_pins clk slow] 1] + [engine_insert
 set aim $::env(PCL_SPINE_MEAN_SLOW)
 set head_entry [[$block findInst clk_spine_head] findITerm A]
 set chain [delay_to $head_entry $spine_registers clk $aim clk_spine_delay]
-set spine_sized ""
-if {$chain > 0} {
-    # A chain short of the aim by more than 1 ps takes one more buffer, as a larger size can only
-    # make it faster. The last three buffers of the chain are then sized one after another, each to
-    # the size that comes nearest; a size moves the mean by a few ps where a whole buffer moves it
-    # by about 18.
-    if {$aim - [mean_of $spine_registers clk] > 1.0} {
-        add_delay $head_entry clk_spine_delay
-        estimate_parasitics -placement
-        incr chain
-    }
-    set tuned {}
-    set entry $head_entry
-    while {[llength $tuned] < 3} {
-        set driver ""
-        foreach iterm [[$entry getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match clk_spine_delay* [[$iterm getInst] getName]]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} break
-        lappend tuned [$driver getName]
-        set entry [$driver findITerm A]
-    }
-    if {![llength $tuned]} {
-        error "clock_repair: no spine delay buffer drives the spine head"
-    }
-    set sizes {}
-    foreach name $tuned {
-        set best ""
-        set best_error 1e30
-        # No weaker cell than the chain's own: a BUFx2 there read 11 ps later by this estimate than
-        # by the extraction of the routed top.
-        foreach size {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-            replace_cell [get_cells $name] $size
-            estimate_parasitics -placement
-            set error [expr {abs([mean_of $spine_registers clk] - $aim)}]
-            if {$error < $best_error} {
-                set best $size
-                set best_error $error
-            }
-        }
-        replace_cell [get_cells $name] $best
-        estimate_parasitics -placement
-        lappend sizes $best
-    }
-    set spine_sized ", the last ones [join $sizes {, }]"
-}
+set spine_sized [tune_chain $head_entry chain $spine_registers clk $aim clk_spine_delay]
 
 # ring_clk delay
-# In shift mode scan_en is timed from both clocks. ring_clk's tree is delayed until its registers'
-# mean arrival at SS is the spine's, or every clk register would miss hold on scan_en launched
-# from ring_clk.
+# ring_clk's tree is delayed to a mean register arrival of its own at SS, by the clock stage's
+# estimate, and its chain sized like the spine's. The aim puts the ring port registers near 1.1's
+# flat arrival, the figure that the chip balanced to, which the estimate does not carry from one
+# layout to the next by itself (see PCL_RING_MEAN_SLOW). The ring then stays later than the
+# reference register of clk, so scan_en's hold from ring_clk in shift is no worse than from clk.
 set loads {}
 foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -168,7 +175,10 @@ foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
 if {[llength $loads] != 1} {
     error "clock_repair: ring_clk drives [llength $loads] pins, not the one root of its tree"
 }
-set ring_chain [delay_to [lindex $loads 0] $ring_registers ring_clk [mean_of $spine_registers clk] ring_clk_delay]
+set ring_aim $::env(PCL_RING_MEAN_SLOW)
+set ring_entry [lindex $loads 0]
+set ring_chain [delay_to $ring_entry $ring_registers ring_clk $ring_aim ring_clk_delay]
+set ring_sized [tune_chain $ring_entry ring_chain $ring_registers ring_clk $ring_aim ring_clk_delay]
 
 global_connect
 set_dont_touch [get_nets [$tap getName]]
@@ -183,7 +193,8 @@ set report [open $::env(REPORTS_DIR)/4_clock_trunk.txt a]
 puts $report [format "spine groups: %d, %d buffers to the latest at %.1f ps" [dict size $groups] $group_buffers $latest]
 puts $report [format "spine delay: %d buffers%s, aim %.1f ps at the slow corner (engine pin and insertion %.1f ps), mean %.1f ps" \
     $chain $spine_sized $aim $engine_aim [mean_of $spine_registers clk]]
-puts $report [format "ring_clk delay: %d buffers" $ring_chain]
+puts $report [format "ring_clk delay: %d buffers%s, aim %.1f ps at the slow corner, mean %.1f ps" \
+    $ring_chain $ring_sized $ring_aim [mean_of $ring_registers ring_clk]]
 close $report
 write_clock_report $::env(REPORTS_DIR)/4_clock_trunk.txt $engine_pins $spine_registers $ring_registers
 

@@ -49,6 +49,12 @@ export TOP_CLOCK_SDC = $(DESIGN_DIR)/../../constraints/pcl_top.sdc
 # The spine's mean register arrival at the slow corner, by the clock stage's estimate, in 1.1
 # (reports/4_clock_trunk.txt), which the spine keeps so that the top's port registers do.
 export PCL_SPINE_MEAN_SLOW = 540.8
+# The ring registers' mean arrival at the slow corner by the clock stage's estimate. On the first
+# 1.3 layout the estimate read 541.6 ps where flat timing read 500.9 ps, 12.0 ps after 1.1's
+# 488.9 ps (the limit is 10); the aim takes 10 ps off, the middle of the range that keeps every
+# ring port group's early and late arrival within 10 ps of 1.1's (specification, section
+# Release 1.3).
+export PCL_RING_MEAN_SLOW = 531.5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # The hold margin covers the largest optimism of the repair's estimate against extraction at FF
