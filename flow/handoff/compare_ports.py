@@ -2,7 +2,8 @@
 
 The abstract must never read better than flat timing on any port, must pass wherever flat
 timing passes, must check every port that flat timing checks, and must stay within the stated
-bound below flat timing. Any fault fails the comparison, and so does a missing table.
+bound below flat timing. Any fault fails the comparison, and so does a missing table. Paths that
+end inside the netlist without a check are left out of both tables' slacks and listed.
 """
 import argparse
 import os
@@ -19,6 +20,7 @@ def read(path):
     groups = {}
     ports = {}
     references = {}
+    internal = []
     slew = None
     ended = False
     for line in open(path):
@@ -31,6 +33,8 @@ def read(path):
             slew = float(fields[1])
         elif fields[0] == "reference" and len(fields) == 5:
             references[fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
+        elif fields[0] == "internal" and len(fields) == 3:
+            internal.append((fields[1], fields[2]))
         elif fields[0] == "port" and len(fields) == 6:
             ports[(fields[1], fields[2])] = (value(fields[3]), fields[4], fields[5])
         elif len(fields) == 4:
@@ -39,7 +43,7 @@ def read(path):
             sys.exit(f"{path}: unparsed line {line!r}")
     if not ended:
         sys.exit(f"{path}: no end line")
-    return groups, ports, references, slew
+    return groups, ports, references, internal, slew
 
 
 def shown(number, width):
@@ -62,8 +66,9 @@ if set(bounds) != {"input_setup", "input_hold", "output", "reset"}:
 lines = [f"release {args.release}, mode {args.mode}", "bound " + " ".join(f"{kind} {ps:g} ps" for kind, ps in bounds.items()), ""]
 faults = []
 for corner in args.corners:
-    flat_groups, flat_ports, flat_references, slew = read(f"{args.dir}/flat_{args.mode}_{corner}.tsv")
-    abstract_groups, abstract_ports, abstract_references, _ = read(f"{args.dir}/abstract_{args.mode}_{corner}.tsv")
+    flat_groups, flat_ports, flat_references, flat_internal, slew = read(f"{args.dir}/flat_{args.mode}_{corner}.tsv")
+    abstract_groups, abstract_ports, abstract_references, abstract_internal, _ = read(
+        f"{args.dir}/abstract_{args.mode}_{corner}.tsv")
     if set(flat_groups) != set(abstract_groups):
         sys.exit(f"{args.mode} {corner}: the two runs report different groups")
     if set(flat_ports) != set(abstract_ports):
@@ -74,6 +79,11 @@ for corner in args.corners:
             early, late, pin = table[clock]
             lines.append(f"reference {clock:8} {name:8} early {early:7.1f} late {late:7.1f}  {pin}")
     lines.append(f"input slew {slew:.1f} ps")
+    # Paths that end inside the netlist without a clock or a check (where case analysis stops a
+    # path under a path delay exception) bound nothing and are left out of both runs' slacks.
+    for name, table in (("flat", flat_internal), ("abstract", abstract_internal)):
+        for start, end in table:
+            lines.append(f"left out ({name}): {start} to {end} ends inside without a check")
     lines.append(f"{'group':14} {'check':6} {'flat':>8} {'abstract':>9} {'difference':>11} {'ports from':>11} {'to':>6}")
 
     # each port's difference, abstract less flat

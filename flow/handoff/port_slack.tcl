@@ -181,6 +181,42 @@ if {[info exists ::env(PORTS_REQUIRED)]} {
     set required $::env(PORTS_REQUIRED)
 }
 
+# paths that end inside
+# A path under a path delay exception ends inside the netlist where case analysis stops it, such
+# as a raw reset at its bypass AND gate while scan_mode is held low in func. Such an end has no
+# clock and no check: the chip's view cannot carry it, and it bounds nothing. The worst end of a
+# search is taken among the ends with a clock or at a port, and each end left out is listed.
+set internal {}
+proc worst_end {args} {
+    upvar #0 internal internal
+    set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $ends] || [checked [lindex $ends 0]]} {
+        return [lindex $ends 0]
+    }
+    set ends [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] >= 1000} {
+        error "worst_end: 1000 ends or more for $args, more than this search reads"
+    }
+    foreach end $ends {
+        if {[checked $end]} {
+            return $end
+        }
+        set name [get_full_name [get_property $end endpoint]]
+        set start [get_full_name [get_property $end startpoint]]
+        if {[lsearch -exact $internal [list $start $name]] < 0} {
+            lappend internal [list $start $name]
+            puts "left out, ends inside without a check: $start to $name, slack [format %.1f [get_property $end slack]]"
+        }
+    }
+    return ""
+}
+proc checked {end} {
+    if {[get_property $end endpoint_clock] ne ""} {
+        return 1
+    }
+    return [llength [get_ports -quiet [get_full_name [get_property $end endpoint]]]]
+}
+
 set table [open $out w]
 puts $table [join {group check slack port} "\t"]
 foreach {group side patterns} $groups {
@@ -194,9 +230,8 @@ foreach {group side patterns} $groups {
     }
     set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
     foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
-        if {[llength $ends]} {
-            set worst [lindex $ends 0]
+        set worst [worst_end -$side $ports -path_delay $delay]
+        if {$worst ne ""} {
             puts $table [join [list $group $check [format %.1f [get_property $worst slack]] \
                 [get_full_name [get_property $worst $point]]] "\t"]
             report_checks -$side $ports -path_delay $delay -format full_clock_expanded -digits 1
@@ -206,14 +241,17 @@ foreach {group side patterns} $groups {
 
         # each port of the group
         foreach port $ports {
-            set ends [find_timing_paths -$side $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+            set worst [worst_end -$side $port -path_delay $delay]
             set value none
-            if {[llength $ends]} {
-                set value [format %.1f [get_property [lindex $ends 0] slack]]
+            if {$worst ne ""} {
+                set value [format %.1f [get_property $worst slack]]
             }
             puts $table [join [list port [get_full_name $port] $check $value $group $side] "\t"]
         }
     }
+}
+foreach pair $internal {
+    puts $table [join [list internal {*}$pair] "\t"]
 }
 foreach clock {clk ring_clk} {
     lassign $reference($clock) pin early late
