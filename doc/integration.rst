@@ -488,6 +488,12 @@ TT and FF and in ``shift`` at SS and FF. The comparison fails where a port of th
 better than flat timing, fails a check that flat timing passes, has no check where flat timing
 has one, or lies below the flat slack by more than its bound. It also fails where the table of
 any mode or corner is missing. Every check of the view carries the 2 ps guard band, and slacks are compared to 0.1 ps.
+A path that ends inside the netlist with no clock and no check is left out of both runs' slacks
+and listed in the comparison: in ``func``, where ``scan_mode`` is held at 0, each raw reset's
+path stops at the input of its bypass AND gate (``u_core_reset.u_test_reset/B``,
+``u_ring_reset.u_test_reset/B``), which flat timing reports as an endpoint of the resets'
+``set_max_delay`` though no register or port lies behind it. The resets' figures in ``func`` are
+those of the synchronisers' recovery checks.
 The outputs' bound is the clock reconvergence credit that flat timing takes between the
 launching register and the reference register, which a chip register does not share. The
 bounds are ``HANDOFF_BOUNDS_func`` and ``HANDOFF_BOUNDS_shift`` in ``tools/handoff.mk``, and the

@@ -732,6 +732,36 @@ inputs' cells were ``hold_ring`` in 1.2).
 The top's Liberty views are written for each mode, since the resets' arcs differ between them
 (integration notes, section Hand-off).
 
+Ring clock
+~~~~~~~~~~
+
+Up to 1.2, ``ring_clk``'s tree was delayed by whole buffers at its root until its registers' mean
+arrival at SS, by the clock stage's estimate, was the spine's within half a buffer (about 9 ps).
+The chip balanced its clocks to 1.1's arrivals, and the top's port registers must stay within
+10 ps of them at SS and FF. On the first 1.3 layout the ring port registers read 12.0 ps after
+1.1's at SS in flat timing (500.9 against 488.9 ps), though the estimate read the ring only 0.4 ps
+later than in 1.1: the estimate's offset from flat timing moved from 52.3 ps (1.1) over 43.2 ps
+(1.2) to 40.7 ps, with the port's wire to the first delay buffer and the ring's leaves.
+
+From 1.3 the ring's chain is aimed at a mean of its own, 531.5 ps by the estimate, and its last
+three buffers are sized to the aim as the spine's are, which holds the estimate within about 1 ps
+of it. The aim is the first 1.3 layout's 541.6 ps less 10 ps. The range that keeps every ring port
+group's early and late minimum, mean and maximum within 10 ps of 1.1's on that layout is a shift
+of -16 to -3.9 ps at SS (the late maximum of ``ring_out_data`` bounds it on one side, the early
+minimum of ``ring_in_data`` on the other), and 10 ps is near its middle. The aim is a figure by
+estimate, as the spine's is, and holds only while the estimate's offset from flat timing stays
+within a few ps of the first 1.3 layout's; the instance clock report judges each layout.
+
+The layout flow repairs ``scan_en``'s hold from ``clk`` only, so its hold from ``ring_clk`` in
+``shift`` rests on the ring's reference register (the register at the mean arrival, from which
+the port budgets count) arriving no earlier than ``clk``'s less the margin. In flat timing of the
+1.3 layout the ring's reference arrives 4.3 ps after ``clk``'s at FF, which is an engine
+register there. In the sign-off run, which reads the engines as views and takes a spine register
+as ``clk``'s reference, it arrives earlier, and the worst hold of ``shift`` at FF is
+``scan_en`` from ``ring_clk`` at +6.8 ps. The first 1.3 build, whose ring stood 10 ps later,
+had a worst sign-off hold of +11.7 ps; its path was not recorded.
+
+
 Sizes
 -----
 

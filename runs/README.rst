@@ -155,6 +155,16 @@ record beside this file gives the paths, the cause and the fix.
      - 0
      - 0 (router)
      - 943.4 um2 of top cells, 6.89% hold buffers, 2.66% over the block
+   * - ``pcl_top`` 1.3, ring delay chain aimed at its own mean and sized
+     - 7456047
+     - sign-off with ``--record`` (28 passed; ``levels`` and ``record`` failed only on their
+       pending rows, since removed), own checks pass
+     - +60.3 (flat +62.7)
+     - 0
+     - +6.8 (flat +9.9 func, +2.6 shift)
+     - 0
+     - 0 (router and deck)
+     - 946.9 um2 of top cells, 6.86% hold buffers, 2.66% over the block
 
 The second placements followed the change that put every register with an asynchronous reset on
 the free-running clock (see the README's results). The engine's worst path is still the L1
@@ -185,4 +195,5 @@ repair's estimate against extraction; ``pcl_hold_recovery_1.2.rst`` records the 
 1.2 that followed, failed ones included, and ``pcl_release_1.2.rst`` the release runs of 1.2 with
 the before-and-after table against 1.1. ``instance_clock_report.txt`` is now 1.2's, beside 1.1's.
 ``pcl_test_logic_1.3.rst`` records the first build of release 1.3, with the top's chains shared out,
-the reset bypass cells and the crossing entries of the resets before and after.
+the reset bypass cells and the crossing entries of the resets before and after, and the second
+build, with the ring's delay chain aimed at its own mean and the port comparison's ends left out.

@@ -736,3 +736,36 @@ Commands, from the project root, with ``P=build/checks/probe`` holding a copy of
 
 The net names are those of the 1.2 layout. No database of release 1.3 was at hand, so the check
 has not yet passed on a design with hops.
+
+Since then the check has passed on the 1.3 layouts, with 16 launched hops and 0 captured at SS
+and FF.
+
+Port comparison with ends left out
+----------------------------------
+
+The port comparison (``flow/handoff/compare_ports.py``) now reads ``internal`` rows, the paths that
+end inside the netlist with no clock and no check, which ``flow/handoff/port_slack.tcl`` leaves
+out of the slacks. It was run on copies of two tables of ``func`` at SS on the first 1.3 layout:
+the flat table that ``port_slack.tcl`` wrote at 7456047, and the view's table of the first 1.3
+hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Seen
+   * - the ``internal`` row of ``rst_n`` cut to two fields
+     - ``unparsed line 'internal\trst_n\n'``, exit 1
+   * - the view's ``rst_n`` setup raised from 949.4 to 960.0 ps, above flat's 957.2 ps
+     - ``func SS setup rst_n: abstract 960.0 reads better than flat 957.2``, ``abstract
+       conservative and within the bound on every port: no``, exit 1
+
+The unedited tables passed, with both ends listed as left out. Commands, with ``D`` holding
+``flat_func_SS.tsv`` and ``abstract_func_SS.tsv``::
+
+    sed -i 's/^internal\trst_n\tu_core_reset.u_test_reset\/B$/internal\trst_n/' $D/flat_func_SS.tsv
+    sed -i 's/^port\trst_n\tsetup\t949.4/port\trst_n\tsetup\t960.0/' $D/abstract_func_SS.tsv
+    python3 flow/handoff/compare_ports.py --dir $D --mode func --corners SS --release test \
+      --bound input_setup=15 input_hold=3 output=70 reset=20 --out $D/cmp.txt
+
+Each edit was made on a copy of its own.

@@ -211,3 +211,77 @@ func views are written for the new structure.
 
 Not run in this build: ``make signoff`` from a clean checkout, the engine's sign-off run (its
 layout is unchanged from 1.2's), the ring pair and the compare mutants, and the release run.
+
+Second build: ring clock and the reset comparison
+-------------------------------------------------
+
+Ring port registers. The clock stage now aims ``ring_clk``'s delay chain at a mean of its own,
+531.5 ps by its estimate at SS, and sizes the chain's last three buffers to it as it does the
+spine's (specification, section Release 1.3, Ring clock). The stage's report on the rebuilt top
+(8ca7f55, four threads)::
+
+    ring_clk delay: 17 buffers, the last ones BUFx6f_ASAP7_75t_L, BUFx4_ASAP7_75t_L, BUFx4_ASAP7_75t_L, aim 531.5 ps at the slow corner, mean 532.0 ps
+
+The spine's chain and its report are the same as in the first build (mean 539.9 ps). On the
+sign-off extraction of the rebuilt top (``signoff run --only parasitics``), the ring port
+registers read at SS, early mean against 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First 1.3 build
+     - Second build
+     - 1.1
+   * - ``ring_in_data``
+     - 497.0
+     - 486.1
+     - 488.7
+   * - ``ring_node_address``
+     - 500.9
+     - 489.5
+     - 488.9
+   * - ``ring_out_data``
+     - 500.9
+     - 489.7
+     - 488.8
+
+and every ring group's early and late minimum, mean and maximum lies within 10 ps of 1.1's at SS
+and FF; the instance clock report passes. The other groups moved by up to 6.5 ps with the new
+placement (``upd_*`` late maximum 576.9 against 570.4 ps), within the 10 ps. In the same session,
+``clk``'s reference register (``u_engine0/key_input[60]``) arrives at 286.7 ps early at FF and
+``ring_clk``'s (``u_ring_node.ring_out_data[7]``) at 291.0 ps, so ``scan_en``'s worst hold in
+``shift`` at FF is +2.6 ps from ``clk`` and +6.9 ps from ``ring_clk`` (at SS 482.2 against
+489.6 ps, +13.8 and +21.2 ps).
+
+Func views' reset arcs. The first build's diagnosis was wrong. The flat figures that the func
+views read better than were not checks: with ``scan_mode`` held at 0, the raw reset's path stops
+at the bypass AND gate's input, and OpenSTA reports that pin as an internal endpoint of the
+resets' ``set_max_delay`` (``u_ring_reset.u_test_reset/B``, 831.7 ps at SS; ``rst_n`` 932.8 ps),
+with no clock and no check behind it. The recovery checks of the synchronisers' flops read
+870.3 ps (``ring_rst_n``) and 957.2 ps (``rst_n``) flat, against 856.5 and 949.4 ps on the func
+view, which is conservative there. The port comparison now leaves such ends out of both tables'
+slacks and lists each in the comparison (7456047). ``make handoff`` and ``make
+pcl_top-abstract-timing`` on the rebuilt top::
+
+    func SS: resets setup flat 858.9, abstract 845.3
+    func FF: resets setup flat 928.1, abstract 921.4
+    func TT: resets setup flat 904.3, abstract 893.5
+    abstract conservative and within the bound on every port: yes   (func)
+    abstract conservative and within the bound on every port: yes   (shift)
+
+The comparison was seen failing on two bad inputs (own checks' fault tests).
+
+Whole runs of the second build. The engine's sign-off run on its unchanged layout gave SIGNOFF
+PASS (29 checks, record within 2%; setup +106.0 ps, hold +9.5 ps). The top's run with
+``--record`` passed 28 checks; ``levels`` and ``record`` failed only because nothing failed under
+their pending rows any more, and the rows were removed. It wrote the top's figures to
+``runs/signoff.csv``: setup +60.3 ps (upd_addr[8] to u_sequencer.queue_data[20] at SS), hold
++6.8 ps (``scan_en`` from ``ring_clk`` to ``u_sequencer.queue_entry[1]`` in ``shift`` at FF),
+852 endpoints under exceptions (1,388 in 1.2), 946.9 um2 of top cells, 380.3 mW. ``make -k checks
+netsim`` on its outputs passed every own check: flat setup +62.7 ps at SS, hold +9.9 ps at FF in
+``func`` and +2.6 ps in ``shift``; 16 boundary hops (+50.5 ps at FF) and 18 ``scan_in`` ports;
+insertion 586.3 ps, skew 57.4 ps, spread 39.5 ps at SS (349.6, 34.9 and 25.3 ps at FF); hold
+buffers engine 2.11%, top's own 6.86%, block 2.66%; SLVT 0.82%; utilization; LEF pins; scan shift
+through 18 chains (788 x16, 785, 115) and the length check at 800; the four-state check; the
+test-mode entry and exit (35 checks).

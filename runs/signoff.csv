@@ -19,19 +19,19 @@ pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
 pcl_top,bench_workload_start_ns,684
-pcl_top,cell_area_um2,935.963
+pcl_top,cell_area_um2,946.942
 pcl_top,core_area_um2,90884
 pcl_top,die_area_um2,92197.9
-pcl_top,excepted_endpoints,1388
+pcl_top,excepted_endpoints,852
 pcl_top,exceptions,9
-pcl_top,hold_slack_ns,0.012422
+pcl_top,hold_slack_ns,0.006846
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,380.218
-pcl_top,setup_slack_ns,0.032978
-pcl_top,synth_cells,3888
+pcl_top,power_mw,380.301
+pcl_top,setup_slack_ns,0.060255
+pcl_top,synth_cells,3889
 pcl_top,timed_endpoints,9124
-pcl_top,wire_length_um,111676
+pcl_top,wire_length_um,110710
 pcl_top_eco,bench_latency_cycles,20
 pcl_top_eco,bench_mlookups_per_s,914.8
 pcl_top_eco,bench_workload_end_ns,41142
