@@ -252,7 +252,8 @@ the test or run that covers each finding, and its state.
        specification (Release 1.3) from flat timing, with delay cells and no lockup latch. The 1.3
        segments all stand ahead of the engines, so only launched hops exist.
      - flat hold at FF in mode ``shift`` over the four instances with the boundary hops reported
-       apart (``make checks-timing``): 16 hops, +51.5 ps at the least, at 48253c5
+       apart (``make checks-timing``): 16 hops, +51.5 ps at the least, at 48253c5, and +50.5 ps
+       on the layout recorded at 2164ea7
    * - 29
      - A segment ahead of a north engine puts the first register of its chain about 200 um from
        its ``scan_in`` port, where the global route's estimate has erred by up to 35.6 ps.
@@ -267,8 +268,9 @@ the test or run that covers each finding, and its state.
      - medium
      - The reference stays the 1.1 instance clock report, within 10 ps.
      - the instance clock report of 1.3 beside 1.1's (``make instance-clock-report``), and the
-       insertion figure: at 48253c5 insertion is 583.8 ps at SS, and the ring port groups miss
-       by up to 3.9 ps (pending list)
+       insertion figure: at 48253c5 insertion was 583.8 ps at SS and the ring port groups missed
+       by up to 3.9 ps; with the ring's delay chain aimed at its own mean, every port group lies
+       within 8.0 ps of 1.1's and insertion is 586.3 ps at SS (runs recorded at 2164ea7)
    * - 31
      - The AND-OR bypass without the OA222's consensus term pulses the core reset low when
        ``scan_mode`` falls with ``rst_n`` high and the synchroniser released.

@@ -8,21 +8,24 @@ is a complete classifier with its own ports, clocks, resets, ring node, scan cha
 and the two placements are independent. The function, the ports and the command formats are
 given in the PCL specification and the PCL interface.
 
-These notes describe release 1.2. The ring node's address comes from the strap pins
+These notes describe release 1.3. The ring node's address comes from the strap pins
 ``ring_node_address``, so that both placements can sit on one ring, as in release 1.1, where it was
-added as a functional ECO on the routed top of release 1.0. Release 1.2 builds both levels anew
-from sources that hold the strap change, with the hold repair mended at its causes. The top's
-outline and every pin's shape, layer and place are those of the 1.1 LEF, and the engine's those of
-1.0, so the chip takes 1.2 in place of 1.1 with no change to its floorplan. The top's port
-registers keep their clock arrival within 10 ps of 1.1's at SS and FF. Section Changes from
-release 1.1 lists what moved in the timing views. Release 1.3, which is built but not yet released,
-changes the top's test logic only: the chains (section Scan), the rule on ``scan_mode``, and a
-Liberty view of the top for each mode (section Hand-off). Its outline and pins are those of 1.1.
+added as a functional ECO on the routed top of release 1.0. Release 1.2 built both levels anew
+from sources that hold the strap change, with the hold repair mended at its causes. Release 1.3 is
+a new spin of the top alone that mends its test logic: the spine's flops are shared over the
+engine chains (section Scan), the reset bypass is built from kit cells, which gives the rule on
+``scan_mode`` (section Resets), and the top has a Liberty view for each mode (section Hand-off).
+The engine is that of 1.2, rebuilt byte for byte. The top's outline and every pin's shape, layer
+and place are those of the 1.1 LEF, and the engine's those of 1.0, so the chip takes 1.3 in place
+of 1.1 or 1.2 with no change to its floorplan. The top's port registers keep their clock arrival
+within 10 ps of 1.1's at SS and FF. Sections Changes from release 1.2 and Changes from release 1.1
+list what moved in the timing views.
 
-Figures are taken from the runs named beside them. The 1.2 figures come from the sign-off runs of
-both levels and the project's own checks at commit 4a41ca2 (flat timing, clock reports, scan
-shift and the cell shares), which the release run repeated from a clean checkout. Figures that a
-section gives for 1.0 or 1.1 name their runs, and hold for 1.2 where the section says so.
+Figures are taken from the runs named beside them. The 1.3 figures come from the sign-off runs of
+both levels and the project's own checks of the second 1.3 build, recorded at commit 2164ea7
+(flat timing, clock reports, scan shift and the cell shares), which the release run repeated from
+a clean checkout. Figures that a section gives for 1.0, 1.1 or 1.2 name their runs, and hold for
+1.3 where the section says so.
 
 Outline
 -------
@@ -123,7 +126,10 @@ apart runs east along the south channel and north up the spine axis to a tap at 
 midway between the engines' clock pins. Four branches of two stages each go from the tap to the
 engine clock pins, and a head buffer at the tap drives the spine's own trees. The trunk and branch
 nets are routed at twice the normal spacing. ``ring_clk`` enters on the west edge and has its own
-tree, delayed by 17 buffers so that its registers' mean arrival at SS matches the spine's.
+tree, delayed by 17 buffers. Up to 1.2 the delay brought its registers' mean arrival at SS to the
+spine's by the clock stage's estimate; from 1.3 it is aimed at a mean of its own, with the last
+three buffers sized, so that the ring port registers keep 1.1's arrival (PCL specification,
+section Release 1.3).
 
 The port budgets count from the mean clock arrival at the block's port registers, so the chip should
 balance its registers that face the block against those port registers, which lie behind the block's
@@ -143,6 +149,13 @@ In release 1.2 the latest sink is 589.8 ps at SS and 353.2 ps at FF, and the ske
 1.1 arrival in every port group at SS and FF (instance clock report, section Top port registers,
 beside 1.1's), so the mean arrivals above hold for 1.2 to within that. The engine's latest
 insertion from its clock pin is 315.1 ps at SS in flat timing, against 314.0 ps in 1.1.
+
+In release 1.3 the latest sink is 586.3 ps at SS and 349.6 ps at FF, the skew over the domain
+57.4 ps and 34.9 ps, and the register arrival spread 39.5 ps and 25.3 ps (own checks of the
+second 1.3 build, recorded at 2164ea7). The top's port registers lie within 8.0 ps of their 1.1
+arrival in every port group at SS and FF (the largest change is the late minimum of
+``ring_in_data`` at SS, 544.7 against 552.7 ps), so the mean arrivals above hold for 1.3 to within
+that. The engine is that of 1.2.
 
 The mean arrivals come from the sign-off of ``pcl_top`` at eedbb0f, with the engines timed by their
 views. There the 332 ``clk`` port registers lie within 15.2 ps of their mean at SS, against a limit
@@ -313,8 +326,9 @@ their output is bypassed, so what they hold reaches no logic.
      - 13,508
 
 A pattern takes 788 shift cycles (1,409 in release 1.2, when chain 16 held every spine flop). The
-lengths come from the scan shift of the routed netlists of the first 1.3 build (``make netsim``,
-own checks at 48253c5), in which every chain shifted intact. The kit has no scan flop with an
+lengths come from the scan shift of the routed netlists of the 1.3 builds (``make netsim``, own
+checks at 48253c5 and of the second build, recorded at 2164ea7), in which every chain shifted
+intact. The kit has no scan flop with an
 asynchronous reset, so each flop with one takes its scan input through an AO22 ahead of D,
 selected by ``scan_en``.
 
@@ -565,9 +579,119 @@ merged by synthesis into one complex gate through which ``rst_n`` reaches every 
 both modes. The shift bounds are therefore those of ``func`` until the 1.3 layout is measured.
 The ``func`` views of that run were identical, byte for byte, to those of the 1.2 hand-off.
 
+On the 1.3 layout (``make handoff`` and ``make pcl_top-abstract-timing`` of the second 1.3 build,
+the layout recorded at 2164ea7) every port of the views of both modes is conservative and within
+its bound. Each entry is the worst port of that kind, view less flat; the nearest any port came
+to flat timing is 1.0 ps below it (``key_tuple[98]`` hold at SS).
+
+.. list-table:: Worst port of the view against flat timing, 1.3 layout, in ps
+   :header-rows: 1
+
+   * - Mode and corner
+     - Input setup
+     - Input hold
+     - Output
+     - Reset
+   * - ``func`` SS
+     - -13.2 (``scan_in[5]``)
+     - -1.6 (``ring_node_address[7]``)
+     - -63.9 (``ring_out_data[0]``)
+     - -13.6 (``ring_rst_n``)
+   * - ``func`` TT
+     - -10.8 (``scan_in[5]``)
+     - -1.8 (``ring_node_address[4]``)
+     - -46.8 (``ring_out_data[7]``)
+     - -10.8 (``ring_rst_n``)
+   * - ``func`` FF
+     - -8.6 (``scan_in[13]``)
+     - -1.9 (``ring_node_address[0]``)
+     - -44.8 (``scan_out[1]``)
+     - -6.7 (``ring_rst_n``)
+   * - ``shift`` SS
+     - -13.2 (``scan_in[5]``)
+     - -1.6 (``ring_node_address[7]``)
+     - -63.9 (``ring_out_data[0]``)
+     - -15.6 (``ring_rst_n``)
+   * - ``shift`` FF
+     - -8.6 (``scan_in[13]``)
+     - -1.9 (``ring_node_address[0]``)
+     - -44.8 (``scan_out[1]``)
+     - -9.1 (``ring_rst_n``)
+
+In 1.3 the two modes' views differ in the resets' setup checks alone: in ``func`` each raw reset
+reaches only the two flops of its synchroniser, and in ``shift`` it reaches every reset pin of its
+domain through the bypass. The ``func`` figures of the resets are those of the synchronisers'
+recovery checks; the raw resets' paths that stop at the bypass AND gates are left out of both
+tables, as said above.
+
 ``make handoff-liberty-compare`` compares the ``shift`` views as well. Where the earlier
 hand-off has no ``shift`` view, as 1.2 has none, each is compared with that hand-off's ``func``
 view of the same corner, and its report and summary line say so.
+
+Changes from release 1.2
+------------------------
+
+Outline, pins, ports, function, constraints and port budgets of ``pcl_top`` are those of 1.2 (and
+of 1.1), and the engine is 1.2's. What moved is the top's test logic and, with the rebuilt layout,
+its cells and trees: the chains, the reset bypass, the boundary hop and long scan input cells, the
+ring's delay chain, the hold and port cells of the new placement.
+
+Every arc of the 1.3 Liberty views of both levels at every corner was compared with 1.2's (``make
+handoff-liberty-compare`` against the 1.2 hand-off rebuilt from 4a41ca2; the figures below come
+from the second 1.3 build's hand-off, and the release run repeats them). The engine's views equal
+1.2's in every arc and every entry (454 arcs at each corner). The top's ``func`` views have 640 of
+1.2's 641 arcs and no new one; the ``shift`` views, compared with 1.2's ``func`` views as 1.2 has no
+``shift`` view, have all 641. The ranges are the least and the greatest change of the arc's table
+entries at SS, TT and FF, 1.3 less 1.2, where the two views share index points; the extremes lie at
+the tables' corners (the largest slews and loads), and the views' indices differ on most tables.
+The full reports are ``build/handoff-liberty/VIEW_CORNER.txt`` of a run of that target.
+
+- ``rst_n`` and ``ring_rst_n``, setup, ``func`` views: the requirement fell by 568 ps at SS
+  (408 at TT, 318 at FF) for ``rst_n`` and by 162 ps (117, 93) for ``ring_rst_n``, and the arc of
+  ``rst_n`` against ``ring_clk`` is gone. In 1.2 synthesis merged the bypass into one OA222 that
+  passed the raw reset in ``func`` too, so the arcs were those of the farthest reset pin of each
+  domain, in the ``ring_clk`` domain as well; in 1.3 ``scan_mode`` low blocks the raw reset at the
+  bypass AND gate, and the arcs are the synchronisers' recovery checks.
+- The same arcs in the ``shift`` views, where the raw resets reach every reset pin through the
+  bypass as in 1.2: ``rst_n`` -33 to -21 ps against ``clk`` and +8 to +23 ps against ``ring_clk``,
+  ``ring_rst_n`` +9 to +60 ps, with the rebuilt layout's reset distribution and, against
+  ``ring_clk``, the ring's earlier tree, which raises a setup requirement by as much as it moves.
+- ``ring_clk``'s clock tree arcs moved earlier by 5 to 11 ps (late) and 10 to 18 ps (early), its
+  minimum period by 11 to 13 ps and its minimum pulse width by up to 2.6 ps: the ring's delay chain
+  is aimed 10 ps earlier by the clock stage's estimate, back to 1.1's arrival (section Clocks).
+- ``clk``'s clock tree arcs moved earlier by 1.4 to 5.2 ps (late) and 0.7 to 1.1 ps (early): the
+  spine keeps its aim, and the rebuilt placement and leaves moved the registers' extracted arrival.
+- ``scan_in[0]`` to ``[16]``, against ``clk``: hold -19 to +176 ps and setup -195 to +25 ps. Each
+  of chains 0 to 15 now enters at a spine flop of its segment in place of the engine's scan pin,
+  whose first register lay behind the engine's input cells, so the paths are shorter; the eight
+  north inputs (``scan_in[4]`` to ``[7]``, ``[12]`` to ``[15]``) are held to 45 ps as long
+  inputs. At the budgets' slews and loads the comparison above bounds them.
+- ``scan_in[17]``, against ``ring_clk``: hold +2 to +33 ps and setup -39 to -3 ps. Chain 17 was
+  ordered again by leaf on the rebuilt ring tree, and its first register is now
+  ``u_ring_node.write_address``, reached through a ``BUFx2`` (in 1.2 the ring node's core reset
+  synchroniser's first stage, through a delay cell and its scan multiplexer); the ring's tree is
+  earlier.
+- ``scan_en``: against ``clk`` hold +4 to +15 ps and setup +6 to +7 ps; against ``ring_clk`` hold
+  -13 to -1 ps and setup +4 to +20 ps. Its buffer tree was built again by the repair on the new
+  placement; against ``clk``'s 1.4 to 5.2 ps earlier tree, the hold arcs imply a fastest path to a
+  scan enable pin up to about 17 ps shorter at SS. Against ``ring_clk`` the earlier ring tree
+  lowers the hold requirement.
+- ``scan_out``: against ``clk`` -403 to +604 ps at the tables' extremes, against ``ring_clk`` -43 to
+  +2 ps. The output cells of the chains were chosen again on the new layout (``max_capacitance``
+  changed on four of the 18 pins); chains 0 to 15 still leave through the engines' scan outputs,
+  chain 16 from a spine flop.
+- The other inputs (``key_*``, ``upd_*``, ``ring_in_*``, ``ring_node_address``) moved by tens of ps
+  in both directions over their tables (``key_tag`` hold up to +112 ps, ``upd_data`` setup up to
+  +113 ps, ``ring_node_address`` hold up to +97 ps at SS), with their input cells: the new placement
+  took 751 input port hold cells at the top against 651 in 1.2, and the long inputs (ring inputs,
+  straps and eight scan inputs) 38 cells. Their pin capacitances changed by up to 18 fF.
+- The outputs moved with their output cells: ``ring_out_data`` -358 to +387 ps and ``res_*``
+  -43 to +47 ps over their tables, ``key_ready`` -87 to -4 ps. ``upd_ready``'s output cell is now
+  smaller (``max_capacitance`` down by 69 fF), its load index runs from 0.7 to 23 fF against 8.8 to
+  92 fF, and the few entries at shared points read +49 to +326 ps later; at the 4 fF of the port
+  budgets the comparison above bounds it.
+- The area in the views rose from 40,618.6 to 40,629.6 um2 at the top.
+
 
 Changes from release 1.1
 ------------------------

@@ -197,3 +197,5 @@ the before-and-after table against 1.1. ``instance_clock_report.txt`` is now 1.2
 ``pcl_test_logic_1.3.rst`` records the first build of release 1.3, with the top's chains shared out,
 the reset bypass cells and the crossing entries of the resets before and after, and the second
 build, with the ring's delay chain aimed at its own mean and the port comparison's ends left out.
+``pcl_release_1.3.rst`` records the release runs of 1.3 at 2164ea7, with the before-and-after
+table against 1.2. ``instance_clock_report.txt`` is now 1.3's, beside 1.1's.
