@@ -222,7 +222,11 @@ spine's (specification, section Release 1.3, Ring clock). The stage's report on 
 
     ring_clk delay: 17 buffers, the last ones BUFx6f_ASAP7_75t_L, BUFx4_ASAP7_75t_L, BUFx4_ASAP7_75t_L, aim 531.5 ps at the slow corner, mean 532.0 ps
 
-The spine's chain and its report are the same as in the first build (mean 539.9 ps). On the
+The spine's chain and its report are the same as in the first build (mean 539.9 ps). A rebuild just
+before this one was started with 8 threads in place of the pinned 4 by mistake; its placement and
+trunk came out different (engine clock pins 243.9 ps against 261.8 ps, spine mean 527.8 ps by the
+estimate), so it was discarded and the flow run again from the floorplan with 4 threads, which
+gave the figures above. On the
 sign-off extraction of the rebuilt top (``signoff run --only parasitics``), the ring port
 registers read at SS, early mean against 1.1's:
 
