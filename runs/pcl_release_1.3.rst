@@ -74,7 +74,7 @@ The last lines of the two release runs::
 The clone's working tree was clean after every step.
 
 CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed 9 of 9 steps at 2164ea7 in 437 s, run
-beside the release run.
+beside the release run, and at 658dd82, after the release's records and documents, in 358 s.
 
 Before and after
 ----------------
