@@ -1,7 +1,3 @@
-"""Latest clock insertion of the routed engine at the slow corner, from its clock pin, before the
-top is built. The engine's slow clock table (written with its timing views from the sign-off
-extraction) gives the latest register or bank arrival for each slew at the clock pin; the figure
-is read at the pin slew under which release 1.1's table gave 1.1's insertion."""
 import argparse
 import sys
 
@@ -47,7 +43,8 @@ def at_slew(rows, slew):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="the engine's slow clock table")
-    parser.add_argument("--slew", type=float, required=True, help="clock pin slew, ps")
+    parser.add_argument("--slew", type=float, required=True,
+                        help="clock pin slew, ps, under which release 1.1's table gave 1.1's insertion")
     parser.add_argument("--limit", type=float, required=True, help="latest insertion limit, ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()

@@ -1,11 +1,3 @@
-"""Holds a placed engine and its flow settings to the floorplan and scan targets.
-
-Checked: starting utilization, keep-outs around the SRAMs, pin side and grouping, macro
-orientation and edges, the scan chains (through the scan multiplexers of the flops with an
-asynchronous reset) and the flops off them, the routing layers, and the share of SLVT cells.
-Exits 1 with a line for each target that is missed.
-"""
-
 import argparse
 import collections
 import re

@@ -1,13 +1,8 @@
-"""Copies a flat Verilog netlist with some output ports made into inner wires.
-
-The equivalence check compares the netlist with the RTL in functional mode, where the scan
-outputs that the layout stitched have no counterpart.
-"""
-
 import re
 import sys
 
 
+# The scan outputs that the layout stitched have no counterpart in the RTL's functional mode.
 def main():
     source, target, module = sys.argv[1:4]
     ports = set(sys.argv[4:])

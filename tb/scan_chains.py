@@ -1,13 +1,3 @@
-"""Traces the scan chains of a gate netlist for the scan shift bench.
-
-A chain runs from scan_in[i] through buffers, inverters, scan flops (by their SI pin), scan
-multiplexers (by the AND input beside scan_en, ahead of the D pin of a flop with an asynchronous
-reset) and the scan ports
-of instances of modules defined in the same files, to a scan_out port. A chain may hold flops of
-the top module ahead of an instance and behind it. Every flop must sit on exactly one chain,
-except those named with --off-chain, and every chain on one clock edge.
-"""
-
 import argparse
 import json
 import re
@@ -597,7 +587,7 @@ def clock_text(clock):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a gate netlist.")
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)

@@ -1,13 +1,14 @@
-# One corner is loaded in each session, because with several loaded the fast view takes the slow
-# clock-to-output. The model is written from both levels' netlists and the sign-off extraction,
-# so that it reaches the engines' registers as flat timing does and picks the same reference
-# register. The constraints are read without the driving cell, which the timing model would
-# otherwise count into every arc of the clock pins.
 set corner $::env(VIEW_CORNER)
 set view $::env(VIEW_NAME)
+
+# Only this corner's libraries are loaded, because with several loaded the fast view takes the
+# slow clock-to-output.
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
+
+# Both netlists and the sign-off extraction are read, so that the model reaches the engines'
+# registers as flat timing does and picks the same reference register.
 read_verilog $::env(VIEW_ENGINE_NETLIST)
 read_verilog $::env(VIEW_TOP_NETLIST)
 link_design -hier pcl_top
@@ -26,6 +27,9 @@ if {$::env(VIEW_MODE) ne "flow"} {
     set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 }
 puts "view $view: corner $corner, mode $::env(VIEW_MODE)"
+
+# The constraints are read without the driving cell, which the timing model would otherwise
+# count into every arc of the clock pins.
 set ::env(PCL_VIEWS) 1
 set ::clock_tree_built 1
 foreach sdc $::env(VIEW_SDC) {

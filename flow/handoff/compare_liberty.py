@@ -1,10 +1,3 @@
-"""Compare two Liberty views of one cell, as the hand-off writes them, arc by arc and entry by entry.
-
-Template names are renumbered from one release to the next, so every table is compared on the
-index values that its template or its own index lines give, never on the template's name. The
-writer keeps the early times of an arc in a second timing group with an sdf_cond, so sdf_cond is
-part of each arc's key.
-"""
 import argparse
 import itertools
 import os
@@ -16,6 +9,8 @@ from reporting import CannotRun, run
 
 TOKEN = re.compile(r'[ \t\r\n]+|/\*.*?\*/|\\\r?\n|"(?:[^"\\\n]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+|.', re.S)
 SKIPPED = re.compile(r"\s+|/\*.*\*/|\\\r?\n", re.S)
+# The writer keeps an arc's early times in a second timing group with an sdf_cond, so sdf_cond
+# belongs to the key.
 ARC_KEY = ("related_pin", "timing_type", "timing_sense", "sdf_cond", "when")
 PIN_NUMBERS = ("capacitance", "rise_capacitance", "fall_capacitance", "max_capacitance", "max_transition")
 PIN_WORDS = ("direction", "clock")
@@ -200,6 +195,7 @@ class View:
             self.arcs[key] = {table.kind: self.table(table) for table in timing.groups
                               if "values" in table.complex}
 
+    # Template names are renumbered between releases, so a table is compared on its index values.
     def table(self, group):
         template = group.names[0] if group.names else "scalar"
         variables = ()

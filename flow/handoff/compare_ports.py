@@ -1,10 +1,3 @@
-"""Compare the port slacks of the top's timing model with flat timing, group by group and port by port.
-
-The abstract must never read better than flat timing on any port, must pass wherever flat
-timing passes, must check every port that flat timing checks, and must stay within the stated
-bound below flat timing. Any fault fails the comparison, and so does a missing table. Paths that
-end inside the netlist without a check are left out of both tables' slacks and listed.
-"""
 import argparse
 import os
 import sys

@@ -1,9 +1,3 @@
-"""Write the hand-off manifest: every expected file with its size, sum, corner, mode, release and commit.
-
-Each argument is PATH=CORNER:MODE, with PATH under --root, CORNER one of SS, TT and FF, and MODE
-the modes that the file serves, joined by commas ('-' for either where it has none). A missing
-or empty file, or any other file in the folder, fails the manifest.
-"""
 import argparse
 import hashlib
 import os
@@ -32,7 +26,8 @@ parser.add_argument("--root", required=True)
 parser.add_argument("--repository", required=True)
 parser.add_argument("--release", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("files", nargs="+")
+parser.add_argument("files", nargs="+", metavar="PATH=CORNER:MODE",
+                    help="MODE lists the modes that the file serves, joined by commas, or - for none")
 args = parser.parse_args()
 
 expected = {}

@@ -1,14 +1,3 @@
-"""Finish the top's timing model for the hand-off.
-
-The resets are bounded by set_max_delay -ignore_clock_latency, but the propagated model takes the
-clock insertion off every check, which such a bound never adds back. Their setup checks are
-taken from a model written with ideal clocks instead.
-
-The model gives each input its whole capacitance as one load, which a driver reaches later than
-the routed net. The two drive tables give, for the SDC's driving cell, how much it raises each
-input's worst hold slack on the routed net and on the model. Each input's hold checks take the
-excess, so that hold is never flattered, and every check then takes the guard band.
-"""
 import argparse
 import os
 import re
@@ -95,6 +84,9 @@ model = open(args.model).read()
 ideal = open(args.ideal).read()
 
 # reset checks
+# The resets are bounded by set_max_delay -ignore_clock_latency, but the propagated model takes
+# the clock insertion off every check, which such a bound never adds back. Their setup checks are
+# taken from a model written with ideal clocks instead.
 model_templates = templates(model)
 ideal_templates = templates(ideal)
 body_names = {body.split("{", 1)[1]: name for name, body in model_templates.items()}
@@ -136,6 +128,10 @@ if added:
     model = model[:last] + "\n  " + "\n  ".join(added) + model[last:]
 
 # input loads and guard band
+# The model lumps each input's capacitance into one load, which a driver reaches later than the
+# routed net. Each input's hold checks take the excess of the driving cell's gain on the routed
+# net over its gain on the model, so that hold is never flattered, and every check then takes
+# the guard band.
 routed = read_drive(args.routed_drive)
 lumped = read_drive(args.lumped_drive)
 worst = (0.0, "-")

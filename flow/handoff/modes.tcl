@@ -1,10 +1,11 @@
-# Each mode is read in a session of its own: OpenSTA can't replace an input delay that has a
-# reference pin. The clock arrivals that the budgets count from come from the slow corner.
 foreach library $::env(MODE_LIBS) {
     read_liberty $library
 }
 read_db $::env(MODE_DB)
 read_spef $::env(MODE_SPEF)
+
+# Each mode is read in a session of its own, because OpenSTA can't replace an input delay that has
+# a reference pin. The clock arrivals that the budgets count from come from the slow corner.
 set ::env(SIGNOFF_MODE) $::env(MODE_NAME)
 set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDC) {

@@ -1,6 +1,3 @@
-# The gain in hold slack that the driving cell gives each input of the model is set against the
-# same gain on the routed net, so the clocks and derates here are those of the abstract's own
-# timing.
 foreach library $::env(DRIVE_LIBS) {
     read_liberty $library
 }
@@ -8,6 +5,8 @@ read_liberty $::env(DRIVE_MODEL)
 read_verilog $::env(DRIVE_WRAPPER)
 link_design pcl_top_wrapper
 
+# The gain in hold slack that the driving cell gives each input of the model is set against the
+# same gain on the routed net, so the clocks and derates are those of the abstract's own timing.
 create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]

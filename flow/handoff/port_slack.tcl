@@ -1,5 +1,3 @@
-# Worst setup and hold slack of every port of pcl_top in mode func or shift, either flat (both
-# netlists with the sign-off extraction) or on the top's own timing model in a wrapper.
 set mode $::env(PORTS_MODE)
 if {$mode ni {func shift}} {
     error "mode $mode is neither func nor shift"

@@ -1,4 +1,3 @@
-"""Write a wrapper around one instance of pcl_top, with the routed netlist's ports."""
 import argparse
 import re
 import sys

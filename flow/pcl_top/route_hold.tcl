@@ -1,11 +1,6 @@
 # hold of the long inputs
-# The global route's estimate counts the ring inputs' long wires faster than extraction does: by
-# up to 27.4 ps on 1.1's top, and by at least 35.6 ps on a 1.2 trial (ring_in_data[5], held to
-# 28 ps here and -7.6 ps after extraction). The ring inputs have 4 ns of setup budget, so every
-# path from a ring input is held to a margin of 45 ps after global route, by hold cells ahead of
-# its register. A scan input whose first register lies over 150 um from its port (the segments
-# ahead of the north engines) has a wire of the same length and 3 ns of budget, and is held
-# likewise. The other clk inputs take the general margin.
+# The estimate counts long wires up to 35.6 ps faster than extraction does, so the ring inputs and
+# the scan inputs whose first register lies over 150 um away are held to 45 ps after global route.
 set margin 45.0
 set hold_cell HB1xp67_ASAP7_75t_R
 set long_reach 150.0
