@@ -1,6 +1,3 @@
-# Synthesis, layout and equivalence of the two levels. A stage is run again when the content of
-# its inputs changes: each has a sum file that is rewritten only when the sum differs.
-
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,6 +28,8 @@ ENGINE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/tools/laypnr_hold_parts.tcl
 
 # content sums
+# A stage is run again when the content of its inputs changes. Each has a sum file that is
+# rewritten only when the sum differs.
 # $(call sum_of,FILES,WORDS) writes the sum of the files and of the words into the target.
 define sum_of
 	@mkdir -p $(@D)

@@ -1,6 +1,3 @@
-# openroad cannot read laypnr's databases, so the flow hands it DEF files for the pictures. The
-# grid-only IR run goes through both tools, whose figures differ somewhat.
-
 FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -34,6 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            PCL_REPAIR_PARTS=$(FLOW_ROOT)/tools/laypnr_hold_parts.tcl
 
 # grid-only IR run
+# The run goes through both tools, whose figures differ somewhat.
 # Each option sets the M8 and M9 straps. The chosen grid is also run with the bump arrays shifted
 # by 10 um and at twice the logic power.
 GRID_CHOSEN := m8_width 1.6 m8_pitch 8 m9_width 1.6 m9_pitch 8
@@ -192,6 +190,8 @@ $(TOP_FINAL)/pcl_top.def: $(TOP_WORK)/sums/finish.sum
 	cp $(TOP_RESULTS)/6_final.def $@
 	cat $(TOP_REPORTS)/6_final_timing.txt $(TOP_REPORTS)/6_clock_report.txt
 
+# pictures
+# openroad cannot read laypnr's databases, so the flow hands it DEF files.
 $(TOP_REPORTS)/3_3_place_gp.png: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(ENGINE_LEF) \
 		PICTURE_DEF=$(TOP_RESULTS)/3_3_place_gp.def PICTURE=$@ \

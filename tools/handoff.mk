@@ -1,7 +1,3 @@
-# Hand-off views of both levels, written from the routed databases into build/handoff with a
-# manifest of sizes and sums. Each view is written in a session of its own, with one corner and
-# one mode.
-
 HANDOFF_FLOW := $(FLOW_ROOT)/flow/handoff
 HANDOFF_EXTRACTION := $(FLOW_ROOT)/build/handoff-extraction
 HANDOFF_CORNERS := slow typical fast

@@ -1,7 +1,3 @@
-# Gate-level simulation of the layout netlists: scan shift through every chain, the chain length,
-# the four-state reset check and test mode entry and exit. Each target prints one result line and
-# fails when its check cannot run.
-
 NETSIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NETSIM_DIR := $(NETSIM_ROOT)/build/netsim
 FLOW_HOME ?= /opt/orfs/flow

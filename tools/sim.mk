@@ -1,5 +1,3 @@
-# Every run starts from the project root, where the bench finds tests/cases.
-
 SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 SIM_THREADS ?= 4
@@ -40,7 +38,8 @@ $(BENCH_DIR)/pcl_tb: $(addprefix $(BENCH_SRC)/,$(BENCH_FILES) $(SIM_RTL))
 
 bench-build: $(BENCH_DIR)/pcl_tb
 
-# A run passes when it exits cleanly and its last line, the simulator's notes aside, is BENCH PASS.
+# Every run starts from the project root, where the bench finds tests/cases. A run passes when
+# it exits cleanly and its last line, the simulator's notes aside, is BENCH PASS.
 bench: $(BENCH_DIR)/pcl_tb
 	@cd $(SIM_ROOT) && failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \

@@ -1,4 +1,3 @@
-# usage: gatesyn tools/synth.tcl TOP OUT SDC THREADS SOURCES...
 lassign $argv top out sdc threads
 set sources [lrange $argv 4 end]
 file mkdir $out
