@@ -199,3 +199,23 @@ since the ring's tree now stands 10 ps earlier to keep 1.1's arrival. Flat setup
 27.7 ps with the new placement; the worst path still ends at a register of the update queue
 (``u_sequencer.queue_data[20]``; ``queue_data[63]`` in 1.2), and in the sign-off run it starts at
 ``upd_addr[8]``.
+
+After the release
+-----------------
+
+Commits e403d36 and 38d6123 moved the summaries at the head of the hand-off, route-hold,
+scan-trace and check scripts, of the tool make includes and of the synthesis script beside the
+lines that they explain, and changed no command. ``make signoff`` was then run at 38d6123 in the
+standing build folder. Synthesis of both levels ran again and gave the same netlists, so no later
+engine stage ran. The top's global route ran again, since its hook had changed, and gave a
+database of the same content, so routing and the later stages did not run. Both sign-off runs
+gave SIGNOFF PASS, and every own check passed (2,982 s)::
+
+  SIGNOFF PASS pcl_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then rebuilt the 33 views (88 s). Against the release run's hand-off, every file
+had the same sum except the four SPEF files, whose ``*DATE`` line alone differed, and the two GDS
+files, which a layout comparison in KLayout found equal. ``runs/instance_clock_report.txt`` was
+written again unchanged. CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed 9 of 9 steps at
+38d6123 in 422 s.
