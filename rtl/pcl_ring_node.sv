@@ -230,9 +230,20 @@ module pcl_ring_node (
   // read data
   logic [7:0] read_value;
 
+  // identification
+  logic [7:0] id_value;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_id
+    pcl_id_bit #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_id_bit (
+      .value (id_value[bit_index])
+    );
+  end
+
   always_comb begin
     case (register_address)
-      ID_ADDRESS:      read_value = ID_VALUE;
+      ID_ADDRESS:      read_value = id_value;
       CONTROL_ADDRESS: read_value = {7'd0, status_copy[2]};
       STATUS_ADDRESS:  read_value = {4'd0, ~core_running, status_copy[2:0]};
       ERRORS_ADDRESS:  read_value = {4'd0, bad_register, status_copy[3], core_reset_access, ring_busy};
