@@ -44,6 +44,11 @@ set bypass [get_cells -quiet -hierarchical {*.u_functional *.u_test_reset *.u_se
 if {[llength $bypass]} {
     set_dont_touch $bypass
 }
+# Both tie cells of each ID bit stay, the unused one too, for a metal-only change of the ID.
+set id_cells [get_cells -quiet -hierarchical {*.u_id_bit.u_high *.u_id_bit.u_low}]
+if {[llength $id_cells]} {
+    set_dont_touch $id_cells
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
