@@ -217,7 +217,11 @@ def main():
                 drivers[net] = (inst, pin)
             else:
                 readers[net].append((inst, pin))
-    flops = {name for name, c in components.items() if c["master"].startswith(("DFF", "SDF"))}
+    registers = {name for name, c in components.items() if c["master"].startswith(("DFF", "SDF"))}
+    # spare flops have no function until a metal-only change stitches one into a chain
+    spares = {name for name in registers if name.startswith("spare_")}
+    flops = registers - spares
+    print(f"spare flops, listed apart as cells with no function: {len(spares)}")
     enable = pins.get("scan_en", {}).get("net")
     si_net = {}
     for inst in flops:

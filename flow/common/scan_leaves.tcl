@@ -1,4 +1,8 @@
 proc scan_input_of {block inst} {
+    # spare flops stay off the chains until a metal-only change takes one
+    if {[string match spare_* [$inst getName]]} {
+        return ""
+    }
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         return [$inst findITerm SI]
@@ -14,6 +18,9 @@ proc scan_input_of {block inst} {
 }
 
 proc is_repeater {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     set master [[$inst getMaster] getName]
     expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
 }

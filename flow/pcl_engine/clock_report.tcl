@@ -3,8 +3,9 @@
 set bank_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set bank_names [lmap pin $bank_clocks { get_full_name $pin }]
 set register_clocks {}
+# spare flops have their clock pins tied low
 foreach pin [all_registers -clock_pins] {
-    if {[get_full_name $pin] ni $bank_names} {
+    if {[get_full_name $pin] ni $bank_names && ![string match spare_* [get_full_name $pin]]} {
         lappend register_clocks $pin
     }
 }

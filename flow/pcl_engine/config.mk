@@ -34,7 +34,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/export.tcl

@@ -74,7 +74,7 @@ proc register_clock_mean {} {
         -filter "name == clk"] { get_full_name $pin }]
     set values {}
     foreach pin [all_registers -clock_pins] {
-        if {[get_full_name $pin] ni $banks} {
+        if {[get_full_name $pin] ni $banks && ![string match spare_* [get_full_name $pin]]} {
             lappend values [get_property $pin arrival_max_rise]
         }
     }

@@ -14,6 +14,7 @@ set lane 5.0
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         set scan_input [$inst findITerm SI]

@@ -34,7 +34,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 # The 13,393 clk flops over chains 0 to 16 make 788 a chain: 39 spine flops ahead of each engine
 # chain of 749, and 785 left on chain 16.
 export PCL_SCAN_SEGMENT = 39
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -27,3 +27,17 @@ set ::env(CORE_AREA) $core
 lassign [pcl_engine_size] engine_width engine_height
 utl::info FLW 910 [format "%d cells, %.0f um2; engine %.3f x %.3f um; spine %.3f um; die %.3f x %.3f um" \
   $cells $cell_area $engine_width $engine_height $spine [lindex $die 2] [lindex $die 3]]
+
+# ID bits
+# The tie cell that an ID bit leaves unused drives nothing, and the floorplan step deletes every
+# such cell that is not kept, so both cells of each pair are kept from here on.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^u_ring_node\.gen_id\\?\[\d+\\?\]\.u_id_bit\.u_(high|low)$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if { $kept != 16 } {
+  utl::error FLW 911 "$kept ID bit cells found, not 16"
+}

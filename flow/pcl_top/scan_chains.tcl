@@ -36,6 +36,7 @@ set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    if {[string match spare_* $name]} continue
     set reset_stage [regexp {^u_(core|ring)_reset\.} $name]
     if {[string match SDFH* $master]} {
         set scan_input [$inst findITerm SI]
