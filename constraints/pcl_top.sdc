@@ -86,15 +86,16 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] \
     scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
-# In the layout flow scan_en is timed against clk alone, because a launch from the 10 ns ring_clk
-# would leave its 3 ns budget no room into the 1 ns clk.
+# In the layout flow scan_en's setup is timed against clk alone, because a launch from the 10 ns
+# ring_clk would leave its 3 ns budget no room into the 1 ns clk. Its hold from ring_clk is timed
+# in the flow as in shift, so that the flow repairs it too.
 if {$mode ne "func"} {
     set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 }
 if {$mode eq "shift"} {
     set_input_delay {*}$ring -max $ring_scan_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 }
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
