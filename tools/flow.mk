@@ -75,7 +75,8 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_BUILD)/sums/floorplan.sum
 
 # engine placement
 ENGINE_PLACE_INPUTS := $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_FLOW)/config.mk \
-	$(addprefix $(ENGINE_FLOW)/,scan_chains.tcl place_check.tcl detail_check.tcl dont_use.tcl export.tcl)
+	$(addprefix $(ENGINE_FLOW)/,scan_chains.tcl place_check.tcl spares.tcl detail_check.tcl dont_use.tcl export.tcl) \
+	$(FLOW_ROOT)/flow/common/spares.tcl
 
 $(ENGINE_BUILD)/sums/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb flow-always
 	$(call sum_of,$(ENGINE_PLACE_INPUTS),$(ENGINE_ORFS))
@@ -168,7 +169,8 @@ $(ENGINE_BUILD)/views/pcl_engine.gds: $(ENGINE_RESULTS)/6_final.gds
 
 # engine equivalence
 # The placed netlist against the RTL, with scan held off and the stitched scan outputs taken off
-# both sides. eqcheck refuses paths through links and inputs in its working folder, so it runs
+# both sides. The spare cells drive nothing and have no counterpart in the RTL, so a copy without
+# them is compared; the spare check covers them. eqcheck refuses paths through links and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below.
 ENGINE_EQUIV = $(realpath $(ENGINE_BUILD))/equivalence
 ENGINE_SS_LIBS = $(call ENGINE_ORFS_VALUE,SLOW_LIB_FILES)
@@ -176,7 +178,7 @@ ENGINE_SS_LIBS = $(call ENGINE_ORFS_VALUE,SLOW_LIB_FILES)
 $(ENGINE_BUILD)/equivalence/pass: $(ENGINE_BUILD)/placed/pcl_engine.def $(ENGINE_RTL)
 	rm -rf $(ENGINE_EQUIV) && mkdir -p $(ENGINE_EQUIV)/in
 	$(PYTHON) $(FLOW_ROOT)/flow/strip_ports.py $(ENGINE_BUILD)/placed/pcl_engine.v \
-		$(ENGINE_EQUIV)/in/placed.v pcl_engine scan_out
+		$(ENGINE_EQUIV)/in/placed.v pcl_engine scan_out --cells spare_
 	gatesyn ref --top pcl_engine $(addprefix --lib ,$(ENGINE_SS_LIBS)) --remove-port scan_out \
 		--findings $(ENGINE_EQUIV)/in/findings.txt -o $(ENGINE_EQUIV)/in/reference.v $(ENGINE_RTL)
 	cp -r $(ENGINE_BUILD)/synth/stages $(ENGINE_EQUIV)/in/stages

@@ -130,7 +130,7 @@ $(TOP_WORK)/sums/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) flow-always
 
 $(TOP_WORK)/sums/place.sum: $(TOP_RESULTS)/2_floorplan.odb flow-always
 	$(call sum_of,$< $(TOP_VIEWS)/pcl_engine_slow.lib $(TOP_VIEWS)/pcl_engine_fast.lib \
-		$(addprefix $(TOP_FLOW)/,scan_chains.tcl place_report.tcl), \
+		$(addprefix $(TOP_FLOW)/,scan_chains.tcl spares.tcl place_report.tcl) $(FLOW_ROOT)/flow/common/spares.tcl, \
 		$(TOP_ORFS) $(call top_settings,$(TOP_PLACE_SETTINGS)))
 
 $(TOP_WORK)/sums/cts.sum: $(TOP_RESULTS)/3_place.odb flow-always
