@@ -28,7 +28,8 @@ def read_session(folder):
                 raise ValueError("text after the end")
             if key in ("mode", "corner") and len(words) == 2:
                 session[key] = words[1]
-            elif key in ("unannotated", "partially_unannotated", "unconstrained", "unclocked") and len(words) == 2:
+            elif key in ("unannotated", "partially_unannotated", "unconstrained", "unclocked", "spare_clocks") \
+                    and len(words) == 2:
                 session[key] = int(words[1])
             elif key in CHECKS and len(words) == 3:
                 session[key] = (float(words[1]), float(words[2]))
@@ -60,7 +61,8 @@ def read_session(folder):
             raise CannotRun(f"{path}:{number}: unparsed line ({error}): {line.strip()}")
     if not ended:
         raise CannotRun(f"{path} ends early, without its end line")
-    for key in ("mode", "corner", "unannotated", "partially_unannotated", "unconstrained", "unclocked") + CHECKS:
+    for key in ("mode", "corner", "unannotated", "partially_unannotated", "unconstrained", "unclocked",
+                "spare_clocks") + CHECKS:
         if key not in session:
             raise CannotRun(f"{path} has no {key} line")
     return session
@@ -123,7 +125,8 @@ def main():
         rows = []
         for (mode, corner), session in sessions.items():
             rows.append([mode, corner, signed(session["setup"][0]), f"{session['setup'][1]:.1f}",
-                         signed(session["hold"][0]), f"{session['hold'][1]:.1f}", session["unconstrained"]])
+                         signed(session["hold"][0]), f"{session['hold'][1]:.1f}", session["unconstrained"],
+                         session["spare_clocks"]])
             for check in CHECKS:
                 if session[check][0] < 0:
                     report.miss(f"{check} in {mode} at {corner}: WNS {session[check][0]:.1f} ps, "
@@ -134,7 +137,8 @@ def main():
                 if session[key]:
                     report.miss(f"{mode} at {corner}: {session[key]} loaded nets {key.replace('_', ' ')} "
                                 "by the SPEF files")
-        report.table(["mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "unconstrained"], rows)
+        report.table(["mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "unconstrained",
+                      "spare flops, clock tied low"], rows)
 
         report.add("")
         report.add("Worst paths across each engine boundary (in: spine to engine, out: engine to spine)")

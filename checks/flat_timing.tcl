@@ -155,10 +155,26 @@ puts $paths $text
 
 # A clock gate whose enable is held can stop the clock in the timer, which leaves its registers
 # unclocked and out of every figure below.
+# The spare flops have their clock pins tied low, so they are counted apart.
 with_output_to_variable text { check_setup -verbose -no_clock }
 set unclocked 0
-regexp {There (?:are|is) (\d+) unclocked register} $text -> unclocked
+set spare_clocks 0
+if {[regexp {There (?:are|is) (\d+) unclocked register} $text -> listed]} {
+    foreach line [lrange [split $text \n] 1 end] {
+        set pin [string trim $line]
+        if {$pin eq ""} continue
+        if {[regexp {(^|/)spare_\d+_[a-z_]+/CLK$} $pin]} {
+            incr spare_clocks
+        } else {
+            incr unclocked
+        }
+    }
+    if {$unclocked + $spare_clocks != $listed} {
+        error "flat_timing: $listed unclocked register pins announced, [expr {$unclocked + $spare_clocks}] listed"
+    }
+}
 report_line [list unclocked $unclocked]
+report_line [list spare_clocks $spare_clocks]
 puts $paths $text
 
 # slack

@@ -78,6 +78,7 @@ def read_def(path):
     if not section:
         raise CannotRun(f"{path} has no COMPONENTS section")
     components = {}
+    places = {}
     for entry in section.group(2).split(";"):
         entry = entry.strip()
         if not entry:
@@ -86,9 +87,13 @@ def read_def(path):
         if not match:
             raise CannotRun(f"{path}: unparsed component: {entry[:80]}")
         components[match.group(1)] = match.group(2)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if place:
+            status, x, y, orient = place.groups()
+            places[match.group(1)] = (status, float(x) / units, float(y) / units, orient)
     if len(components) != int(section.group(1)):
         raise CannotRun(f"{path}: {len(components)} components read, {section.group(1)} declared")
-    return {"name": design.group(1), "die": die, "rows": rows, "components": components}
+    return {"name": design.group(1), "die": die, "rows": rows, "components": components, "places": places}
 
 
 def core_box(design, sites):
