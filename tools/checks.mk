@@ -10,6 +10,8 @@ CHECKS_ENGINE_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_engine
 CHECKS_TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_top
 CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
 CHECKS_TOP_LEF ?= $(CHECKS_ROOT)/build/handoff/pcl_top/pcl_top.lef
+CHECKS_ENGINE_SPARES ?= $(CHECKS_ROOT)/build/pcl_engine/reports/asap7/pcl_engine/base/3_spares.tsv
+CHECKS_TOP_SPARES ?= $(CHECKS_ROOT)/build/pcl_top/reports/asap7/pcl_top/base/3_spares.tsv
 CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
 CHECKS_TOP := $(abspath $(CHECKS_TOP_OUT))
 CHECKS_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
@@ -54,8 +56,24 @@ CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
 
+# spare clusters
+# register reach and cluster width, um
+CHECKS_SPARE_DISTANCE_UM := 40
+CHECKS_SPARE_WIDTH_UM := 10
+# clusters near the ring node and the crossing
+CHECKS_SPARE_NEAR_PREFIXES := u_ring_node. u_crossing.
+CHECKS_SPARE_NEAR_UM := 20
+CHECKS_SPARE_NEAR_COUNT := 2
+# spare share, percent
+CHECKS_SPARE_SHARE_PERCENT := 1.5 3.0
+# macro halos, the flows' MACRO_PLACE_HALO
+CHECKS_ENGINE_HALO_UM := 2.0
+CHECKS_TOP_HALO_UM := 2.16
+# ring node ID
+CHECKS_ID_VALUE := 0xC5
+
 .PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt \
-	checks-utilization checks-lef-pins lef-pin-table instance-clock-report
+	checks-utilization checks-lef-pins checks-spares lef-pin-table instance-clock-report
 checks-always:
 
 # flat timing sessions
@@ -136,6 +154,24 @@ checks-utilization:
 		--level $(CHECKS_TOP)/layout/final.def $(CHECKS_TOP_OUTLINE) pcl_top \
 		--report $(CHECKS_BUILD)/utilization.txt
 
+# spare clusters of each level against the flow's record, and the top's ID tie pairs
+# Both levels are checked, whichever fails, and their reports are joined in spares.txt.
+CHECKS_SPARE_SETTINGS = --lef $(CHECKS_LEFS) --distance $(CHECKS_SPARE_DISTANCE_UM) --width $(CHECKS_SPARE_WIDTH_UM) \
+	--share $(CHECKS_SPARE_SHARE_PERCENT)
+
+checks-spares:
+	rm -f $(CHECKS_BUILD)/spares.txt $(CHECKS_BUILD)/spares_pcl_engine.txt $(CHECKS_BUILD)/spares_pcl_top.txt
+	status=0; \
+	$(PYTHON) $(CHECKS_ROOT)/checks/spares.py --def $(CHECKS_ENGINE)/layout/final.def --design pcl_engine \
+		--record $(abspath $(CHECKS_ENGINE_SPARES)) --halo $(CHECKS_ENGINE_HALO_UM) $(CHECKS_SPARE_SETTINGS) \
+		--report $(CHECKS_BUILD)/spares_pcl_engine.txt || status=1; \
+	$(PYTHON) $(CHECKS_ROOT)/checks/spares.py --def $(CHECKS_TOP)/layout/final.def --design pcl_top \
+		--record $(abspath $(CHECKS_TOP_SPARES)) --halo $(CHECKS_TOP_HALO_UM) --between-columns \
+		$(foreach prefix,$(CHECKS_SPARE_NEAR_PREFIXES),--near $(prefix) $(CHECKS_SPARE_NEAR_UM) $(CHECKS_SPARE_NEAR_COUNT)) \
+		--id --id-value $(CHECKS_ID_VALUE) $(CHECKS_SPARE_SETTINGS) --report $(CHECKS_BUILD)/spares_pcl_top.txt || status=1; \
+	cat $(CHECKS_BUILD)/spares_pcl_engine.txt $(CHECKS_BUILD)/spares_pcl_top.txt > $(CHECKS_BUILD)/spares.txt; \
+	exit $$status
+
 # outline and pins of both LEF views against the tables of the releases that the chip was built with
 CHECKS_PIN_TABLES := $(CHECKS_ROOT)/checks/reference
 
@@ -153,6 +189,6 @@ lef-pin-table:
 
 # every check, one at a time, each run even when an earlier one fails
 CHECKS_TARGETS := checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt checks-utilization \
-	checks-lef-pins
+	checks-lef-pins checks-spares
 checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)
