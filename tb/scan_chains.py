@@ -1,4 +1,5 @@
 import argparse
+import collections
 import json
 import re
 import sys
@@ -680,8 +681,14 @@ def main():
                 errors.append(f"chain {chain}: also passes {', '.join(others)}")
 
         off_chain = []
+        spares = []
         for name in tracer.modules_below(arguments.top):
-            off_chain += [(name, instance) for instance in tracer.unchained(name)]
+            for instance in tracer.unchained(name):
+                # spare flops have no function until a metal-only change stitches one into a chain
+                if register_name(instance).startswith("spare_"):
+                    spares.append((name, instance))
+                else:
+                    off_chain.append((name, instance))
         allowed = set(arguments.off_chain)
         unlisted = [f"{name}/{instance}" for name, instance in off_chain
                     if name != arguments.top or register_name(instance) not in allowed]
@@ -708,10 +715,14 @@ def main():
               f"({parts_text(longest['parts'])}), limit {arguments.max_length}")
     print(f"{len(off_chain)} flops off the chains"
           + "".join(f"\n  {name}/{instance}" for name, instance in off_chain))
+    by_module = collections.Counter(name for name, _ in spares)
+    print(f"{len(spares)} spare flops, cells with no function, off the chains"
+          + "".join(f"\n  {name}: {count}" for name, count in sorted(by_module.items())))
     if arguments.json:
         with open(arguments.json, "w") as stream:
             json.dump({"top": arguments.top, "chains": chains,
                        "off_chain": [f"{name}/{instance}" for name, instance in off_chain],
+                       "spare_flops": [f"{name}/{instance}" for name, instance in spares],
                        "errors": errors}, stream, indent=1)
     for error in errors:
         print(f"scan_chains: {error}", file=sys.stderr)
