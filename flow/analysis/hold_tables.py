@@ -7,7 +7,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-CLASSES = ("scan hop", "functional", "reset removal", "input port", "SRAM pin")
+CLASSES = ("scan hop", "functional", "reset removal", "input port", "SRAM pin", "no hold check")
 
 
 def read_tsv(path):
@@ -126,6 +126,11 @@ def classify_buffers(rows, arrivals):
                          "engine": row["endpoint"].startswith("u_engine")}
         if row["buffer"] not in buffers or slack < buffers[row["buffer"]][1]:
             buffers[row["buffer"]] = (kind, slack, row["master"])
+    # A delay cell that no min path passes in any mode (a port buffer behind a hold false path, for
+    # example) is still counted by its master, so it is given a class of its own.
+    for row in rows:
+        if row["buffer"] not in buffers:
+            buffers[row["buffer"]] = ("no hold check", math.nan, row["master"])
     return ends, buffers
 
 
@@ -181,7 +186,7 @@ def main():
               "skew min", "skew median", "skew max"]
     text.append("Engine hold buffers by cause (engine alone, FF, extracted)\n\n")
     text.append(table(header, cause_rows(ends, buffers, totals, areas)))
-    unplaced = [name for name in {row["buffer"] for row in engine_buffers} if name not in buffers]
+    unplaced = [name for name, (kind, _, _) in buffers.items() if kind == "no hold check"]
     text.append(f"\nbuffers: {len({row['buffer'] for row in engine_buffers})}, without a timed sink: {len(unplaced)}\n")
 
     # scan hops by clock leaf
