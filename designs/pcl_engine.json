@@ -27,6 +27,7 @@
       "rtl/pcl_update_sequencer.sv",
       "rtl/pcl_merge.sv",
       "rtl/pcl_ring_crossing.sv",
+      "rtl/pcl_id_bit.sv",
       "rtl/pcl_ring_node.sv",
       "rtl/pcl_top.sv",
       "tb/pcl_tb_pkg.sv",
