@@ -10,7 +10,9 @@ the plan for release 1.1, the ring node address straps, by a reviewer who had no
 Findings 23 to 27 came from the review of the plan for release 1.2, the hold repair recovery, by a
 reviewer who had no part in it; they are the review's findings 13 to 17. Findings 28 to 32 came
 from the review of the plan for release 1.3, the top's test logic, by a reviewer who had no part in
-it; they are that review's findings 18 to 22. The last column names
+it; they are that review's findings 18 to 22. Findings 33 to 36 came from the review of the plan
+for release 1.4, the spare cells and the metal-programmable ID, by a reviewer who had no part in
+it; they are that review's findings 23 to 26. The last column names
 the test or run that covers each finding, and its state.
 
 .. list-table::
@@ -288,3 +290,43 @@ the test or run that covers each finding, and its state.
        engine's pin; the engine's part is left as the engine built it.
      - the top's layout flow (``4_scan_leaves.txt``), and scan shift through every chain of the
        routed netlists (``make netsim-scan-top``): 18 chains shift intact at 48253c5
+   * - 33
+     - For 0xC5 eight cells of the ID's tie pairs drive nothing. Synthesis keeps them, but the
+       netlist carries no attribute, and the floorplan step deletes every cell that drives nothing
+       unless the database holds it ``dont_touch``. The routed top would still read 0xC5, so every
+       check would pass with no partner cell beside any bit.
+     - high
+     - The top's floorplan script sets ``dont_touch`` on all 16 ID cells before that step, and the
+       placement places them in pairs and fixes them. The own spare check holds each bit to its
+       pair.
+     - the own spare check on both routed levels (``make checks-spares``): fails on the 1.3
+       databases (every ID pair missing), passes on the first 1.4 build
+   * - 34
+     - A spare ``DFFHQN`` has no reset and no scan input. A control bit written like
+       ``update_enable`` needs an asynchronously reset register behind a scan multiplexer, and a
+       ring-side bit a scan flop on chain 17, so such a spare would cost a cluster's AO22 and
+       break the specified reset, or stay off the chains.
+     - high
+     - Each cluster holds an ``SDFHx1`` and a ``DFFASRHQNx1`` with its own tied AO22. The scan
+       scripts skip ``spare_*`` by name, and a metal-only change stitches a used spare flop into
+       the nearest chain (PCL integration, Spare cells and ID).
+     - the own spare check (cell kinds by cluster), and scan shift through every chain of the
+       routed netlists (``make netsim``), which lists the spare flops apart
+   * - 35
+     - Spares inserted after global placement are in the placed engine netlist that CI proves equal
+       to the RTL. The equivalence run refuses registers that drive nothing, so the 24 spare flops
+       of the engine would fail CI on every landing.
+     - medium
+     - The equivalence run compares a copy with the ``spare_*`` cells taken out by name and prints
+       their count, as the scan outputs are taken out. The spare check covers the cells.
+     - CI's equivalence step on the placed engine: equivalent on the first 1.4 build, with 192
+       spare cells taken out
+   * - 36
+     - "None sits in a channel" read for the engine would bar clusters from the channel between its
+       banks, where the L2 and L3 address registers lie, and the nearest allowed cluster centre
+       would then stand about 40.7 um from them.
+     - low
+     - The bar is on the top's channels. The engine's candidates span its whole core outside the
+       SRAMs' keep-out, the channel included.
+     - the spare check's distance rule on the routed engine: every register within 20.2 um of a
+       cluster centre on the first 1.4 build

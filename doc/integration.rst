@@ -304,7 +304,8 @@ then through chain i of engine e (``u_engine0`` to ``u_engine3``), and leaves at
 ``ring_clk`` flops. Every functional flop is on a chain, except the four stages of the two reset
 synchronisers (``u_core_reset.u_sync.capture`` and ``u_core_reset.u_sync.q`` on ``clk``,
 ``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q`` on ``ring_clk``). In mode ``shift``
-their output is bypassed, so what they hold reaches no logic.
+their output is bypassed, so what they hold reaches no logic. The spare flops (24 in each engine
+and 16 at the top, section Spare cells and ID) are on no chain until a metal-only change uses one.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -340,6 +341,80 @@ released can pulse that domain's reset pins or hold them asserted until its sync
 every clock gate. Both clocks run at 100 MHz in mode ``shift``. Every stage of a chain inverts,
 because the kit's scan flops have only an inverted output. The equivalence checks compared the
 netlists with the RTL with ``scan_en`` at 0 only.
+
+Spare cells and ID
+------------------
+
+Both levels carry clusters of spare cells for metal-only changes. Each cluster holds 16 R-flavour
+cells named ``spare_<n>_<cell>`` on two adjacent rows, 4.32 um wide: two inverters, NAND2, NOR2,
+AND2, OR2, AO22, AOI22, OAI22, XOR2 and a ``BUFx4``, one ``SDFHx1`` scan flop, one ``DFFASRHQNx1``
+with its own AO22 scan multiplexer, and a ``TIEHIx1`` and a ``TIELOx1`` that tie every input.
+The specification (Release 1.4) gives the ties of each pin. Every spare is fixed, and its outputs
+are unconnected. The places below are cluster centres in each level's own coordinates, from the
+first 1.4 build (record "Spare cells in release 1.4"). The engine's clusters stand at the same
+place in every instance, mirrored with the instance in ``u_engine2`` and ``u_engine3``.
+
+.. csv-table:: Spare clusters
+   :header: "Level", "Cluster", "Centre x (um)", "Centre y (um)"
+
+   "``pcl_engine``", "0", "122.310", "60.480"
+   "``pcl_engine``", "1", "54.324", "56.430"
+   "``pcl_engine``", "2", "42.336", "4.320"
+   "``pcl_engine``", "3", "146.340", "40.500"
+   "``pcl_engine``", "4", "94.338", "40.500"
+   "``pcl_engine``", "5", "70.308", "68.310"
+   "``pcl_engine``", "6", "138.294", "68.310"
+   "``pcl_engine``", "7", "46.332", "40.500"
+   "``pcl_engine``", "8", "86.346", "60.480"
+   "``pcl_engine``", "9", "46.332", "72.360"
+   "``pcl_engine``", "10", "113.778", "76.410"
+   "``pcl_engine``", "11", "34.344", "56.430"
+   "``pcl_top``", "0", "166.806", "155.250"
+   "``pcl_top``", "1", "166.806", "159.300"
+   "``pcl_top``", "2", "166.806", "63.450"
+   "``pcl_top``", "3", "166.806", "215.460"
+   "``pcl_top``", "4", "166.806", "79.380"
+   "``pcl_top``", "5", "166.806", "3.240"
+   "``pcl_top``", "6", "166.806", "235.440"
+   "``pcl_top``", "7", "166.806", "43.470"
+
+Every register of each level lies within 40 um of a cluster centre (20.2 um at most in the engine
+and 33.1 um at the top). Clusters 0 and 1 of the top lie at the ring node and the ring crossing,
+where the first metal-only change is expected.
+
+``ID`` (ring register 0x00) reads 0xC5. Each bit comes from a pair of tie cells,
+``u_ring_node.gen_id[i].u_id_bit.u_high`` (``TIEHIx1``) and ``u_ring_node.gen_id[i].u_id_bit.u_low``
+(``TIELOx1``), which stand side by side in one row of the top at y = 157.410 um, fixed, beside the
+ring node's read multiplexer. The bit is the output of the cell that drives it, and the other cell
+of the pair is unconnected.
+
+.. csv-table:: ID bit cells, lower-left corners
+   :header: "Bit", "``u_high`` x (um)", "``u_low`` x (um)", "Drives the bit"
+
+   "0", "166.158", "166.320", "u_high"
+   "1", "166.482", "166.644", "u_low"
+   "2", "166.806", "166.968", "u_high"
+   "3", "167.130", "167.292", "u_low"
+   "4", "167.454", "167.616", "u_low"
+   "5", "167.778", "167.940", "u_low"
+   "6", "168.102", "168.264", "u_high"
+   "7", "168.426", "168.588", "u_high"
+
+A metal-only change must keep these rules:
+
+- It takes spares from the cluster nearest to the logic that it changes. A spare input that the
+  change uses is moved from its tie net to the signal, and every input that it does not use stays
+  on its tie.
+- A spare flop that the change uses joins the nearest chain of its clock's domain, between two
+  stages of that chain, so that full scan holds: the scan flop takes the chain on ``SI`` and
+  ``scan_en`` on ``SE``, and the reset flop's multiplexer takes the chain on ``A2``, ``scan_en``
+  on ``A1``, the inverted ``scan_en`` of its level on ``B1`` and the data on ``B2``. Its clock comes
+  from the nearest leaf of its domain's tree, and a reset flop's set and reset from its domain's
+  synchronised reset. The chain grows by one flop (788 now, against a limit of 800).
+- An ``ID`` bit is flipped by moving its connection to the other cell of its pair, on M1 and M2
+  only. Both cells of every pair stay.
+- The change updates its level's record of spare cells, so that the spare check judges the cells
+  that are left, and the scan shift, equivalence and sign-off runs are repeated.
 
 Power
 -----

@@ -493,7 +493,8 @@ and has no effect. Where several outcomes apply, the first of this list is given
      - 0x00
      - read
      - 0xC5
-     - constant
+     - constant, from tie cells; a metal-only revision of the block may change it (PCL
+       integration, Spare cells and ID)
    * - ``CONTROL``
      - 0x01
      - read, write

@@ -752,15 +752,134 @@ minimum of ``ring_in_data`` on the other), and 10 ps is near its middle. The aim
 estimate, as the spine's is, and holds only while the estimate's offset from flat timing stays
 within a few ps of the first 1.3 layout's; the instance clock report judges each layout.
 
-The layout flow repairs ``scan_en``'s hold from ``clk`` only, so its hold from ``ring_clk`` in
-``shift`` rests on the ring's reference register (the register at the mean arrival, from which
-the port budgets count) arriving no earlier than ``clk``'s less the margin. In flat timing of the
-1.3 layout the ring's reference arrives 4.3 ps after ``clk``'s at FF, which is an engine
-register there. In the sign-off run, which reads the engines as views and takes a spine register
-as ``clk``'s reference, it arrives earlier, and the worst hold of ``shift`` at FF is
-``scan_en`` from ``ring_clk`` at +6.8 ps. The first 1.3 build, whose ring stood 10 ps later,
-had a worst sign-off hold of +11.7 ps; its path was not recorded.
+Up to 1.3 the layout flow repaired ``scan_en``'s hold from ``clk`` only, so its hold from
+``ring_clk`` in ``shift`` rested on the ring's reference register (the register at the mean
+arrival, from which the port budgets count) arriving no earlier than ``clk``'s less the margin.
+In flat timing of the 1.3 layout the ring's reference arrived 4.3 ps after ``clk``'s at FF, which
+is an engine register there. In the sign-off run, which reads the engines as views and takes a
+spine register as ``clk``'s reference, it arrived earlier, and the worst hold of ``shift`` at FF
+was ``scan_en`` from ``ring_clk`` at +6.8 ps. From 1.4 the flow repairs that hold as well
+(section Release 1.4).
 
+
+Release 1.4
+-----------
+
+Release 1.4 is a new spin of both levels with the function of 1.3. Each level carries clusters of
+spare cells for metal-only changes, and the ring node's ``ID`` is built from tie cells, so that a
+metal-only revision of the block can be told apart by software. The outline, pins, floorplan,
+macro places, power grid, clock structure, chains and sign-off constraints of 1.3 stay, so the chip
+takes 1.4 in place of 1.3.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds 16 R-flavour cells on two adjacent rows, 4.32 um wide. The flops, the reset
+flop's scan multiplexer and the two ties share one row and the gates the other. No cluster holds a
+delay cell or an SLVT cell.
+
+.. list-table:: Cells of cluster n
+   :header-rows: 1
+
+   * - Cells
+     - Kit cells
+     - Inputs
+   * - ``spare_<n>_tie_high``, ``spare_<n>_tie_low``
+     - ``TIEHIx1``, ``TIELOx1``
+     - none; their outputs are the cluster's tie nets ``spare_<n>_high`` and ``spare_<n>_low``
+   * - ``spare_<n>_inv_0``, ``spare_<n>_inv_1``, ``_nand``, ``_nor``, ``_and``, ``_or``,
+       ``_ao22``, ``_aoi22``, ``_oai22``, ``_xor``, ``_buf``
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO22x1`` (the kit's AND-OR
+       select), ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4``
+     - every input high
+   * - ``spare_<n>_scan_flop``
+     - ``SDFHx1``
+     - clock, data, scan input and scan enable low
+   * - ``spare_<n>_reset_flop`` with ``spare_<n>_reset_flop_scan_mux``
+     - ``DFFASRHQNx1`` and ``AO22x1``, as the scan swap builds the resettable registers
+     - clock and data low, set and reset high (inactive); the multiplexer's four inputs low
+
+Every output is left unconnected. The clusters of a level are numbered from 0, and later scripts
+find each cell by its name.
+
+The number of clusters of a level is the larger of two counts made after global placement: the
+clusters that a greedy cover needs to bring every register within 35 um of a cluster centre, and
+2% of the level's standard cells (taps left out, and fill and decap not yet placed) divided by 16.
+The 35 um leave 5 um of the 40 um rule for the registers' moves in legalization and repair. The
+cover takes candidate centres on a 4 um grid, clear of the macros' keep-out by half a cluster. The
+candidates that take the most registers not yet covered are chosen first. Clusters beyond the cover
+go where registers are densest and least covered, at least 17.5 um from any other cluster.
+
+.. list-table:: Clusters of the first 1.4 build (record "Spare cells in release 1.4")
+   :header-rows: 1
+
+   * - Level
+     - Cells at global placement
+     - Registers
+     - 2% of the cells
+     - Cover
+     - Clusters
+     - Spare share, routed
+     - Farthest register, routed
+   * - ``pcl_engine``
+     - 9,495
+     - 2,996
+     - 11.9, so 12
+     - 5
+     - 12
+     - 192 of 10,150 cells, 1.89%
+     - 20.2 um
+   * - ``pcl_top``
+     - 5,621
+     - 1,528
+     - 7.03, so 8
+     - 6
+     - 8
+     - 128 of 6,205 cells, 2.06%
+     - 33.1 um
+
+In the engine the candidates span the whole core outside the SRAMs' keep-out, so clusters stand in
+the port band, the rule column and the channel between the banks, where the L2 and L3 address
+registers lie. At the top they are held to the spine between the engine columns, and none stands in
+a channel. The ring node and the ring crossing each get the first cluster at the centroid of their
+registers, where the first metal-only change is expected (a control bit of about 2 flops and 15
+gates on both clocks, and an ID change). A register that the placer leaves in a channel would lie
+out of every cluster's reach, as 8 ring input registers did in 1.3, up to 100 um from the spine.
+The flow moves such a register to the spine's edge at its own height before the clusters are
+chosen, which matches the floorplan's ring wires running through the channel to the ring node.
+The first 1.4 build had none to move.
+
+Each cluster is placed on the nearest free stretch of two rows within 10 um of its chosen centre,
+clear of taps, fixed cells and blockages, and fixed. The gates, the ties and the two tie nets are
+``dont_touch``. The flops are not, since ``dont_touch`` on a flop stops the clock tree builder, but
+their clock pins sit on the tie net, so they are on no clock net and no chain. Being fixed, every
+spare is left as inserted by repair, resizing, buffer removal and the sweep of idle repeaters
+after the chains are stitched. The scan scripts, the clock tree's mean arrival and the clock
+report pick flops by master and skip ``spare_*`` by name. The equivalence run of the placed engine
+compares a copy with the spare cells taken out by name and prints their count, and the own spare
+check covers them. The scan checks list the spare flops apart, as cells with no function.
+
+ID bits
+~~~~~~~
+
+``ID`` keeps its value 0xC5 and its place in the register map. Each bit comes from the wrapper
+``pcl_id_bit``: one ``TIEHIx1`` (``u_high``) and one ``TIELOx1`` (``u_low``), with the bit taken
+from one of them by the parameter ``VALUE``. For 0xC5 the eight unused cells drive nothing.
+Synthesis keeps them by ``dont_touch``. The netlist carries no such attribute, and the floorplan
+step deletes every cell that drives nothing unless the database holds it ``dont_touch``, so the
+top's floorplan script sets it on all 16 cells before that step. After global placement the 16
+cells are placed in one row beside the read multiplexer (at the centroid of the bits' loads), bit
+0 first and the ``u_high`` cell of each bit first, and fixed. A metal-only change flips a bit by
+moving its connection to the other cell of its pair, on M1 and M2 only. This is an RTL change after
+freeze, made because a constant ``ID`` cannot change without new base layers. The model, the bench
+and the interface see 0xC5.
+
+Hold of ``scan_en`` from ``ring_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the layout flow the constraints now give ``scan_en`` a minimum input delay from ``ring_clk`` as
+well as from ``clk``, so the flow repairs its hold from both clocks, with the same 12 ps margin.
+Its setup stays timed from ``clk`` alone in the flow, and the sign-off modes are unchanged.
 
 Sizes
 -----
