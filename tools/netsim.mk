@@ -76,7 +76,8 @@ $(call netsim_verdict,scan $(1),$$dir/scan.log,SCAN PASS,SCAN FAIL); \
 lengths=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $$dir/scan.log | tr '\n' ' '); \
 summary=$$(echo $$result | sed 's/^SCAN PASS: //'); \
 off=$$(sed -n 's/^\([0-9]*\) flops off the chains$$/\1/p' $$dir/trace.log); \
-echo "scan $(1): pass, $$summary, lengths $${lengths% }, $${off:-?} flops off the chains, in $(NETSIM_SECONDS) s"
+spares=$$(sed -n 's/^\([0-9]*\) spare flops.*/\1/p' $$dir/trace.log); \
+echo "scan $(1): pass, $$summary, lengths $${lengths% }, $${off:-?} flops off the chains, $${spares:-?} spare flops apart, in $(NETSIM_SECONDS) s"
 endef
 
 # chain 4k + i runs through chain i of engine k, and chains 16 and 17 through no engine
