@@ -8,7 +8,7 @@ HANDOFF_SPEF_fast := FF
 HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
 
 # top inputs
-HANDOFF_RELEASE := 1.3
+HANDOFF_RELEASE := 1.4
 HANDOFF_TOP_DB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_STAGE := $(TOP_FINAL)
 HANDOFF_TOP_SDC := $(TOP_SDC)
