@@ -26,13 +26,14 @@ HANDOFF_TIMING := $(FLOW_ROOT)/build/handoff-timing
 
 # The abstract's hold checks are set for the SDC's driving cell, and every check of the abstract
 # takes HANDOFF_GUARD_PS. Its port slacks must lie within HANDOFF_BOUNDS_<mode> below flat timing.
-# The func bounds are those of the abstract's run record. Shift keeps them until the 1.3 layout
-# is measured: on the 1.2 layout the shift views' worst ports lay as far below flat as func's, at
-# 12.4 ps for input setup, 1.9 for input hold, 57.4 for outputs and 13.4 for the resets.
+# The func bounds are those of the abstract's run record. Shift took them too until its views were
+# measured on more layouts. Its input setup bound is 20 ps: scan_in[17], the ring chain's input,
+# read 10.2 ps below flat at SS on the 1.3 layout and 15.3 ps on the 1.4 layout, against a 10 ns
+# period, so the view is that much more cautious than flat timing there.
 HANDOFF_DRIVER := BUFx4_ASAP7_75t_R
 HANDOFF_GUARD_PS := 2
 HANDOFF_BOUNDS_func := input_setup=15 input_hold=3 output=70 reset=20
-HANDOFF_BOUNDS_shift := input_setup=15 input_hold=3 output=70 reset=20
+HANDOFF_BOUNDS_shift := input_setup=20 input_hold=3 output=70 reset=20
 
 # Each library list is asked of the top's flow once, when a recipe first needs it.
 HANDOFF_TOP_VALUE = $(filter %.lib %.lib.gz,$(shell $(TOP_ORFS) print-$(1)))
