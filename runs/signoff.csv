@@ -3,35 +3,35 @@ pcl_engine,bench_latency_cycles,20
 pcl_engine,bench_mlookups_per_s,914.8
 pcl_engine,bench_workload_end_ns,41142
 pcl_engine,bench_workload_start_ns,684
-pcl_engine,cell_area_um2,1787.11
+pcl_engine,cell_area_um2,1817.08
 pcl_engine,core_area_um2,18759.4
 pcl_engine,die_area_um2,19970.6
 pcl_engine,excepted_endpoints,0
 pcl_engine,exceptions,1
-pcl_engine,hold_slack_ns,0.009508
+pcl_engine,hold_slack_ns,0.007438
 pcl_engine,period_ns,1
-pcl_engine,power_mw,93.941
-pcl_engine,setup_slack_ns,0.105952
+pcl_engine,power_mw,93.9701
+pcl_engine,setup_slack_ns,0.07107
 pcl_engine,synth_cells,8631
 pcl_engine,timed_endpoints,17642
-pcl_engine,wire_length_um,129031
+pcl_engine,wire_length_um,129501
 pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
 pcl_top,bench_workload_start_ns,684
-pcl_top,cell_area_um2,946.942
+pcl_top,cell_area_um2,964.248
 pcl_top,core_area_um2,90884
 pcl_top,die_area_um2,92197.9
 pcl_top,excepted_endpoints,852
 pcl_top,exceptions,9
-pcl_top,hold_slack_ns,0.006846
+pcl_top,hold_slack_ns,0.011098
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,380.301
-pcl_top,setup_slack_ns,0.060255
-pcl_top,synth_cells,3889
+pcl_top,power_mw,380.403
+pcl_top,setup_slack_ns,0.008728
+pcl_top,synth_cells,3914
 pcl_top,timed_endpoints,9124
-pcl_top,wire_length_um,110710
+pcl_top,wire_length_um,111336
 pcl_top_eco,bench_latency_cycles,20
 pcl_top_eco,bench_mlookups_per_s,914.8
 pcl_top_eco,bench_workload_end_ns,41142
