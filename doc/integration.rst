@@ -235,14 +235,15 @@ by a register.
      - reset synchroniser bypass
 
 A key accepted at edge 0 gives its result at edge 20, and every key has the same latency. The bits
-``upd_addr[13:11]`` are reserved and read by no logic. In the sign-off of ``pcl_top`` at eedbb0f the
-worst setup slack of the block was +43.5 ps at SS (``upd_ctrl`` into the sequencer's command
-queue) and the worst hold slack +6.6 ps at FF (``ring_in_data`` into the ring node), with the
-engines timed by their views. Flat timing across both levels (own checks at 81fb5d7) met setup by
-53.5 ps at SS and hold by 5.0 ps at FF in both modes, and both worst paths run from the update
-inputs into the command queue. In release 1.1 the same checks give the same worst slacks, but for
-hold in the top's sign-off at FF (+6.5 ps on the same path), and the strap inputs have at least
-5,430 ps of setup at SS and 78.8 ps of hold at FF.
+``upd_addr[13:11]`` are reserved and read by no logic. In the sign-off of ``pcl_top`` of release
+1.4 (the 1.4 build, recorded with ``--record``) the worst setup slack of the block was +8.7 ps at
+SS (``upd_ctrl[2]`` into the sequencer's command queue, through four hold cells of the inputs'
+repair) and the worst hold slack +11.1 ps at FF (``g_tag[18].tag[12]`` into ``res_tag[12]``), with
+the engines timed by their views. Flat timing across both levels (own checks of the same build)
+met setup by 18.5 ps at SS, on the same path, and hold by 7.5 ps at FF in both modes, at an
+SRAM's ``ce_in`` inside each engine. In flat timing the strap inputs meet setup by 5,355.5 ps at
+SS and hold by 39.1 ps at FF (``make pcl_top-abstract-timing``). Releases 1.0 to 1.3 are given in
+their run records.
 
 Control ring
 ------------
@@ -596,7 +597,7 @@ comparison and its causes are recorded in the run record Abstract of pcl_top aga
      - ``shift`` (SS, FF)
    * - Input setup
      - 15
-     - 15
+     - 20 (15 up to 1.3)
    * - Input hold
      - 3
      - 3
@@ -693,6 +694,13 @@ to flat timing is 1.0 ps below it (``key_tuple[98]`` hold at SS).
      - -44.8 (``scan_out[1]``)
      - -9.1 (``ring_rst_n``)
 
+On the 1.4 layout (``make handoff`` and ``make pcl_top-abstract-timing`` of the 1.4 build) every
+port of the views of both modes is conservative and within its bound, with the ``shift`` bound on
+input setup raised to 20 ps: ``scan_in[17]``, the input of chain 17 on ``ring_clk``, reads 15.3 ps
+below flat timing at SS in ``shift`` (10.2 ps on the 1.3 layout), against a period of 10 ns. The
+groups' worst ports, view less flat, are in ``build/handoff-timing/comparison.txt`` of that run;
+among the other kinds the outputs lie furthest below, by up to 65.1 ps (``ring_out`` hold at SS).
+
 In 1.3 the two modes' views differ in the resets' setup checks alone: in ``func`` each raw reset
 reaches only the two flops of its synchroniser, and in ``shift`` it reaches every reset pin of its
 domain through the bypass. The ``func`` figures of the resets are those of the synchronisers'
@@ -702,6 +710,46 @@ tables, as said above.
 ``make handoff-liberty-compare`` compares the ``shift`` views as well. Where the earlier
 hand-off has no ``shift`` view, as 1.2 has none, each is compared with that hand-off's ``func``
 view of the same corner, and its report and summary line say so.
+
+Changes from release 1.3
+------------------------
+
+Outline, pins, ports, function, constraints and port budgets of both levels are those of 1.3. What
+moved is the layout of both levels: the spare clusters, fixed after global placement, displaced
+the cells around them, so placement, repair, hold cells and trees were built again, and the top's
+flow now repairs ``scan_en``'s hold from ``ring_clk``.
+
+Every arc of the 1.4 Liberty views of both levels at every corner was compared with 1.3's (``make
+handoff-liberty-compare`` against the 1.3 release hand-off, 2164ea7; the figures below are from
+the 1.4 build's hand-off). No arc was added or lost: 454 at each corner of the engine, 640 in the
+top's ``func`` views and 641 in its ``shift`` views. The ranges are the least and the greatest
+change of the arc's table entries at SS, 1.4 less 1.3, where the two views share index points;
+TT and FF move less. The full reports are ``build/handoff-liberty/VIEW_CORNER.txt``.
+
+- Engine, ``scan_en``: setup +83 to +127 ps and hold -72 to -47 ps. The engine's hold repair put a
+  delay cell (``HB1xp67``, 96 ps at SS) at the root of the ``scan_en`` tree, where 1.3 had none.
+  In mode ``shift`` the period is 10 ns.
+- Engine, outputs: ``res_action`` -173 to +72 ps, ``res_priority`` -77 to +134 ps, ``res_hit``
+  -34 to -6 ps and ``scan_out`` -71 to +44 ps over their tables, with their output cells, whose
+  pin capacitances changed by up to 7.4 fF. Inputs moved by up to 35 ps (``key_tuple``) with their
+  input cells.
+- Engine, ``clk``: minimum period +33 ps at SS (the engine's worst internal path, whose slack fell
+  from +106.0 to +71.1 ps), clock tree paths -9 to +9 ps.
+- Top, ``scan_en`` against ``ring_clk``: hold +19 to +42 ps and setup -62 to -40 ps, as the flow
+  now repairs that hold; against ``clk`` setup +87 to +112 ps and hold -9 to -4 ps, with the
+  engine's slower ``scan_en`` tree behind it.
+- Top, inputs: ``key_valid`` setup +96 to +149 ps, ``upd_ctrl`` setup +51 to +113 ps,
+  ``ring_node_address`` hold +2 to +112 ps, and the other inputs tens of ps in both directions
+  (``scan_in`` -106 to +95 ps), with their input and hold cells on the new placement.
+- Top, outputs: ``scan_out`` -415 to +109 ps, ``ring_out_data`` -370 to +400 ps and ``res_valid``
+  +25 to +333 ps at the tables' extremes, with their output cells (``max_capacitance`` changed on
+  ``res_valid``, ``ring_out_valid``, six ``ring_out_data`` and four ``scan_out`` pins); the other
+  ``res_*`` outputs -159 to +35 ps, ``key_ready`` -63 to +78 ps.
+- Top, clocks: ``clk``'s minimum period follows the engine's (+33 ps), ``ring_clk``'s fell by
+  89 ps with its new layout, and the clock tree arcs moved by 3 to 12 ps. The top's port registers
+  stay within 7.1 ps of 1.1's arrivals (section Clocks).
+- The area in the views rose from 9,920.7 to 9,950.6 um2 in the engine and from 40,629.6 to
+  40,766.8 um2 at the top.
 
 Changes from release 1.2
 ------------------------

@@ -165,6 +165,34 @@ record beside this file gives the paths, the cause and the fix.
      - 0
      - 0 (router and deck)
      - 946.9 um2 of top cells, 6.86% hold buffers, 2.66% over the block
+   * - ``pcl_engine`` 1.4, spare clusters, first sign-off
+     - 00871db
+     - sign-off (SIGNOFF FAIL: the bench did not build, the ID wrapper missing from the engine's
+       bench list)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``pcl_engine`` 1.4, spare clusters
+     - 86172e3
+     - sign-off with ``--record`` (SIGNOFF PASS), own checks pass
+     - +71.1
+     - 0
+     - +7.4
+     - 0
+     - 0 (router and deck)
+     - 1,817.1 um2 of cells, 2.14% hold buffers, 12 spare clusters (1.89%)
+   * - ``pcl_top`` 1.4, spare clusters, ID tie pairs, ``scan_en`` held from ``ring_clk``
+     - 86172e3
+     - sign-off with ``--record``, own checks pass
+     - +8.7 (flat +18.5)
+     - 0
+     - +11.1 (flat +7.5 func, +7.5 shift)
+     - 0
+     - 0 (router and deck)
+     - 964.3 um2 of top cells, 6.73% hold buffers, 2.68% over the block, 8 spare clusters (2.06%)
 
 The second placements followed the change that put every register with an asynchronous reset on
 the free-running clock (see the README's results). The engine's worst path is still the L1
@@ -199,3 +227,6 @@ the reset bypass cells and the crossing entries of the resets before and after, 
 build, with the ring's delay chain aimed at its own mean and the port comparison's ends left out.
 ``pcl_release_1.3.rst`` records the release runs of 1.3 at 2164ea7, with the before-and-after
 table against 1.2. ``instance_clock_report.txt`` is now 1.3's, beside 1.1's.
+``pcl_spares_1.4.rst`` records the first build of release 1.4, with the spare clusters, the ID tie
+pairs, the hold of ``scan_en`` from ``ring_clk``, the trace of the one hold cell of 1.3 without a
+class, and the before-and-after table against 1.3. ``instance_clock_report.txt`` is now 1.4's.
