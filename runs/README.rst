@@ -230,3 +230,4 @@ table against 1.2. ``instance_clock_report.txt`` is now 1.3's, beside 1.1's.
 ``pcl_spares_1.4.rst`` records the first build of release 1.4, with the spare clusters, the ID tie
 pairs, the hold of ``scan_en`` from ``ring_clk``, the trace of the one hold cell of 1.3 without a
 class, and the before-and-after table against 1.3. ``instance_clock_report.txt`` is now 1.4's.
+``pcl_release_1.4.rst`` records the release runs of 1.4 at 0621a55.
