@@ -492,14 +492,14 @@ and has no effect. Where several outcomes apply, the first of this list is given
    * - ``ID``
      - 0x00
      - read
-     - 0xC5
-     - constant, from tie cells; a metal-only revision of the block may change it (PCL
-       integration, Spare cells and ID)
+     - 0xC6
+     - constant, from tie cells, and changed by each metal-only revision (PCL integration, Spare
+       cells and ID); release 1.4 reads 0xC5
    * - ``CONTROL``
      - 0x01
      - read, write
-     - 0x01 on ``rst_n``
-     - 0 ``update_enable``; 7:1 reserved, read 0
+     - bit 0: 1 on ``rst_n``; bit 1: 0 on ``ring_rst_n``
+     - 0 ``update_enable``, 1 ``hold_copies``; 7:2 reserved, read 0
    * - ``STATUS``
      - 0x02
      - read
@@ -531,14 +531,33 @@ and has no effect. Where several outcomes apply, the first of this list is given
      - 0
      - commits issued, 16 bits, wrapping
 
-Reads of ``CONTROL``, ``STATUS`` and the counts are served from ring-domain copies, which the core
-refreshes through a request and acknowledge handshake. Once both domains are out of reset and a
-refresh has crossed, a value read is at most 100 ns old, and the two bytes of a count can come from
-different refreshes. A ring reset clears the copies, so they read zero until the first refresh
-after it. While the core is in reset the copies keep their last values, and ``STATUS`` bit 3, which
-follows the core reset through a synchroniser, reads 1. After a core reset the copies show the
-reset values once the first refresh has crossed. A write to ``CONTROL`` therefore shows in a read
-up to 100 ns after its frame.
+Reserved bits of a written register are written 0. A write with a reserved bit set is taken as
+the rules below give, and a later release may give that bit a meaning.
+
+Reads of ``CONTROL`` bit 0, ``STATUS`` bits 2:0, ``ERRORS`` bit 2 and the counts are served from
+ring-domain copies, which the core refreshes through a request and acknowledge handshake about
+every 100 ns. Once both domains are out of reset and a refresh has crossed, a value read is at most
+100 ns old while ``hold_copies`` is 0, and the two bytes of a count can then come from different
+refreshes. A ring reset clears the copies, so they read zero until the first refresh after it.
+While the core is in reset the copies keep their last values, and ``STATUS`` bit 3, which follows
+the core reset through a synchroniser, reads 1. After a core reset the copies show the reset values
+once the first refresh has crossed. A write to ``CONTROL`` or a clear of ``bad_command`` therefore
+shows in a read up to 100 ns after its frame, or after ``hold_copies`` is cleared if it is set.
+
+``hold_copies`` lives in the ring domain. While it is 1 every copy keeps the value of the last
+refresh taken before it was set, so that every byte read comes from one refresh. ``STATUS`` bit 3
+and ``ERRORS`` bits 0, 1 and 3 are not copies and stay live. The handshake runs on while the copies
+are held, so the core never waits for the ring. When the bit returns to 0 the next refresh is taken
+as before, within 100 ns. Software sets the bit, reads the registers that it needs, and clears it.
+
+A write to ``CONTROL`` that is answered and taken (the last outcome of the list above) loads
+``hold_copies`` at the ``ring_clk`` edge that decides the frame: with byte 2 bit 1 when byte 2 bits
+3:2 are 0, and with 0 otherwise. Only a write with 0x2 or 0x3 in bits 3:0 of byte 2 sets it, and a
+write of 0xFE or 0xFF, which release 1.4 software may send, clears it. The next read of ``CONTROL``
+returns it. A busy, error or refused write leaves it unchanged. Bit 0 of the same write goes to the
+core through the handshake below, so the two bits can part: a write that a core reset later
+withdraws keeps its bit 1, and a ring reset clears bit 1 whether or not bit 0 lands. Release 1.4
+and earlier have no ``hold_copies`` and read ``CONTROL`` bit 1 as 0.
 
 Every write to ``CONTROL`` or ``ERRORS`` reaches the core through a second handshake, and the node
 holds one such write at a time. The ring-domain bits of ``ERRORS`` (0, 1 and 3) clear when such a
@@ -564,7 +583,24 @@ even if it had landed just before the reset.
      - the write either lands whole or not at all, and never lands with other data or at another
        register; the node sends no new request until the core has acknowledged the old one
    * - read of a count while the core counts
-     - the value of the last refresh
+     - the value of the last refresh, or of the last refresh before ``hold_copies`` was set
+   * - write to ``CONTROL`` answered and taken, with byte 2 bits 3:0 equal to 0x2 or 0x3
+     - ``hold_copies`` set at the edge that decides the frame; bit 0 goes to the core
+   * - write to ``CONTROL`` answered and taken, with any other value in byte 2 bits 3:0
+     - ``hold_copies`` cleared at the edge that decides the frame; bit 0 goes to the core
+   * - busy, error or refused write, to any register
+     - ``hold_copies`` unchanged
+   * - write to ``CONTROL`` answered and taken, then withdrawn by a core reset
+     - bit 0 never lands; ``hold_copies`` keeps the value that the write gave it
+   * - ``ring_rst_n`` falls while a write to ``CONTROL`` is in flight
+     - ``hold_copies`` cleared; bit 0 lands whole or not at all, as for any write
+   * - ``ring_rst_n`` falls while ``hold_copies`` is 1
+     - ``hold_copies`` cleared and the copies cleared; they read zero until the first refresh
+   * - ``rst_n`` falls while ``hold_copies`` is 1
+     - ``hold_copies`` stays 1 and the copies keep the held refresh; ``STATUS`` bit 3 reads 1
+   * - write to ``CONTROL`` or clear of ``bad_command`` taken while ``hold_copies`` is 1
+     - lands in the core as usual, and shows in a read up to 100 ns after ``hold_copies`` is
+       cleared
 
 Engine ports
 ------------
