@@ -12,7 +12,9 @@ reviewer who had no part in it; they are the review's findings 13 to 17. Finding
 from the review of the plan for release 1.3, the top's test logic, by a reviewer who had no part in
 it; they are that review's findings 18 to 22. Findings 33 to 36 came from the review of the plan
 for release 1.4, the spare cells and the metal-programmable ID, by a reviewer who had no part in
-it; they are that review's findings 23 to 26. The last column names
+it; they are that review's findings 23 to 26. Findings 37 to 41 came from the review of the plan
+for release 1.5, the count hold as a metal-only change, by a reviewer who had no part in it; they
+are that review's findings 27 to 31. The last column names
 the test or run that covers each finding, and its state.
 
 .. list-table::
@@ -330,3 +332,48 @@ the test or run that covers each finding, and its state.
        SRAMs' keep-out, the channel included.
      - the spare check's distance rule on the routed engine: every register within 20.2 um of a
        cluster centre on the first 1.4 build
+   * - 37
+     - ``CONTROL`` bits 7:1 were reserved in 1.4 with no rule for writes, and the 1.4 bench writes
+       0xFE and 0xFF. Taking bit 1 as ``hold_copies`` from any write would make such a write hold
+       every copy, so ``CONTROL`` would read 0x03 where 0x00 is expected, and a 1.4 driver that
+       writes 0xFF would see its counts, ``STATUS`` and ``ERRORS`` bit 2 stop.
+     - high
+     - The bit loads from byte 2 bit 1 only when byte 2 bits 3:2 are 0, and with 0 otherwise, so
+       0xFE and 0xFF clear it. The interface states that reserved bits are written 0.
+     - the 1.4 bench's ``reserved`` and ``ring`` runs on the patched sources, and the 1.5 cases
+       writing 0xFE, 0xFF, 0x06, 0x0A, 0x02 and 0x03 (bench of the patched copy)
+   * - 38
+     - The plan held ``CONTROL`` bit 0 and ``ERRORS`` bit 2 with the other copies, while its bench
+       row had bit 0 follow the core. With the bit set, a write of ``update_enable`` or a clear of
+       ``bad_command`` never shows in a read, and the interface's "shows in a read up to 100 ns
+       after its frame" would be false.
+     - medium
+     - The interface lists every held bit and says that such a write shows up to 100 ns after the
+       hold is cleared.
+     - bench cases of writes to ``CONTROL`` and clears of ``ERRORS`` while held, and after the
+       clear
+   * - 39
+     - The bit is taken at the answer in the ring domain, but the interface called a write that
+       the core's reset withdraws "dropped", and a write cut by a ring reset "whole or not at
+       all". Bit 1 then stays set after a withdrawn write, and bit 0 can land while a ring reset
+       clears bit 1.
+     - medium
+     - The interface's table of ring writes gives bit 1's own outcome: taken at the answer and kept
+       when the core withdraws the write, cleared by a ring reset whether or not bit 0 lands.
+     - bench cases of a write answered and then withdrawn by a core reset, and of a ring reset
+       with a write in flight, while held
+   * - 40
+     - The own spare check fails a spare in the DEF that is not on its record, and a recorded spare
+       whose pin left its tie or whose output has loads. Its record could not mark a cell as used
+       and the expected ID was fixed at 0xC5, so no record would let it pass on the ECO top.
+     - medium
+     - The record marks each used cell as used, and the check keeps judging its place and master
+       but not its ties and output. The ECO stage writes the record and the expected ID, 0xC6.
+     - the own spare check on the ECO top with the ECO's record, and once on a record with a used
+       cell left unmarked, where it must fail
+   * - 41
+     - The mask list named V0, which joins the cells' local layers to M1 inside every cell. A
+       change wired on M1 to M4 alters M1 to M4 and V1 to V3.
+     - low
+     - The plan names M1 to M4 and V1 to V3, and V0 stays with the base layers.
+     - the layer-by-layer comparison of the 1.5 GDS with 1.4's (``make checks-masks``)

@@ -881,6 +881,117 @@ In the layout flow the constraints now give ``scan_en`` a minimum input delay fr
 well as from ``clk``, so the flow repairs its hold from both clocks, with the same 12 ps margin.
 Its setup stays timed from ``clk`` alone in the flow, and the sign-off modes are unchanged.
 
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``CONTROL`` bit 1, ``hold_copies``, which holds the ring node's copies while
+software reads them (PCL interface, Control ring), and reads ``ID`` as 0xC6. It is a metal-only
+change of the routed 1.4 top: spare cells of clusters 0 and 1 and the ID tie pairs are wired on M1
+to M4, and no cell is added, removed, moved or resized. The engine, the outline, the pins, every
+base layer and every wire and via from V4 up are those of 1.4. The 1.4 sources, constraints and
+scripts stay as they are, so the 1.4 top is still rebuilt and signed off. The RTL and bench changes
+are patches in ``eco/``, applied to a copy.
+
+Logic
+~~~~~
+
+The bit is a ring-domain register with the ring node's synchronised reset. It loads at a write that
+the node takes, to ``CONTROL`` rather than ``ERRORS``, and the copies load only while it is low:
+
+.. code-block:: text
+
+   write_control = write_accept & ~register_address[1]
+   next          = write_control ? frame_data[1] & ~frame_data[2] & ~frame_data[3] : hold_copies
+   copy_enable   = copy_request_sync & ~snapshot_acknowledge & ~hold_copies
+   read bit 1    = read value bit 1 | read_select & (register_address == 0x01) & hold_copies
+
+``write_accept`` is the enable of the held write address and data, and only ``CONTROL`` (0x01) and
+``ERRORS`` (0x03) are writable, so address bit 1 tells them apart. The copies of ``CONTROL`` bit 0,
+``STATUS`` bits 2:0, ``ERRORS`` bit 2 and the counts share one load enable, an AND2 of the request
+synchroniser and the inverted acknowledge, whose output and its inverter drive the 68 select
+inputs. Gating it at that AND2 changes one driver connection. The handshake itself is left alone,
+so it runs on while the copies are held.
+
+The change takes the routed 1.4 netlist's nets by their function: ``write_accept`` in the cone of
+the held data register, the read select (low active) and the writable-address decode (address 0x01
+or 0x03) in the cone of bit 1 of the output register, and the copy enable as the root of the nets
+that every copy register's cone shares. The registers' own outputs (``frame_data[3:1]``,
+``register_address[1]``) are taken from their QN pins.
+
+.. list-table:: Spares of the change (1.4 top, clusters 1 and 0)
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Inputs
+   * - write to ``CONTROL``, low
+     - ``spare_1_nand``
+     - ``write_accept``, ``register_address[1]`` QN
+   * - write to ``CONTROL``
+     - ``spare_1_inv_0``
+     - the above
+   * - data bit 2 or 3 set
+     - ``spare_0_nand``
+     - ``frame_data[2]`` QN, ``frame_data[3]`` QN
+   * - new value, low
+     - ``spare_1_or``
+     - ``frame_data[1]`` QN, the above
+   * - next state
+     - ``spare_1_aoi22``
+     - write, new value low, write low, ``hold_copies`` QN
+   * - ``hold_copies``
+     - ``spare_1_reset_flop`` and ``spare_1_reset_flop_scan_mux``
+     - the next state on B2, the chain on A2, ``scan_en`` on A1, its inverse on B1
+   * - copy enable gate
+     - ``spare_1_and``
+     - the old enable, ``hold_copies`` QN
+   * - read select and ``hold_copies``
+     - ``spare_1_nor``
+     - read select (low active), ``hold_copies`` QN
+   * - address 0x01
+     - ``spare_0_and``
+     - writable address, ``register_address[1]`` QN
+   * - read data bit 1
+     - ``spare_1_ao22``
+     - the two above on A1 and A2, the old bit 1 on B1, B2 left on its tie high
+
+Cluster 1 is the nearer of the two to the ring node's registers and gives its cell of each kind
+first. The two NAND2 and two AND2 cells take both clusters' cells of those kinds, so no cell comes
+from a third cluster. Eleven of the 32 spares of clusters 0 and 1 are used, and the rest keep their
+ties.
+
+The flop's clock, reset and scan enables come from existing nets of those signals: the
+``ring_clk`` leaf, the ring reset net (from the ring reset synchroniser), the ``scan_en`` net and
+the inverted ``scan_en`` net with a pin nearest to the cell that they feed. A net that gains a pin
+is routed again, and a net wired from V4 up would lose those wires, so only nets wired on M1 to M4
+are taken. This passes over ``ring_clk`` leaf 1 for leaf 2, whose nearest sink is 1.7 um from the
+flop, and over the nearer ``scan_en`` nets for one 14.1 um away. The flop joins chain 17 between
+the two ring stages whose hop it lengthens least, ``counts_copy[61]`` and ``counts_copy[8]``, so
+the chain grows from 115 to 116 flops. Its QN takes ``counts_copy[8]``'s scan input, and the
+inversion that it adds is followed by the chain trace.
+
+``ID`` bits 0 and 1 differ between 0xC5 and 0xC6. For each, the bit's net moves from the cell that
+drove it to the other cell of its pair, and that cell's unloaded net moves the other way. The two
+cells stand side by side, and the new cell's output bar spans the height of the old M1 to M2 via,
+so the net keeps its wiring and the via moves 0.162 um along its M2 wire, the M2 segment ending at
+the new via. The change to these nets is on M1, V1 and M2 alone.
+
+Routing
+~~~~~~~
+
+The wiring of 30 nets changes: 11 new nets and 19 of 1.4. These are the nine tapped nets
+(``write_accept``, four register outputs, the read select, the address decode, the old read bit 1
+and the copy enable), the hop's old scan net, the ``scan_en`` and inverted ``scan_en`` nets, the
+ring clock leaf and the reset net that gain a pin, the three tie nets of clusters 0 and 1 that lose
+pins, and the two ID nets. The two tie nets of the ID partners keep one pin and no wire. The bound
+on rerouted nets is therefore 30. The 28 nets other than the ID nets are routed on M2 to M4, to
+pins on M1. The router works in a scratch session read from the patched DEF, in which every other
+net is a special net with its wiring as special wires, so that it can neither move nor reroute
+them, and the new wiring is spliced into the patched DEF. A comparison of the spliced DEF with
+1.4's holds every other net's wiring equal, statement by statement, and each changed net within
+its layers.
+
 Sizes
 -----
 
