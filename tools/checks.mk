@@ -9,7 +9,7 @@ PYTHON ?= python3
 CHECKS_ENGINE_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_engine
 CHECKS_TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/pcl_top
 CHECKS_ENGINE_LEF ?= $(CHECKS_ROOT)/build/pcl_engine/views/pcl_engine.lef
-CHECKS_TOP_LEF ?= $(CHECKS_ROOT)/build/handoff/pcl_top/pcl_top.lef
+CHECKS_TOP_LEF ?= $(CHECKS_ROOT)/build/pcl_top/lef/pcl_top.lef
 CHECKS_ENGINE_SPARES ?= $(CHECKS_ROOT)/build/pcl_engine/reports/asap7/pcl_engine/base/3_spares.tsv
 CHECKS_TOP_SPARES ?= $(CHECKS_ROOT)/build/pcl_top/reports/asap7/pcl_top/base/3_spares.tsv
 CHECKS_ENGINE := $(abspath $(CHECKS_ENGINE_OUT))
@@ -23,6 +23,8 @@ CHECKS_SCAN_MODE := shift
 CHECKS_SCAN_FLOP_CELLS := SDFHx*
 # The top's port registers are held to their clock arrival in release 1.1.
 CHECKS_CLOCK_REFERENCE ?= $(CHECKS_ROOT)/runs/instance_clock_report_1.1.txt
+# the report's copy in runs
+CHECKS_CLOCK_COPY ?= $(CHECKS_ROOT)/runs/instance_clock_report.txt
 
 # libraries and views, as the engine's flow names them
 CHECKS_FLOW_VALUE = $(wordlist 2,100000,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -52,6 +54,8 @@ CHECKS_SLVT_PERCENT := 32
 CHECKS_LAUNCHED_HOPS := 16
 CHECKS_CAPTURED_HOPS := 0
 CHECKS_SCAN_INPUTS := 18
+# cells of a metal-only change, whose paths flat timing lists
+CHECKS_THROUGH_CELLS ?=
 CHECKS_SLVT_SUFFIX := _ASAP7_75t_SL
 CHECKS_ENGINE_OUTLINE := 159.408 125.280 155.088 120.960
 CHECKS_TOP_OUTLINE := 336.096 274.320 333.936 272.160
@@ -71,6 +75,7 @@ CHECKS_ENGINE_HALO_UM := 2.0
 CHECKS_TOP_HALO_UM := 2.16
 # ring node ID
 CHECKS_ID_VALUE := 0xC5
+CHECKS_ID_OPTION ?= --id-value $(CHECKS_ID_VALUE)
 
 .PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt \
 	checks-utilization checks-lef-pins checks-spares lef-pin-table instance-clock-report
@@ -92,6 +97,7 @@ $(call checks_status,$(1)_$(2)): checks-always
 		FLAT_INSTANCES="$(CHECKS_INSTANCES)" FLAT_SDC=$(CHECKS_ROOT)/constraints/pcl_top.sdc FLAT_ROOT=$(CHECKS_ROOT) \
 		FLAT_OUT=$$(@D) FLAT_CLOCK=clk FLAT_CLOCK_PINS=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
 		FLAT_SCAN_PATHS=$(if $(filter $(1),$(CHECKS_SCAN_MODE)),1,0) FLAT_SCAN_FLOP_CELLS='$(CHECKS_SCAN_FLOP_CELLS)' \
+		FLAT_THROUGH_CELLS='$(CHECKS_THROUGH_CELLS)' \
 		timeout $(CHECKS_TIMEOUT) laypnr -no_init -threads $(CHECKS_THREADS) -exit \
 		$(CHECKS_ROOT)/checks/flat_timing.tcl > session.log 2>&1; echo $$$$? > $$@
 endef
@@ -107,7 +113,7 @@ checks-timing: $(foreach session,$(CHECKS_SESSIONS),$(call checks_status,$(sessi
 		--modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS) --instances $(CHECKS_INSTANCES) \
 		--scan-mode $(CHECKS_SCAN_MODE) --launched-hops $(CHECKS_LAUNCHED_HOPS) \
 		--captured-hops $(CHECKS_CAPTURED_HOPS) --scan-inputs $(CHECKS_SCAN_INPUTS) \
-		--report $(CHECKS_BUILD)/flat_timing.txt
+		$(if $(CHECKS_THROUGH_CELLS),--through-cells $(CHECKS_THROUGH_CELLS)) --report $(CHECKS_BUILD)/flat_timing.txt
 
 # clock arrivals of each instance and the spine
 checks-clock: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$(CHECKS_CLOCK_MODE)_$(corner)))
@@ -127,7 +133,7 @@ instance-clock-report: $(foreach corner,$(CHECKS_CORNERS),$(call checks_status,$
 		$(foreach pair,$(CHECKS_MIRRORED_PAIRS),--pairs $(subst :, ,$(pair))) \
 		$(if $(CHECKS_CLOCK_REFERENCE),--reference $(abspath $(CHECKS_CLOCK_REFERENCE))) \
 		--port-register-tolerance $(CHECKS_PORT_REGISTER_TOLERANCE_PS) --report $(CHECKS_BUILD)/instance_clock_report.txt
-	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_ROOT)/runs/instance_clock_report.txt
+	cp $(CHECKS_BUILD)/instance_clock_report.txt $(CHECKS_CLOCK_COPY)
 
 # the engine's latest insertion at SS from its clock pin, before the top is built, at the pin slew
 # under which 1.1's engine gave its 314.0 ps
@@ -168,7 +174,7 @@ checks-spares:
 	$(PYTHON) $(CHECKS_ROOT)/checks/spares.py --def $(CHECKS_TOP)/layout/final.def --design pcl_top \
 		--record $(abspath $(CHECKS_TOP_SPARES)) --halo $(CHECKS_TOP_HALO_UM) --between-columns \
 		$(foreach prefix,$(CHECKS_SPARE_NEAR_PREFIXES),--near $(prefix) $(CHECKS_SPARE_NEAR_UM) $(CHECKS_SPARE_NEAR_COUNT)) \
-		--id --id-value $(CHECKS_ID_VALUE) $(CHECKS_SPARE_SETTINGS) --report $(CHECKS_BUILD)/spares_pcl_top.txt || status=1; \
+		--id $(CHECKS_ID_OPTION) $(CHECKS_SPARE_SETTINGS) --report $(CHECKS_BUILD)/spares_pcl_top.txt || status=1; \
 	cat $(CHECKS_BUILD)/spares_pcl_engine.txt $(CHECKS_BUILD)/spares_pcl_top.txt > $(CHECKS_BUILD)/spares.txt; \
 	exit $$status
 

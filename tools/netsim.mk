@@ -9,6 +9,8 @@ NETSIM_TIMEOUT ?= 1200
 # name of its own here.
 ENGINE_NETLIST ?= $(NETSIM_ROOT)/build/pcl_engine/results/asap7/pcl_engine/base/6_final.v
 TOP_ROUTED_NETLIST ?= $(NETSIM_ROOT)/build/pcl_top/final/pcl_top.v
+# benches and the chain trace, relative to the root; a patched copy can stand in
+NETSIM_TB ?= tb
 
 # cell models
 # The kit models RVT cells only. The netlists also hold L and SL cells, whose function is the
@@ -64,13 +66,13 @@ endef
 define netsim_scan
 @dir=$(NETSIM_DIR)/$(1); mkdir -p $$dir; rm -f $$dir/chains.f; $(NETSIM_START); \
 $(call netsim_need,scan $(1),$(3)); \
-if ! $(PYTHON) $(NETSIM_ROOT)/tb/scan_chains.py --top $(1) $(4) --json $$dir/chains.json \
+if ! $(PYTHON) $(NETSIM_ROOT)/$(NETSIM_TB)/scan_chains.py --top $(1) $(4) --json $$dir/chains.json \
      --plusargs $$dir/chains.f $(3) > $$dir/trace.log 2>&1; then \
   reason=$$(grep -m1 '^scan_chains:' $$dir/trace.log || tail -n 1 $$dir/trace.log); \
   printf "%s\n" "scan $(1): FAIL, $$reason ($$dir/trace.log)"; \
   exit 1; \
 fi; \
-cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) tb/$(2).sv tb/pcl_scan_shift.sv $(3) \
+cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top $(2) $(NETSIM_TB)/$(2).sv $(NETSIM_TB)/pcl_scan_shift.sv $(3) \
   $(NETSIM_MODELS) $(NETSIM_LIBS) -f $$dir/chains.f > $$dir/scan.log 2>&1; status=$$?; \
 $(call netsim_verdict,scan $(1),$$dir/scan.log,SCAN PASS,SCAN FAIL); \
 lengths=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $$dir/scan.log | tr '\n' ' '); \
@@ -125,7 +127,7 @@ SCAN_MAX_LENGTH ?= 800
 netsim-scan-length:
 	@dir=$(NETSIM_DIR)/pcl_top_length; mkdir -p $$dir; $(NETSIM_START); \
 	$(call netsim_need,scan length pcl_top,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
-	$(PYTHON) $(NETSIM_ROOT)/tb/scan_chains.py --top pcl_top --chains 18 --clock 17=ring_clk \
+	$(PYTHON) $(NETSIM_ROOT)/$(NETSIM_TB)/scan_chains.py --top pcl_top --chains 18 --clock 17=ring_clk \
 	  $(NETSIM_TOP_THROUGH) $(NETSIM_TOP_OFF_CHAIN) --max-length $(SCAN_MAX_LENGTH) \
 	  --json $$dir/chains.json $(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST) > $$dir/trace.log 2>&1; \
 	status=$$?; \
@@ -148,7 +150,7 @@ netsim-scan-length:
 netsim-xcheck: $(NETSIM_CELLS)/stamp
 	@dir=$(NETSIM_DIR)/xcheck; mkdir -p $$dir; $(NETSIM_START); \
 	$(call netsim_need,xcheck netlists,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
-	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_xcheck_tb tb/pcl_xcheck_tb.sv $(TOP_ROUTED_NETLIST) \
+	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_xcheck_tb $(NETSIM_TB)/pcl_xcheck_tb.sv $(TOP_ROUTED_NETLIST) \
 	  $(ENGINE_NETLIST) $(NETSIM_MODELS) $(NETSIM_LIBS) > $$dir/xcheck.log 2>&1; status=$$?; \
 	$(call netsim_verdict,xcheck netlists,$$dir/xcheck.log,XCHECK PASS,XCHECK FAIL); \
 	echo "xcheck netlists: pass, $$(echo $$result | sed 's/^XCHECK PASS: //') in $(NETSIM_SECONDS) s"
@@ -161,7 +163,7 @@ TEST_MODE_PLUSARGS ?=
 netsim-test-mode: $(NETSIM_CELLS)/stamp
 	@dir=$(NETSIM_DIR)/test_mode; mkdir -p $$dir; $(NETSIM_START); \
 	$(call netsim_need,test mode netlists,$(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST)); \
-	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_test_mode_tb tb/pcl_test_mode_tb.sv \
+	cd $(NETSIM_ROOT) && $(NETSIM_RUN) --top pcl_test_mode_tb $(NETSIM_TB)/pcl_test_mode_tb.sv \
 	  $(TOP_ROUTED_NETLIST) $(ENGINE_NETLIST) $(NETSIM_MODELS) $(NETSIM_LIBS) $(TEST_MODE_PLUSARGS) \
 	  > $$dir/test_mode.log 2>&1; status=$$?; \
 	$(call netsim_verdict,test mode netlists,$$dir/test_mode.log,TEST MODE PASS,TEST MODE FAIL\|^error:); \
