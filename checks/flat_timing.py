@@ -18,7 +18,7 @@ def read_session(folder):
     path = os.path.join(folder, "timing.txt")
     if not os.path.exists(path):
         raise CannotRun(f"{path} is missing")
-    session = {"crossing": {}, "clock_group": {}, "hops": {}, "hop": {}, "scan_input": {}}
+    session = {"crossing": {}, "clock_group": {}, "hops": {}, "hop": {}, "scan_input": {}, "through": {}}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.rstrip("\n").split("\t")
@@ -53,6 +53,12 @@ def read_session(folder):
                 session["scan_input"][words[1]] = {
                     "setup": slack_or_none(words[2]), "setup_end": words[3], "setup_ends": int(words[4]),
                     "hold": slack_or_none(words[5]), "hold_end": words[6], "hold_ends": int(words[7])}
+            elif key == "through_cells" and len(words) == 2:
+                session["through_cells"] = int(words[1])
+            elif key == "through" and len(words) == 5 and words[4] == "none":
+                session["through"][(words[1], words[2], words[3])] = None
+            elif key == "through" and len(words) == 7:
+                session["through"][(words[1], words[2], words[3])] = (float(words[4]), words[5], words[6])
             elif key == "end" and len(words) == 1:
                 ended = True
             else:
@@ -99,6 +105,8 @@ def main():
     parser.add_argument("--launched-hops", type=int, required=True)
     parser.add_argument("--captured-hops", type=int, required=True)
     parser.add_argument("--scan-inputs", type=int, required=True)
+    parser.add_argument("--through-cells", nargs="*", default=[],
+                        help="cells of a metal-only change, whose worst paths are listed and judged")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -267,6 +275,42 @@ def main():
                              *(signed(late - early) for late, early in zip(spine[1:], engine[1:]))])
         report.table(["mode", "corner", "instance", "spine flops", "mean", "min", "max", "registers", "mean", "min",
                       "max", "late mean", "late min", "late max"], rows)
+
+        if args.through_cells:
+            report.add("")
+            report.add("Paths through the cells of the metal-only change (from and to: a register's launch and "
+                       "capture; through: a gate's output)")
+            report.add("")
+            rows = []
+            failed = []
+            for (mode, corner), session in sessions.items():
+                if session.get("through_cells") != len(args.through_cells):
+                    raise CannotRun(f"the {mode}_{corner} session lists {session.get('through_cells')} cells of the "
+                                    f"change, not {len(args.through_cells)}")
+                for cell in args.through_cells:
+                    ways = sorted({way for name, way, _ in session["through"] if name == cell})
+                    if not ways:
+                        raise CannotRun(f"the {mode}_{corner} session has no path line for {cell}")
+                    for way in ways:
+                        row = [mode, corner, cell, way]
+                        for check in CHECKS:
+                            path = session["through"].get((cell, way, check))
+                            if path is None:
+                                row += ["none", ""]
+                                failed.append(f"no {check} path {way} {cell} in {mode} at {corner}")
+                                continue
+                            row += [signed(path[0]), f"{path[1]} -> {path[2]}"]
+                            if path[0] < 0:
+                                failed.append(f"{check} {signed(path[0])} ps {way} {cell} in {mode} at {corner}")
+                        rows.append(row)
+            report.table(["mode", "corner", "cell", "way", "setup", "setup path", "hold", "hold path"], rows)
+            report.add("")
+            if failed:
+                report.add(f"change paths: FAIL ({'; '.join(failed)})")
+                for text in failed:
+                    report.miss(f"change paths: {text}")
+            else:
+                report.add(f"change paths: PASS ({len(args.through_cells)} cells, every path at 0 ps or more)")
 
         report.add("")
         report.add(f"Full paths: {os.path.join(args.sessions, 'MODE_CORNER', 'paths.txt')}")

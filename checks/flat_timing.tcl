@@ -216,6 +216,40 @@ foreach instance $instances {
     }
 }
 
+# paths through named cells
+# A metal-only change names the cells that it wired, and the worst path through each is listed.
+# A register is timed from its clock pin and into its data pin.
+if {[info exists ::env(FLAT_THROUGH_CELLS)] && [string trim $::env(FLAT_THROUGH_CELLS)] ne ""} {
+    report_line [list through_cells [llength $::env(FLAT_THROUGH_CELLS)]]
+    foreach name $::env(FLAT_THROUGH_CELLS) {
+        set cell [get_cells $name]
+        if {![llength $cell]} {
+            error "flat_timing: no cell $name"
+        }
+        if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+            set ways [list from [list -from [get_pins $name/CLK]] to [list -to [get_pins $name/D]]]
+        } else {
+            set ways [list through [list -through [get_pins -of_objects $cell -filter "direction == output"]]]
+        }
+        foreach {way selection} $ways {
+            foreach {check delay} {setup max hold min} {
+                set ends [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+                if {![llength $ends]} {
+                    report_line [list through $name $way $check none]
+                    continue
+                }
+                set worst [lindex $ends 0]
+                report_line [list through $name $way $check [format %.1f [get_property $worst slack]] \
+                    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+                with_output_to_variable text {
+                    report_checks {*}$selection -path_delay $delay -format full_clock_expanded -digits 1
+                }
+                puts $paths "\n$name $way $check\n$text"
+            }
+        }
+    }
+}
+
 # spine scan flops
 # A spine flop with an asynchronous reset keeps its cell and takes its scan input through an AO22
 # named after it, so it is found by that name.

@@ -10,6 +10,7 @@ from reporting import CannotRun, run
 
 TOLERANCE_UM = 0.0005
 FIELDS = ["cluster", "cell", "master", "x_um", "y_um", "orient"]
+STATES = ("spare", "used")
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 REGISTERS = ("DFF", "SDF", "DHL", "DLL")
 PHYSICAL = ("TAP", "FILL", "DECAP")
@@ -41,22 +42,26 @@ def read_record(path):
     if not os.path.exists(path):
         raise CannotRun(f"missing record {path}")
     lines = open(path).read().splitlines()
-    if not lines or lines[0].split("\t") != FIELDS:
-        raise CannotRun(f"{path}: the first line is not the header {' '.join(FIELDS)}")
+    header = lines[0].split("\t") if lines else []
+    if header not in (FIELDS, FIELDS + ["state"]):
+        raise CannotRun(f"{path}: the first line is not the header {' '.join(FIELDS)}, with or without state")
     cells = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
+        if len(header) == len(FIELDS):
+            fields.append("spare")
         try:
-            cluster, cell, master, x, y, orient = fields
+            cluster, cell, master, x, y, orient, state = fields
             x, y = float(x), float(y)
         except ValueError:
             raise CannotRun(f"{path} line {number} is unparsed: {line!r}")
-        if not re.fullmatch(r"\d+|id", cluster) or orient not in ORIENTS or not cell or not master:
+        if not re.fullmatch(r"\d+|id", cluster) or orient not in ORIENTS or not cell or not master \
+                or state not in STATES:
             raise CannotRun(f"{path} line {number} is unparsed: {line!r}")
         if plain(cell) in cells:
             raise CannotRun(f"{path} line {number} records {cell} again")
         cells[plain(cell)] = {"cluster": cluster if cluster == "id" else int(cluster), "master": master,
-                              "place": (x, y, orient)}
+                              "place": (x, y, orient), "used": state == "used"}
     if not any(entry["cluster"] != "id" for entry in cells.values()):
         raise CannotRun(f"{path} records no spare cell")
     return cells
@@ -83,6 +88,16 @@ def read_nets(path):
         for instance, pin in connections:
             pins[instance][pin] = net
     return nets, pins
+
+
+def read_id(path):
+    if not os.path.exists(path):
+        raise CannotRun(f"missing ID file {path}")
+    lines = [line.strip() for line in open(path).read().splitlines() if line.strip()]
+    match = re.fullmatch(r"id\s+0[xX]([0-9A-Fa-f]{1,2})", lines[0]) if len(lines) == 1 else None
+    if not match:
+        raise CannotRun(f"{path} does not hold the one line 'id 0xNN'")
+    return int(match.group(1), 16)
 
 
 def box(place, master):
@@ -115,11 +130,13 @@ def main():
     parser.add_argument("--share", nargs=2, type=float, default=[1.5, 3.0], metavar=("LOW", "HIGH"),
                         help="percent of standard cells without taps, fill and decap")
     parser.add_argument("--id", action="store_true", help="check the ring node's ID tie pairs")
-    parser.add_argument("--id-value", type=lambda text: int(text, 0))
+    expected_id = parser.add_mutually_exclusive_group()
+    expected_id.add_argument("--id-value", type=lambda text: int(text, 0))
+    expected_id.add_argument("--id-file", help="file holding the one line 'id 0xNN'")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
-    if args.id and args.id_value is None:
-        parser.error("--id needs --id-value")
+    if args.id and args.id_value is None and args.id_file is None:
+        parser.error("--id needs --id-value or --id-file")
 
     def body(report):
         masters, sites = read_lef(args.lef)
@@ -128,6 +145,7 @@ def main():
             raise CannotRun(f"{args.def_path} holds {design['name']}, not {args.design}")
         record = read_record(args.record)
         nets, pins = read_nets(args.def_path)
+        id_value = read_id(args.id_file) if args.id and args.id_file else args.id_value
         names = {plain(instance): instance for instance in design["components"]}
 
         def master(name):
@@ -148,6 +166,10 @@ def main():
                                 f"table {len(table)}")
         report.add(f"DEF {args.def_path}")
         report.add(f"record {args.record}")
+        used = sorted(cell for cell, entry in record.items() if entry["used"] and entry["cluster"] != "id")
+        report.add(f"cells marked used: {len(used)} of {sum(entry['cluster'] != 'id' for entry in record.values())}")
+        if args.id and args.id_file:
+            report.add(f"ID file {args.id_file}")
 
         # record against the DEF
         missing = []
@@ -196,13 +218,16 @@ def main():
                 report.miss(f"cluster {number} lacks " + ", ".join(lacking))
 
         # tie connections
+        cluster_ties = {}
         for number, roles in sorted(clusters.items()):
-            ties = {}
+            ties = cluster_ties[number] = {}
             for tie, role in TIES.items():
                 cell = roles.get(role)
                 pin = next(iter(CLUSTER[role][1]))
                 ties[tie] = pins[cell].get(pin) if cell in names else None
-                if cell in names and ties[tie] is None:
+                needed = any(not record[other]["used"] and tie in CLUSTER[other_role][1].values()
+                             for other_role, other in roles.items() if other_role not in TIES.values())
+                if cell in names and ties[tie] is None and (not record[cell]["used"] or needed):
                     report.miss(f"{cell} {pin} drives no net")
             if ties["high"] and ties["high"] == ties["low"]:
                 report.miss(f"cluster {number} has one net, {ties['high']}, on both ties")
@@ -213,6 +238,8 @@ def main():
                 for pin, net in sorted(pins[cell].items()):
                     if pin not in table:
                         report.miss(f"{cell} {pin} is on {net}, and the cell has no such signal pin")
+                if record[cell]["used"]:
+                    continue
                 for pin, tie in table.items():
                     net = pins[cell].get(pin)
                     if tie is None and net and len(nets[net]) > 1:
@@ -221,11 +248,29 @@ def main():
                         report.miss(f"{cell} {pin} is on {net or 'no net'}, not on the cluster's tie-{tie} net "
                                     f"{ties[tie]}")
             for tie, net in ties.items():
+                if roles.get(TIES[tie]) in record and record[roles[TIES[tie]]]["used"]:
+                    continue
                 for instance, pin in nets.get(net, []):
                     if instance == PORT:
                         report.miss(f"tie-{tie} net {net} of cluster {number} reaches the port {pin}")
                     elif not instance.startswith(f"spare_{number}_"):
                         report.miss(f"tie-{tie} net {net} of cluster {number} reaches {instance} {pin}")
+
+        # used cells
+        rows = []
+        for number, roles in sorted(clusters.items()):
+            for role, cell in sorted(roles.items(), key=lambda item: item[1]):
+                if cell not in names or not record[cell]["used"]:
+                    continue
+                table = CLUSTER[role][1]
+                outputs = [pin for pin, tie in table.items() if tie is None or role in TIES.values()]
+                moved = [pin for pin, tie in table.items()
+                         if pin not in outputs and pins[cell].get(pin) != cluster_ties[number][tie]]
+                loads = sum(len(nets[pins[cell][pin]]) - 1 for pin in outputs if pin in pins[cell])
+                rows.append([cell, " ".join(moved) or "none", loads])
+        if rows:
+            report.add("")
+            report.table(["used cell", "inputs off their tie", "output loads"], rows)
 
         # cluster shape and place, from the record
         row_height = {round(y, 3): sites[site][1] for site, _, y, _ in design["rows"]}
@@ -370,11 +415,11 @@ def main():
         report.add("")
         report.table(["ID bit", "u_high", "u_low", "drives", "value"], rows)
         if value is None:
-            report.add(f"ID value: unread, expected 0x{args.id_value:02X}")
+            report.add(f"ID value: unread, expected 0x{id_value:02X}")
         else:
-            report.add(f"ID value: 0x{value:02X}, expected 0x{args.id_value:02X}")
-            if value != args.id_value:
-                report.miss(f"the ID ties encode 0x{value:02X}, not 0x{args.id_value:02X}")
+            report.add(f"ID value: 0x{value:02X}, expected 0x{id_value:02X}")
+            if value != id_value:
+                report.miss(f"the ID ties encode 0x{value:02X}, not 0x{id_value:02X}")
 
     return run(f"Spare cells of {args.design}", args.report, body)
 

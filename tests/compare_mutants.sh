@@ -4,7 +4,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/compare_mutants
+# A patched copy of the sources (MUTANT_SOURCES, with rtl/ and tb/) can stand in for the
+# repository's, with a work folder of its own (MUTANT_WORK).
+sources=${MUTANT_SOURCES:-$root}
+work=${MUTANT_WORK:-$root/build/compare_mutants}
 node=rtl/pcl_ring_node.sv
 original='addressed <= in_data == node_address;'
 runs='test=two_nodes,seed=6 test=no_node,seed=7'
@@ -30,8 +33,8 @@ else
   list=$(default_list)
 fi
 
-if [ "$(grep -cF "$original" "$root/$node" 2>/dev/null)" != 1 ]; then
-  echo "compare mutants: FAIL, $root/$node is missing or does not hold the compare once"
+if [ "$(grep -cF "$original" "$sources/$node" 2>/dev/null)" != 1 ]; then
+  echo "compare mutants: FAIL, $sources/$node is missing or does not hold the compare once"
   exit 1
 fi
 
@@ -64,8 +67,12 @@ judge() {
 status=0
 mkdir -p "$work"
 
-# the unchanged bench is the one that make bench builds
-verdict=$(judge "$root" "$root/build/bench")
+# the unchanged bench is the one that make bench builds, or one of the copy's own
+if [ "$sources" = "$root" ]; then
+  verdict=$(judge "$root" "$root/build/bench")
+else
+  verdict=$(judge "$sources" "$work/unchanged")
+fi
 if [ "$verdict" != survived ]; then
   echo "compare mutants: FAIL, the unchanged bench did not pass: $verdict"
   exit 1
@@ -77,7 +84,7 @@ while read -r name line; do
   case $name in ''|'#'*) continue ;; esac
   count=$((count + 1))
   copy=$work/$name
-  rm -rf "$copy" && mkdir -p "$copy" && cp -r "$root/rtl" "$root/tb" "$copy/" || exit 1
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r "$sources/rtl" "$sources/tb" "$copy/" || exit 1
   if ! ORIGINAL=$original MUTANT=$line python3 - "$copy/$node" <<'EOF'
 import os, sys
 path = sys.argv[1]
