@@ -266,6 +266,15 @@ Release 1.0 had no strap and answered to the fixed address 0x01 (parameter ``NOD
 placements answered the same frames and had to sit on different rings. That restriction is gone in
 release 1.1.
 
+From release 1.5, ``CONTROL`` bit 1 (``hold_copies``) holds the node's copies of ``CONTROL`` bit 0,
+``STATUS`` bits 2:0, ``ERRORS`` bit 2 and the counts while software reads them, so that every byte
+comes from one refresh. Software writes 0x03 (or 0x02 with updates disabled) to ``CONTROL``, reads,
+and writes 0x01 (or 0x00) to clear it. Reserved bits of a written register are written 0. A write
+with bit 2 or 3 of ``CONTROL`` set clears ``hold_copies``, so release 1.4 drivers that write 0xFF or
+0xFE to ``CONTROL`` see their copies refreshed as before. A 1.4 block ignores bit 1 and reads it as 0,
+and software tells the releases apart by ``ID`` (0xC5 and 0xC6). The rules are in the PCL interface,
+section Control ring.
+
 Resets
 ------
 
@@ -307,6 +316,8 @@ synchronisers (``u_core_reset.u_sync.capture`` and ``u_core_reset.u_sync.q`` on 
 ``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q`` on ``ring_clk``). In mode ``shift``
 their output is bypassed, so what they hold reaches no logic. The spare flops (24 in each engine
 and 16 at the top, section Spare cells and ID) are on no chain until a metal-only change uses one.
+Release 1.5 uses one, ``spare_1_reset_flop``, which holds ``hold_copies`` on chain 17 between
+``u_ring_node.counts_copy[61]`` and ``u_ring_node.counts_copy[8]``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -322,10 +333,10 @@ and 16 at the top, section Spare cells and ID) are on no chain until a metal-onl
      - 785
    * - 17, ring node and crossing
      - ``ring_clk``
-     - 115
+     - 116 (115 up to release 1.4)
    * - all 18
      -
-     - 13,508
+     - 13,509 (13,508 up to release 1.4)
 
 A pattern takes 788 shift cycles (1,409 in release 1.2, when chain 16 held every spine flop). The
 lengths come from the scan shift of the routed netlists of the 1.3 builds (``make netsim``, own
@@ -383,7 +394,8 @@ Every register of each level lies within 40 um of a cluster centre (20.2 um at m
 and 33.1 um at the top). Clusters 0 and 1 of the top lie at the ring node and the ring crossing,
 where the first metal-only change is expected.
 
-``ID`` (ring register 0x00) reads 0xC5. Each bit comes from a pair of tie cells,
+``ID`` (ring register 0x00) reads 0xC6 from release 1.5 and 0xC5 in release 1.4. Each bit comes
+from a pair of tie cells,
 ``u_ring_node.gen_id[i].u_id_bit.u_high`` (``TIEHIx1``) and ``u_ring_node.gen_id[i].u_id_bit.u_low``
 (``TIELOx1``), which stand side by side in one row of the top at y = 157.410 um, fixed, beside the
 ring node's read multiplexer. The bit is the output of the cell that drives it, and the other cell
@@ -392,8 +404,8 @@ of the pair is unconnected.
 .. csv-table:: ID bit cells, lower-left corners
    :header: "Bit", "``u_high`` x (um)", "``u_low`` x (um)", "Drives the bit"
 
-   "0", "166.158", "166.320", "u_high"
-   "1", "166.482", "166.644", "u_low"
+   "0", "166.158", "166.320", "u_low (u_high in 1.4)"
+   "1", "166.482", "166.644", "u_high (u_low in 1.4)"
    "2", "166.806", "166.968", "u_high"
    "3", "167.130", "167.292", "u_low"
    "4", "167.454", "167.616", "u_low"
@@ -416,6 +428,31 @@ A metal-only change must keep these rules:
   only. Both cells of every pair stay.
 - The change updates its level's record of spare cells, so that the spare check judges the cells
   that are left, and the scan shift, equivalence and sign-off runs are repeated.
+- A net that the change gives a pin is routed again, so a signal is taken from a net of it that
+  is wired on M1 to M4 only. Every wire and via from V4 up then stays.
+
+Release 1.5 is the first such change. It uses 11 spares of clusters 0 and 1 of the top, and
+the engine's spares are untouched. The places are lower-left corners in the top's coordinates.
+
+.. csv-table:: Spares used in release 1.5
+   :header: "Cell", "x (um)", "y (um)", "Function"
+
+   "``spare_1_nand``", "165.078", "159.300", "write to ``CONTROL``, low"
+   "``spare_1_inv_0``", "164.646", "159.300", "write to ``CONTROL``"
+   "``spare_0_nand``", "165.078", "155.250", "data bit 2 or 3 set"
+   "``spare_1_or``", "166.050", "159.300", "new value of ``hold_copies``, low"
+   "``spare_1_aoi22``", "166.860", "159.300", "next state"
+   "``spare_1_reset_flop``", "166.644", "159.030", "``hold_copies``"
+   "``spare_1_reset_flop_scan_mux``", "166.158", "159.030", "its scan multiplexer"
+   "``spare_1_and``", "165.726", "159.300", "copy enable gate"
+   "``spare_1_nor``", "165.402", "159.300", "read select and ``hold_copies``"
+   "``spare_0_and``", "165.726", "155.250", "address 0x01"
+   "``spare_1_ao22``", "166.374", "159.300", "read data bit 1"
+
+The change alters the masks of M1 to M4 and V1 to V3 only, by a layer-by-layer comparison of the
+1.5 GDS with 1.4's (``pcl_top_masks.txt`` in the hand-off). V0 and every base layer are those of
+1.4. The flow's record of the top's spares (``eco_spares.tsv``) marks the 11 cells as used, and
+the spare check holds the rest to their ties.
 
 Power
 -----
