@@ -159,7 +159,7 @@ ECO_CLOCK_CHANGING := ring_*
 checks-eco: $(ECO_BUILD)/src/stamp $(ECO_BUILD)/lef/pcl_top.lef
 	status=0; \
 	$(MAKE) --no-print-directory -k checks instance-clock-report $(ECO_CHECKS) \
-		CHECKS_THROUGH_CELLS="$$(cat $(ECO_FINAL)/eco_used_cells.txt)" || status=1; \
+		CHECKS_THROUGH_CELLS="$$(tr "\n" " " < $(ECO_FINAL)/eco_used_cells.txt)" || status=1; \
 	$(MAKE) --no-print-directory checks-eco-clock || status=1; \
 	$(MAKE) --no-print-directory checks-eco-lef || status=1; \
 	exit $$status
