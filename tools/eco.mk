@@ -117,7 +117,7 @@ $(ECO_FINAL)/pcl_top.def: $(ECO_BUILD)/sums/finish.sum
 	cp $(ECO_RESULTS)/6_final.gds $(@D)/pcl_top.gds
 	cp $(ECO_RESULTS)/6_final.v $(@D)/pcl_top.v
 	cp $(ECO_RESULTS)/6_final.sdc $(@D)/pcl_top.sdc
-	cp $(addprefix $(ECO_REPORTS)/,eco_spares.tsv eco_id.txt eco_changes.txt eco_used_cells.txt eco_id_vias.txt \
+	cp $(addprefix $(ECO_REPORTS)/,eco_spares.tsv eco_id.txt eco_changes.txt eco_used_cells.txt eco_id_vias.txt eco_wired.txt \
 		eco_wiring.txt) $(@D)/
 	$(MAKE) --no-print-directory checks-masks MASKS_GDS=$(@D)/pcl_top.gds MASKS_REFERENCE=$(TOP_FINAL)/pcl_top.gds \
 		MASKS_REPORT=$(@D)/masks.txt
