@@ -102,8 +102,11 @@ if [ "$verdict" != survived ]; then
 fi
 echo "unchanged: both runs pass"
 
+# Each mutant is written into a copy first, then up to HOLD_JOBS copies are built and run at once.
+jobs=${HOLD_JOBS:-3}
 count=0
 caught=0
+names=()
 while read -r name key line; do
   case $name in ''|'#'*) continue ;; esac
   count=$((count + 1))
@@ -126,15 +129,28 @@ PY
     status=1
     continue
   fi
-  verdict=$(judge "$copy" "$copy/bench")
-  result=$?
-  printf '%-18s %s\n' "$name" "$verdict"
-  if [ $result -eq 0 ]; then
+  names+=("$name")
+done <<< "$list"
+
+for name in "${names[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  copy=$work/$name
+  ( verdict=$(judge "$copy" "$copy/bench"); echo $? > "$copy/status"; echo "$verdict" > "$copy/verdict" ) &
+done
+wait
+
+for name in "${names[@]}"; do
+  copy=$work/$name
+  result=$(cat "$copy/status" 2>/dev/null || echo 2)
+  printf '%-18s %s\n' "$name" "$(cat "$copy/verdict" 2>/dev/null || echo 'error, no verdict')"
+  if [ "$result" -eq 0 ]; then
     caught=$((caught + 1))
   else
     status=1
   fi
-done <<< "$list"
+done
 
 if [ $count -eq 0 ]; then
   echo "hold mutants: FAIL, no mutant in the list"
