@@ -526,7 +526,9 @@ Hand-off
 
 The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
 manifest, which names release 1.2 and the commit of each file. From release 1.3 it holds 33, with
-the ``shift`` views of the top and their clock files. Both levels' views come from their
+the ``shift`` views of the top and their clock files, and from release 1.5 34, with the list of the
+masks that the metal-only change alters. In 1.5 the top's views come from the ECO's database and
+the engine's are those of 1.4. Both levels' views come from their
 1.2 databases, the top's with its one constraints file, which holds the straps' constraints under
 ``ring_clk`` in both modes. Each timing view is written in a session of its own, one corner a
 session. At commit 91e0e1a, ``make handoff`` builds the 1.1 views (the top's from the ECO
@@ -556,6 +558,8 @@ result against 1.1's.
    * - Clock arrivals of the reference register that the port budgets count from, at each slew
        of the Liberty view's index, with the earliest, latest and mean of each clock's registers
      - ``pcl_top``, each corner (SS, TT, FF) and mode
+   * - Masks changed against release 1.4, from the layer-by-layer comparison of the GDS
+     - ``pcl_top`` (``pcl_top_masks.txt``), from release 1.5
    * - Manifest
      - every file above, with its size, checksum, corner, mode, release and commit
 
@@ -747,6 +751,31 @@ tables, as said above.
 ``make handoff-liberty-compare`` compares the ``shift`` views as well. Where the earlier
 hand-off has no ``shift`` view, as 1.2 has none, each is compared with that hand-off's ``func``
 view of the same corner, and its report and summary line say so.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 is a metal-only change of the 1.4 top. Outline, pins and their order, ports, base
+layers, constraints, port budgets, the engine and every wire and via from V4 up are those of 1.4,
+and the LEF view of the top equals 1.4's pin for pin. The function adds ``CONTROL`` bit 1
+(section Control ring), ``ID`` reads 0xC6, and chain 17 holds 116 flops (section Scan). The masks
+of M1 to M4 and V1 to V3 change (section Spare cells and ID).
+
+Every arc of the 1.5 Liberty views at every corner was compared with 1.4's (``make
+handoff-liberty-compare`` against the 1.4 release hand-off, 0621a55; the figures are from the hand-off
+of the ECO's sign-off build). No arc was added or lost: 454 at each corner of the engine, 640 in the
+top's ``func`` views and 641 in its ``shift`` views. The engine's views are 1.4's, unchanged. In the
+top's views, at SS:
+
+- ``ring_clk``: minimum period +114.7 ps, as the new register's next state adds a path through
+  five gates and its scan multiplexer inside the ring domain (the period is 10 ns); clock tree paths
+  up to +1.8 ps and minimum pulse width +0.9 ps, from the new sink on leaf 2.
+- ``scan_en``: setup -2.0 ps, with the new multiplexer's inputs on its ``scan_en`` and inverted
+  ``scan_en`` nets.
+- ``scan_in[13]`` hold +0.09 ps and ``scan_out[5]`` +0.14 ps, the largest of the other arcs;
+  their cause was not traced.
+
+TT and FF move less. The full reports are ``build/handoff-liberty/VIEW_CORNER.txt``.
 
 Changes from release 1.3
 ------------------------

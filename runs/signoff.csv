@@ -36,16 +36,16 @@ pcl_top_eco,bench_latency_cycles,20
 pcl_top_eco,bench_mlookups_per_s,914.8
 pcl_top_eco,bench_workload_end_ns,41142
 pcl_top_eco,bench_workload_start_ns,684
-pcl_top_eco,cell_area_um2,969.206
+pcl_top_eco,cell_area_um2,964.248
 pcl_top_eco,core_area_um2,90884
 pcl_top_eco,die_area_um2,92197.9
-pcl_top_eco,excepted_endpoints,1388
+pcl_top_eco,excepted_endpoints,854
 pcl_top_eco,exceptions,9
-pcl_top_eco,hold_slack_ns,0.006495
+pcl_top_eco,hold_slack_ns,0.011098
 pcl_top_eco,max_delays_ns,11
 pcl_top_eco,period_ns,1
-pcl_top_eco,power_mw,382.215
-pcl_top_eco,setup_slack_ns,0.043539
-pcl_top_eco,synth_cells,3889
-pcl_top_eco,timed_endpoints,9124
-pcl_top_eco,wire_length_um,109646
+pcl_top_eco,power_mw,380.403
+pcl_top_eco,setup_slack_ns,0.008683
+pcl_top_eco,synth_cells,3945
+pcl_top_eco,timed_endpoints,9128
+pcl_top_eco,wire_length_um,111451
