@@ -341,7 +341,8 @@ the test or run that covers each finding, and its state.
      - The bit loads from byte 2 bit 1 only when byte 2 bits 3:2 are 0, and with 0 otherwise, so
        0xFE and 0xFF clear it. The interface states that reserved bits are written 0.
      - the 1.4 bench's ``reserved`` and ``ring`` runs on the patched sources, and the 1.5 cases
-       writing 0xFE, 0xFF, 0x06, 0x0A, 0x02 and 0x03 (bench of the patched copy)
+       writing 0xFE, 0xFF, 0x06, 0x0A, 0x02 and 0x03 at the end of run ``ring``: pass in the ECO's
+       sign-off bench; the hold mutants that drop the check of bits 3:2 are caught
    * - 38
      - The plan held ``CONTROL`` bit 0 and ``ERRORS`` bit 2 with the other copies, while its bench
        row had bit 0 follow the core. With the bit set, a write of ``update_enable`` or a clear of
@@ -351,7 +352,7 @@ the test or run that covers each finding, and its state.
      - The interface lists every held bit and says that such a write shows up to 100 ns after the
        hold is cleared.
      - bench cases of writes to ``CONTROL`` and clears of ``ERRORS`` while held, and after the
-       clear
+       clear, at the end of run ``ring``: pass in the ECO's sign-off bench
    * - 39
      - The bit is taken at the answer in the ring domain, but the interface called a write that
        the core's reset withdraws "dropped", and a write cut by a ring reset "whole or not at
@@ -361,7 +362,8 @@ the test or run that covers each finding, and its state.
      - The interface's table of ring writes gives bit 1's own outcome: taken at the answer and kept
        when the core withdraws the write, cleared by a ring reset whether or not bit 0 lands.
      - bench cases of a write answered and then withdrawn by a core reset, and of a ring reset
-       with a write in flight, while held
+       with a write in flight, while held, at the end of run ``ring_reset``: pass in the ECO's
+       sign-off bench
    * - 40
      - The own spare check fails a spare in the DEF that is not on its record, and a recorded spare
        whose pin left its tie or whose output has loads. Its record could not mark a cell as used
@@ -369,11 +371,13 @@ the test or run that covers each finding, and its state.
      - medium
      - The record marks each used cell as used, and the check keeps judging its place and master
        but not its ties and output. The ECO stage writes the record and the expected ID, 0xC6.
-     - the own spare check on the ECO top with the ECO's record, and once on a record with a used
-       cell left unmarked, where it must fail
+     - the own spare check on the ECO top with the ECO's record: passes, 11 cells used; fails on
+       each of 11 copies of the record with one used cell marked spare again
    * - 41
      - The mask list named V0, which joins the cells' local layers to M1 inside every cell. A
        change wired on M1 to M4 alters M1 to M4 and V1 to V3.
      - low
      - The plan names M1 to M4 and V1 to V3, and V0 stays with the base layers.
-     - the layer-by-layer comparison of the 1.5 GDS with 1.4's (``make checks-masks``)
+     - the layer-by-layer comparison of the 1.5 GDS with 1.4's (``make checks-masks``): M1 to M4
+       and V1 to V3; it failed on a copy of the 1.4 GDS with one M5 box added, and on the second
+       ECO attempt, whose rerouted nets lost their M5 to M7 wiring
