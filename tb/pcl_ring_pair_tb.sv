@@ -27,7 +27,7 @@ module pcl_ring_pair_tb;
 
   localparam logic [7:0] FIRST_ADDRESS = 8'h01;
   localparam logic [7:0] SECOND_ADDRESS = 8'h02;
-  localparam logic [7:0] ID_VALUE = 8'hC5;
+  localparam logic [7:0] ID_VALUE = 8'hC6;
   localparam logic [7:0] ANSWERED = 8'h01;
   localparam logic [7:0] READ_ID = 8'h00;
   localparam logic [7:0] READ_CONTROL = 8'h01;
@@ -212,6 +212,41 @@ module pcl_ring_pair_tb;
     frame({name, " CONTROL write 1, second CONTROL"}, SECOND_ADDRESS, READ_CONTROL, 8'h00, 8'h01);
   endtask
 
+  // hold_copies set in one node: its CONTROL and STATUS keep the held refresh while its
+  // update_enable changes, and the other node is untouched
+  task automatic visit_hold(logic [7:0] target);
+    bit first_hit;
+    bit second_hit;
+    string name;
+    first_hit = target == FIRST_ADDRESS;
+    second_hit = target == SECOND_ADDRESS;
+    name = $sformatf("node %02h held", target);
+
+    frame({name, ", CONTROL write 02"}, target, WRITE_CONTROL, 8'h02, 8'h02);
+    #300;
+    check_enables({name, ", CONTROL write 02"}, !first_hit, !second_hit);
+    frame({name, ", first CONTROL"}, FIRST_ADDRESS, READ_CONTROL, 8'h00, first_hit ? 8'h03 : 8'h01);
+    frame({name, ", first STATUS"}, FIRST_ADDRESS, READ_STATUS, 8'h00, 8'h04);
+    frame({name, ", second CONTROL"}, SECOND_ADDRESS, READ_CONTROL, 8'h00, second_hit ? 8'h03 : 8'h01);
+    frame({name, ", second STATUS"}, SECOND_ADDRESS, READ_STATUS, 8'h00, 8'h04);
+
+    frame({name, ", CONTROL write 00"}, target, WRITE_CONTROL, 8'h00, 8'h00);
+    #300;
+    check_enables({name, ", CONTROL write 00"}, !first_hit, !second_hit);
+    frame({name, " and cleared, first CONTROL"}, FIRST_ADDRESS, READ_CONTROL, 8'h00,
+          {7'b0, !first_hit});
+    frame({name, " and cleared, first STATUS"}, FIRST_ADDRESS, READ_STATUS, 8'h00,
+          first_hit ? 8'h00 : 8'h04);
+    frame({name, " and cleared, second CONTROL"}, SECOND_ADDRESS, READ_CONTROL, 8'h00,
+          {7'b0, !second_hit});
+    frame({name, " and cleared, second STATUS"}, SECOND_ADDRESS, READ_STATUS, 8'h00,
+          second_hit ? 8'h00 : 8'h04);
+
+    frame({name, ", CONTROL write 01"}, target, WRITE_CONTROL, 8'h01, 8'h01);
+    #300;
+    check_enables({name, ", CONTROL write 01"}, 1'b1, 1'b1);
+  endtask
+
   initial begin
     #100.3;
     ring_rst_n = 1'b1;
@@ -225,6 +260,10 @@ module pcl_ring_pair_tb;
     visit(8'h00);
     visit(8'h81);
     visit(8'hFF);
+    visit_hold(FIRST_ADDRESS);
+    visit_hold(SECOND_ADDRESS);
+    visit_hold(8'h03);
+    visit_hold(8'hFF);
     if (failures == 0)
       $display("RING PAIR PASS: %0d frames, each answered by its node alone", frames_checked);
     else

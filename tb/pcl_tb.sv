@@ -135,6 +135,9 @@ module pcl_tb;
   );
 
   string test_name = "workload";
+
+  string chained = "";
+  bit continued = 1'b0;
   int seed = 1;
   real period = 1.0;
   real ring_phase = 3.3;
@@ -1920,14 +1923,512 @@ module pcl_tb;
     finish_run();
   endtask
 
+  // hold_copies
+
+  localparam logic [5:0] COPY_REGISTERS[11] = '{REG_CONTROL, REG_STATUS, REG_ERRORS, 6'h04, 6'h05,
+                                                6'h06, 6'h07, 6'h08, 6'h09, 6'h0A, 6'h0B};
+
+  // bits of each register that come from the copies
+  function automatic logic [7:0] copy_mask(logic [5:0] register);
+    case (register)
+      REG_CONTROL: return 8'h01;
+      REG_STATUS: return 8'h07;
+      REG_ERRORS: return 8'h04;
+      default: return 8'hff;
+    endcase
+  endfunction
+
+  task automatic expect_register(logic [5:0] register, logic [7:0] mask, logic [7:0] expected,
+                                 string what);
+    logic [7:0] value;
+    bit ok;
+    ring_read(register, value, ok);
+    if (!ok || (value & mask) !== expected)
+      m.fail($sformatf("%s: register %02h read %02h, expected %02h under mask %02h", what, register,
+                       value, expected, mask));
+  endtask
+
+  task automatic expect_hold(bit expected, string what);
+    expect_register(REG_CONTROL, 8'h02, {6'b0, expected, 1'b0}, what);
+  endtask
+
+  task automatic read_copies(output logic [7:0] values[11]);
+    bit ok;
+    foreach (COPY_REGISTERS[i]) begin
+      ring_read(COPY_REGISTERS[i], values[i], ok);
+      if (!ok)
+        m.fail($sformatf("read of register %02h cut", COPY_REGISTERS[i]));
+    end
+  endtask
+
+  // every copy must read as it did when the hold began
+  task automatic compare_copies(logic [7:0] held[11], string what);
+    logic [7:0] values[11];
+    read_copies(values);
+    foreach (COPY_REGISTERS[i])
+      if ((values[i] & copy_mask(COPY_REGISTERS[i])) !== (held[i] & copy_mask(COPY_REGISTERS[i])))
+        m.fail($sformatf("%s: register %02h read %02h while held, %02h before", what, COPY_REGISTERS[i],
+                         values[i], held[i]));
+  endtask
+
+  // the first byte comes at or after the given time
+  task automatic read_after(logic [5:0] register, real when, output logic [7:0] value);
+    bit ok;
+    if ($realtime < when - 5.0)
+      #(when - 5.0 - $realtime);
+    ring_read(register, value, ok);
+    if (!ok)
+      m.fail($sformatf("read of register %02h cut", register));
+  endtask
+
+  task automatic control_write(logic [7:0] value, output int id);
+    logic [7:0] status;
+    id = m.ring_write_send(REG_CONTROL, value, 10);
+    ring_write_finish(id, status);
+    if (status !== ANSWERED)
+      m.fail($sformatf("write of %02h to CONTROL answered %02h", value, status));
+  endtask
+
+  // each written value must show in bit 1 of the very next frame
+  task automatic hold_values();
+    logic [7:0] values[$];
+    logic [7:0] status;
+    bit expected;
+    int id;
+    int read;
+    $display("%0.0f ns: values written to CONTROL", $realtime);
+    values = '{8'hfe, 8'hff, 8'h06, 8'h0a, 8'h02, 8'h03, 8'h00, 8'h01, 8'h0e, 8'h07, 8'h0b, 8'h12,
+               8'h42, 8'hf3, 8'h83, 8'h22};
+    for (int i = 0; i < 16; i++)
+      values.push_back(8'(m.random_below(256)));
+    foreach (values[i]) begin
+      expected = values[i][3:2] == 2'b00 && values[i][1];
+      ring_write_landed(REG_CONTROL, expected ? 8'h01 : 8'h03);
+      id = m.ring_write_send(REG_CONTROL, values[i], 10);
+      read = m.ring_send(m.node_address, ring_op(0, REG_CONTROL), 8'(m.random_below(256)), 8'h00, 0, 1);
+      ring_write_finish(id, status);
+      if (status !== ANSWERED)
+        m.fail($sformatf("write of %02h to CONTROL answered %02h", values[i], status));
+      ring_wait(read);
+      #(6.0 * period + 0.1);
+      m.judge_read(read);
+      if (m.frame_data[read][1] !== expected)
+        m.fail($sformatf("write of %02h to CONTROL, next frame read %02h", values[i], m.frame_data[read]));
+    end
+    ring_write_landed(REG_CONTROL, 8'h01);
+    wait_quiet();
+  endtask
+
+  // Held while LOOKUPS passes a carry of its low byte: every byte must come from one refresh and
+  // stay, and once cleared the next refresh must show within 100 ns.
+  task automatic hold_carry();
+    logic [7:0] held[11];
+    logic [7:0] first_byte;
+    logic [7:0] second_byte;
+    int target;
+    int id;
+    $display("%0.0f ns: hold across a carry of LOOKUPS", $realtime);
+    m.key_rate = 100;
+    for (int round = 0; round < 16; round++) begin
+      if (round % 4 == 1)
+        m.update_round(m.random_engines(1), m.random_bits(), 3);
+      target = ((m.lookups_since_reset + 40) & ~255) + 196 + 8 * round;
+      if (target < m.lookups_since_reset + 20)
+        target += 256;
+      while (m.lookups_since_reset < target)
+        @(negedge clk);
+      control_write(8'h03, id);
+      read_copies(held);
+      for (int i = 3; i < 11; i += 2)
+        m.check_held_pair(COPY_REGISTERS[i], {held[i + 1], held[i]});
+      wait_ring(m.random_below(20));
+      compare_copies(held, "hold across a carry");
+      control_write(8'h01, id);
+      read_after(REG_LOOKUPS + 6'(round % 2), m.frame_start[id] + 140.0, first_byte);
+      read_after(REG_LOOKUPS + 6'(1 - round % 2), $realtime, second_byte);
+      if (first_byte === held[3 + round % 2] && second_byte === held[4 - round % 2])
+        m.fail("LOOKUPS unchanged after the hold was cleared");
+    end
+    wait_quiet();
+  endtask
+
+  // writes and clears taken while held land in the core and show once the hold is cleared
+  task automatic hold_writes();
+    logic [7:0] value;
+    logic [7:0] status;
+    bit ok;
+    int id;
+    int other;
+    $display("%0.0f ns: CONTROL writes and bad_command clears while held", $realtime);
+    m.key_rate = 50;
+    ring_write_landed(REG_ERRORS, 8'h0f);
+    #300;
+
+    // update_enable 1 and bad_command 0 held, then both changed in the core
+    control_write(8'h03, id);
+    m.emit_bad_command();
+    wait_quiet();
+    control_write(8'h02, id);
+    #300;
+    if (upd_ready !== 1'b0)
+      m.fail("update_enable written 0 while held has not reached the core");
+    expect_register(REG_CONTROL, 8'hff, 8'h03, "update_enable written 0 while held");
+    expect_register(REG_STATUS, 8'h0c, 8'h04, "update_enable written 0 while held");
+    expect_register(REG_ERRORS, 8'hff, 8'h00, "bad command while held");
+
+    // the ring-domain flags and the core reset bit stay live
+    ring_read(6'h2c, value, ok);
+    expect_register(REG_ERRORS, 8'h0b, 8'h08, "bad_register set while held");
+    id = m.ring_write_send(REG_CONTROL, 8'h02, 10);
+    other = m.ring_write_send(REG_CONTROL, 8'h02, 5);
+    ring_write_finish(id, status);
+    ring_write_finish(other, status);
+    if (status !== BUSY)
+      m.fail($sformatf("write 5 ring cycles after another answered %02h", status));
+    expect_register(REG_ERRORS, 8'h0b, 8'h09, "ring_busy set while held");
+    ring_write_landed(REG_ERRORS, 8'h09);
+    expect_register(REG_ERRORS, 8'h0f, 8'h00, "ring_busy and bad_register cleared while held");
+
+    // cleared: both show within 100 ns
+    control_write(8'h00, id);
+    read_after(REG_CONTROL, m.frame_start[id] + 140.0, value);
+    if (value !== 8'h00)
+      m.fail($sformatf("CONTROL read %02h 100 ns after the hold was cleared, expected 00", value));
+    expect_register(REG_STATUS, 8'h04, 8'h00, "hold cleared");
+    expect_register(REG_ERRORS, 8'h04, 8'h04, "hold cleared");
+
+    // update_enable 0 and bad_command 1 held, then both changed in the core
+    control_write(8'h02, id);
+    ring_write_landed(REG_ERRORS, 8'h04);
+    control_write(8'h03, id);
+    #300;
+    if (upd_ready !== 1'b1)
+      m.fail("update_enable written 1 while held has not reached the core");
+    expect_register(REG_CONTROL, 8'hff, 8'h02, "update_enable written 1 while held");
+    expect_register(REG_STATUS, 8'h04, 8'h00, "update_enable written 1 while held");
+    expect_register(REG_ERRORS, 8'h04, 8'h04, "bad_command cleared while held");
+
+    control_write(8'h01, id);
+    read_after(REG_ERRORS, m.frame_start[id] + 140.0, value);
+    if (value[2] !== 1'b0)
+      m.fail($sformatf("ERRORS read %02h 100 ns after the hold was cleared, bad_command still set", value));
+    read_after(REG_STATUS, $realtime, value);
+    if (value[2] !== 1'b1)
+      m.fail($sformatf("STATUS read %02h after the hold was cleared, update_enable clear", value));
+    expect_register(REG_CONTROL, 8'hff, 8'h01, "hold cleared");
+    wait_quiet();
+  endtask
+
+  // busy, error and refused writes, writes to ERRORS, reads and frames for other nodes
+  task automatic hold_unchanged();
+    logic [7:0] flip;
+    logic [7:0] status;
+    int id;
+    int other;
+    $display("%0.0f ns: frames that leave hold_copies as it is", $realtime);
+    m.key_rate = 100;
+    for (int hold = 0; hold < 2; hold++) begin
+      ring_write_landed(REG_CONTROL, hold ? 8'h03 : 8'h01);
+      flip = hold ? 8'h01 : 8'h03;
+
+      id = m.ring_write_send(REG_CONTROL, hold ? 8'h03 : 8'h01, 10);
+      other = m.ring_write_send(REG_CONTROL, flip, 5);
+      ring_write_finish(id, status);
+      ring_write_finish(other, status);
+      if (status !== BUSY)
+        m.fail($sformatf("write 5 ring cycles after another answered %02h", status));
+      expect_hold(hold, "busy write");
+
+      for (int operation = 2; operation < 4; operation++) begin
+        id = m.ring_send(m.node_address, ring_op(operation, REG_CONTROL), flip, 8'h00, 0, 1);
+        ring_wait(id);
+        if (m.frame_status[id] !== ERROR)
+          m.fail($sformatf("reserved operation answered %02h", m.frame_status[id]));
+        m.bad_register_flag = 1'b1;
+      end
+      for (int r = 0; r < 12; r++)
+        if (!register_writable(6'(r)))
+          ring_write(6'(r), flip, status);
+      ring_write(6'h0c, flip, status);
+      ring_write(6'h3f, flip, status);
+      ring_write(6'(13 + m.random_below(50)), flip, status);
+      expect_hold(hold, "error writes");
+
+      ring_write_landed(REG_ERRORS, hold ? 8'h09 : 8'h03);
+      ring_write_landed(REG_ERRORS, hold ? 8'h01 : 8'h02);
+      ring_write_landed(REG_ERRORS, 8'h08);
+      expect_hold(hold, "writes to ERRORS");
+
+      for (int k = 0; k < 8; k++) begin
+        id = m.ring_send(m.node_address ^ (8'h01 << k), ring_op(1, REG_CONTROL), flip, 8'h00, 0, 1);
+        ring_wait(id);
+      end
+      id = m.ring_send(m.node_address, ring_op(0, REG_CONTROL), flip, 8'h00, 0, 1);
+      ring_wait(id);
+      #(6.0 * period + 0.1);
+      m.judge_read(id);
+      expect_hold(hold, "reads and frames for other nodes");
+
+      #(0.37);
+      core_reset_assert();
+      #60;
+      ring_write(REG_CONTROL, flip, status);
+      if (status !== ERROR)
+        m.fail($sformatf("write to CONTROL during a core reset answered %02h", status));
+      expect_hold(hold, "write refused during a core reset");
+      core_reset_release();
+      check_first_access(1'b1, 1'b0);
+      ring_write_landed(REG_ERRORS, 8'h02);
+      expect_hold(hold, "core reset");
+      m.update_round(4'hf, 2, 3);
+      wait_quiet();
+    end
+    ring_write_landed(REG_CONTROL, 8'h01);
+  endtask
+
+  // dut held, the second node answering its own frames beside it
+  task automatic hold_two_nodes();
+    logic [7:0] held[11];
+    int first_answers;
+    logic [7:0] other;
+    int id;
+    $display("%0.0f ns: hold in dut, second node beside it", $realtime);
+    first_answers = m.second_answers;
+    second_frames = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        other = 8'(m.random_below(256));
+        readdress(other, ~other);
+        wait_quiet();
+      end
+      #300;
+      control_write(8'h03, id);
+      read_copies(held);
+      for (int i = 0; i < 16; i++) begin
+        case (m.random_below(4))
+          0: read_pair(COPY_REGISTERS[m.random_below(11)], m.random_below(2), 6'(m.random_below(12)));
+          1: second_frame(1, REG_CONTROL, m.chance(50) ? 8'h00 : 8'hfe);
+          2: write_pair(REG_CONTROL, 8'h03, 1, REG_CONTROL, 8'h01);
+          default: second_frame(0, REG_CONTROL, 8'(m.random_below(256)));
+        endcase
+      end
+      expect_hold(1'b1, "second node written beside a held dut");
+      compare_copies(held, "second node written beside a held dut");
+      control_write(8'h01, id);
+      second_frame(1, REG_CONTROL, 8'h03);
+      write_pair(REG_CONTROL, 8'h01, 1, REG_CONTROL, 8'h02);
+      read_pair(REG_CONTROL, 1, REG_CONTROL);
+      expect_hold(1'b0, "second node set beside a dut not held");
+      #300;
+      ring_check_all();
+    end
+    check_second_answers(first_answers);
+  endtask
+
+  task automatic test_hold();
+    if (!continued)
+      start_up();
+    m.key_rate = 100;
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    #300;
+    ring_check_all();
+    expect_register(REG_ID, 8'hff, ID_VALUE, "ID");
+    hold_values();
+    hold_carry();
+    hold_writes();
+    hold_unchanged();
+    hold_two_nodes();
+    $display("held count reads checked against the count history: %0d bytes, %0d pairs", m.held_reads,
+             m.held_pairs);
+    if (m.held_reads == 0 || m.held_pairs == 0)
+      m.fail("no held count read was checked against the count history");
+    finish_run();
+  endtask
+
+  // rst_n while held: hold_copies stays, and so do the copies
+  task automatic hold_core_reset();
+    logic [7:0] held[11];
+    logic [7:0] status;
+    logic [7:0] value;
+    logic [15:0] count;
+    int id;
+    $display("%0.0f ns: core reset while held", $realtime);
+    for (int round = 0; round < 3; round++) begin
+      m.key_rate = 100;
+      m.update_round(4'hf, 2, 3);
+      wait_quiet();
+      #300;
+      control_write(8'h03, id);
+      read_copies(held);
+      #(0.33 + 7.0 * round);
+      core_reset_assert();
+      #60;
+      compare_copies(held, "core in reset");
+      expect_register(REG_STATUS, 8'h08, 8'h08, "core in reset while held");
+      ring_write(REG_CONTROL, 8'h00, status);
+      if (status !== ERROR)
+        m.fail($sformatf("write to CONTROL during a core reset answered %02h", status));
+      expect_register(REG_ERRORS, 8'h02, 8'h02, "write refused while held");
+      expect_hold(1'b1, "core reset while held");
+      #(100.0 * round);
+      core_reset_release();
+      check_first_access(1'b1, 1'b0);
+      #100;
+      expect_register(REG_STATUS, 8'h08, 8'h00, "core out of reset while held");
+      m.update_round(4'hf, 2, 3);
+      wait_quiet();
+      compare_copies(held, "after a core reset while held");
+      m.key_rate = 0;
+      wait_quiet();
+
+      // cleared: the counts since the reset
+      control_write(8'h01, id);
+      read_after(REG_LOOKUPS, m.frame_start[id] + 140.0, value);
+      read_count(REG_LOOKUPS, "LOOKUPS", m.lookups_since_reset, count);
+      read_count(REG_HITS, "HITS", m.hits_since_reset, count);
+      read_count(REG_WRITES, "WRITES", m.writes_since_reset, count);
+      read_count(REG_COMMITS, "COMMITS", m.commits_since_reset, count);
+      ring_write_landed(REG_ERRORS, 8'h02);
+    end
+  endtask
+
+  // a write answered, then withdrawn by rst_n, keeps what it wrote to hold_copies
+  task automatic hold_withdrawn();
+    logic [7:0] status;
+    bit hold;
+    bit seen_low;
+    int id;
+    $display("%0.0f ns: writes withdrawn by a core reset", $realtime);
+    m.key_rate = 100;
+    m.update_round(4'hf, 2, 3);
+    wait_quiet();
+    m.keep_tables_on_reset = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      hold = round % 2 == 0;
+      ring_write_landed(REG_CONTROL, hold ? 8'h01 : 8'h03);
+      while (!m.control_known($realtime - 10.0) || m.ring_tick - m.last_write_tick < 14)
+        @(negedge ring_clk);
+      m.ring_earliest_tick = m.ring_tick + 4;
+      id = m.ring_write_send(REG_CONTROL, hold ? 8'h02 : 8'h00, 12);
+      #(m.frame_planned[id] + 41.0 + 2.0 * round + 0.3 - $realtime);
+      core_reset_assert();
+      m.repoint_dormant();
+      #(60.0 - 0.02);
+      core_reset_release();
+      check_first_access(1'b1, 1'b1);
+      ring_write_finish(id, status);
+      if (status !== ANSWERED)
+        m.fail($sformatf("write before the core reset answered %02h", status));
+      wait_quiet();
+      seen_low = 1'b0;
+      repeat (40) begin
+        @(negedge clk);
+        seen_low = seen_low || upd_ready !== 1'b1;
+      end
+      if (seen_low)
+        m.fail("update_enable 0 of a write withdrawn by a core reset has landed");
+      expect_hold(hold, "write withdrawn by a core reset");
+      ring_write_landed(REG_ERRORS, 8'h02);
+    end
+    m.keep_tables_on_reset = 1'b0;
+    ring_write_landed(REG_CONTROL, 8'h01);
+  endtask
+
+  // ring_rst_n at each ring cycle of four held reads one idle cycle apart
+  task automatic hold_ring_reset_reads();
+    logic [5:0] registers[4];
+    logic [7:0] value;
+    int first;
+    int id;
+    $display("%0.0f ns: ring reset across held reads", $realtime);
+    m.key_rate = 100;
+    for (int position = 0; position < 21; position++) begin
+      control_write(8'h03, id);
+      wait_ring(2 + m.random_below(4));
+      registers = '{REG_LOOKUPS, REG_LOOKUPS + 6'd1, REG_CONTROL, COPY_REGISTERS[m.random_below(11)]};
+      first = -1;
+      foreach (registers[i]) begin
+        id = m.ring_send(m.node_address, ring_op(0, registers[i]), 8'(m.random_below(256)), 8'h00, 0, 1);
+        if (first < 0)
+          first = id;
+      end
+      #(m.frame_planned[first] + 10.0 * position + 0.3 - $realtime);
+      ring_reset_assert();
+      #(30.0 - 0.02);
+      ring_reset_release();
+      ring_first_frame();
+      for (int i = first; i <= id; i++)
+        if (!m.frame_aborted[i])
+          m.judge_read(i);
+      expect_hold(1'b0, $sformatf("ring reset at ring cycle %0d of held reads", position));
+      #150;
+      read_after(REG_LOOKUPS + 6'(position % 2), $realtime, value);
+      expect_hold(1'b0, "after a ring reset");
+    end
+  endtask
+
+  // ring_rst_n swept over a CONTROL write in flight, with the hold set
+  task automatic hold_ring_reset_write();
+    logic [7:0] status;
+    bit enable;
+    int id;
+    $display("%0.0f ns: ring reset with a CONTROL write in flight while held", $realtime);
+    m.key_rate = 50;
+    for (int offset = 0; offset < 120; offset += 2) begin
+      ring_write_landed(REG_CONTROL, 8'h03);
+      while (!m.control_known($realtime - 10.0))
+        @(negedge ring_clk);
+      m.ring_earliest_tick = m.ring_tick + 2;
+      id = m.ring_write_send(REG_CONTROL, offset % 4 == 0 ? 8'h02 : 8'h00, 12);
+      #(m.frame_planned[id] + offset + 0.3 - $realtime);
+      ring_reset_assert();
+      m.control_settle = 1.0e12;
+      #(30.0 - 0.02);
+      ring_reset_release();
+      ring_first_frame();
+      ring_write_finish(id, status);
+      m.control_settle = 1.0e12;
+      #150;
+      enable = upd_ready;
+      m.control_truth = enable;
+      m.control_settle = $realtime;
+      expect_hold(1'b0, $sformatf("ring reset %0d ns into a CONTROL write", offset));
+    end
+    ring_write_landed(REG_CONTROL, 8'h01);
+    wait_quiet();
+  endtask
+
+  task automatic test_hold_resets();
+    if (!continued)
+      start_up();
+    m.key_rate = 100;
+    m.update_round(4'hf, 3, 4);
+    wait_quiet();
+    #300;
+    ring_check_all();
+    hold_core_reset();
+    hold_withdrawn();
+    hold_ring_reset_reads();
+    hold_ring_reset_write();
+    $display("held count reads checked against the count history: %0d bytes, %0d pairs", m.held_reads,
+             m.held_pairs);
+    if (m.held_reads == 0)
+      m.fail("no held count read was checked against the count history");
+    finish_run();
+  endtask
+
   function automatic real run_length_ns(string name);
     case (name)
       "workload": return 60000.0;
       "full_load": return 90000.0;
-      "ring_reset": return 120000.0;
+      "ring": return 210000.0;
+      "ring_reset": return 270000.0;
       "core_reset": return 120000.0;
       "resets": return 100000.0;
       "count_wrap": return 2000000.0;
+      "hold": return 150000.0;
+      "hold_resets": return 150000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -1938,14 +2439,24 @@ module pcl_tb;
       "full_load": test_full_load();
       "commits": test_commits();
       "buckets": test_buckets();
-      "ring": test_ring();
-      "ring_reset": test_ring_reset();
+      "ring": begin
+        chained = "hold";
+        test_ring();
+        test_hold();
+      end
+      "ring_reset": begin
+        chained = "hold_resets";
+        test_ring_reset();
+        test_hold_resets();
+      end
       "core_reset": test_core_reset();
       "resets": test_resets();
       "reserved": test_reserved();
       "two_nodes": test_two_nodes();
       "no_node": test_no_node();
       "count_wrap": test_count_wrap();
+      "hold": test_hold();
+      "hold_resets": test_hold_resets();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");
@@ -1989,6 +2500,15 @@ module pcl_tb;
     wait_cycles(LATENCY + 8);
     if (m.expect_key.size() != 0)
       m.fail($sformatf("%0d keys never returned", m.expect_key.size()));
+
+    // the runs ring and ring_reset go on with the hold cases, so that the sign-off's bench keeps
+    // its twelve runs
+    if (chained != "") begin
+      $display("run %s goes on with the cases of run %s", test_name, chained);
+      chained = "";
+      continued = 1'b1;
+      return;
+    end
     if (m.latency_max > 0)
       $display("FIGURE latency_cycles %0d", m.latency_max);
     else

@@ -114,7 +114,32 @@ package pcl_tb_model_pkg;
     bit bad_register_flag = 1'b0;
     bit bad_register_maybe = 1'b0;
     int status_drain_seen = 0;
+    real ring_reset_assert_time = -1.0e9;
     real ring_reset_release_time = -1.0e9;
+
+    // hold_copies, one entry a change
+    // A write takes effect at the edge that decides its frame, 30 or 40 ns after its first byte.
+    // A set also keeps the truths of the refresh that it holds, as a read over copy_from to
+    // copy_to would have seen them.
+    typedef struct {
+      real edge_time;
+      bit value;
+      bit ring_reset;
+      real copy_from;
+      real copy_to;
+      bit settled;
+      int bad_writes;
+      bit control_known;
+      bit control;
+      bit status_known;
+      bit epoch;
+      bit bad_known;
+      bit bad;
+    } hold_change_t;
+
+    hold_change_t hold_changes[$];
+    int held_reads = 0;
+    int held_pairs = 0;
 
     bit keep_tables_on_reset = 1'b0;
 
@@ -123,6 +148,7 @@ package pcl_tb_model_pkg;
     int cycle = 0;
     real core_reset_assert_time = -1.0e9;
     real core_reset_release_time = -1.0e9;
+    real earlier_release_time = -1.0e9;
     bit core_running = 1'b0;
     bit test_mode = 1'b0;
     bit key_ready_up = 1'b0;
@@ -1855,18 +1881,16 @@ package pcl_tb_model_pkg;
       return 1'b0;
     endfunction
 
-    function void check_count(logic [5:0] register, logic [7:0] value, real from, real to);
+    // the range of a count over a read's window, or 0 where the window has left the history
+    function bit count_range(logic [5:0] register, real from, real to, int bad_writes,
+                             output longint low, output longint high);
       int low_cycle;
       int high_cycle;
-      longint low;
-      longint high;
       int margin;
-      if (core_reset_near(from - 150.0, to + 20.0))
-        return;
       low_cycle = cycle_at(from - 115.0);
       high_cycle = cycle_at(to + 3.0);
       if (cycle - low_cycle >= 4000 || high_cycle > cycle)
-        return;
+        return 1'b0;
       case (register & 6'h3e)
         REG_LOOKUPS: begin
           low = lookup_history[(low_cycle - 3) % 4096];
@@ -1877,8 +1901,8 @@ package pcl_tb_model_pkg;
           high = hit_history[(high_cycle + 4) % 4096];
         end
         REG_WRITES: begin
-          low = slot_history[(low_cycle - 3) % 4096] - bad_writes_since_reset;
-          high = slot_history[(high_cycle + 3) % 4096] + bad_writes_since_reset;
+          low = slot_history[(low_cycle - 3) % 4096] - bad_writes;
+          high = slot_history[(high_cycle + 3) % 4096] + bad_writes;
         end
         default: begin
           margin = 64;
@@ -1886,24 +1910,125 @@ package pcl_tb_model_pkg;
           high = commit_history[high_cycle % 4096];
         end
       endcase
+      return 1'b1;
+    endfunction
+
+    function bit check_count(logic [5:0] register, logic [7:0] value, real from, real to,
+                             int bad_writes);
+      longint low;
+      longint high;
+      if (!count_range(register, from, to, bad_writes, low, high))
+        return 1'b0;
       if (!byte_in_range(low, high, value, register[0]))
         fail($sformatf("register %02h read %02h, count between %0d and %0d", register, value, low,
                        high));
+      return 1'b1;
+    endfunction
+
+    // both bytes of a count read while held must come from the held refresh
+    function void check_held_pair(logic [5:0] register, logic [15:0] value);
+      hold_change_t snapshot;
+      longint low;
+      longint high;
+      bit found;
+      if (!hold_now()) begin
+        fail("bench: count pair checked with no hold set");
+        return;
+      end
+      snapshot = hold_changes[hold_changes.size() - 1];
+      if (!snapshot.settled ||
+          !count_range(register, snapshot.copy_from, snapshot.copy_to, snapshot.bad_writes, low, high))
+        return;
+      found = 1'b0;
+      for (longint n = low; n <= high && !found; n++)
+        found = n[15:0] == value;
+      if (trace)
+        $display("%0.3f ns: register %02h pair %04h held, count between %0d and %0d", $realtime, register,
+                 value, low, high);
+      if (!found)
+        fail($sformatf("register %02h and %02h read %04h while held, count between %0d and %0d",
+                       register, register + 6'd1, value, low, high));
+      held_pairs++;
+    endfunction
+
+    // which refresh the copies can show to a read over from to to
+    typedef enum {VIEW_LIVE, VIEW_HELD, VIEW_RELEASED, VIEW_CLEARED, VIEW_OPEN} copy_view_t;
+
+    function bit hold_now();
+      return hold_changes.size() > 0 && hold_changes[hold_changes.size() - 1].value;
+    endfunction
+
+    // A clear lets the next refresh in within 100 ns, so until then a read may show the held
+    // refresh or a new one. A ring reset clears the copies, which read zero until a refresh.
+    function copy_view_t copy_view(real from, real to, output int held, output bit hold);
+      int last;
+      last = -1;
+      held = -1;
+      hold = 1'b0;
+      for (int i = 0; i < hold_changes.size(); i++) begin
+        if (hold_changes[i].edge_time > from && hold_changes[i].edge_time <= to)
+          return VIEW_OPEN;
+        if (hold_changes[i].edge_time <= from)
+          last = i;
+      end
+      if (last < 0)
+        return VIEW_LIVE;
+      hold = hold_changes[last].value;
+      if (hold) begin
+        held = last;
+        return VIEW_HELD;
+      end
+      if (hold_changes[last].ring_reset)
+        return from < ring_reset_release_time + 130.0 ? VIEW_CLEARED : VIEW_LIVE;
+      if (from < hold_changes[last].edge_time + 100.0) begin
+        held = last - 1;
+        return VIEW_RELEASED;
+      end
+      return VIEW_LIVE;
+    endfunction
+
+    function void check_copy(string name, logic value, copy_view_t view, bit live_known, bit live,
+                             bit held_known, bit held);
+      bit good;
+      case (view)
+        VIEW_LIVE: good = !live_known || value === live;
+        VIEW_HELD: good = !held_known || value === held;
+        VIEW_RELEASED: good = !live_known || !held_known || value === live || value === held;
+        VIEW_CLEARED: good = !live_known || value === live || value === 1'b0;
+        default: good = 1'b1;
+      endcase
+      if (!good)
+        fail($sformatf("%s read %b, %s", name, value,
+                       view == VIEW_HELD ? $sformatf("held refresh has %b", held) :
+                       view == VIEW_RELEASED ? $sformatf("held refresh has %b, core %b", held, live) :
+                       $sformatf("core has %b", live)));
     endfunction
 
     function void check_register(logic [5:0] register, logic [7:0] value, real from, real to);
       bit settled;
+      copy_view_t view;
+      int held;
+      bit hold;
+      hold_change_t snapshot;
+      bit status_live;
       settled = !core_reset_near(from - 150.0, to + 20.0);
+      view = copy_view(from, to, held, hold);
+      snapshot = '{default: 0};
+      if (held >= 0)
+        snapshot = hold_changes[held];
       register_reads++;
+      status_live = from - 115.0 - 80.0 * period >= last_commit_time;
       case (register)
         REG_ID:
           if (value !== ID_VALUE)
             fail($sformatf("ID read %02h", value));
         REG_CONTROL: begin
-          if (value[7:1] !== 7'b0)
+          if (value[7:2] !== 6'b0)
             fail($sformatf("CONTROL read %02h, reserved bits set", value));
-          if (settled && control_known(from - 115.0) && value[0] !== control_truth)
-            fail($sformatf("CONTROL read %02h, expected %02h", value, {7'b0, control_truth}));
+          if (view != VIEW_OPEN && value[1] !== hold)
+            fail($sformatf("CONTROL read %02h, hold_copies is %b", value, hold));
+          check_copy("CONTROL update_enable", value[0], view, settled && control_known(from - 115.0),
+                     control_truth, snapshot.control_known, snapshot.control);
         end
         REG_STATUS: begin
           if (value[7:4] !== 4'b0)
@@ -1912,18 +2037,14 @@ package pcl_tb_model_pkg;
             if (!value[3])
               fail("STATUS core in reset bit clear during a core reset");
           end
-          if (settled) begin
-            if (value[3])
-              fail("STATUS core in reset bit set with the core running");
-            if (control_known(from - 115.0) && value[2] !== control_truth)
-              fail($sformatf("STATUS update_enable bit %b, CONTROL is %b", value[2], control_truth));
-            if (from - 115.0 - 80.0 * period >= last_commit_time) begin
-              if (value[1])
-                fail("STATUS drain bit set long after the last commit");
-              if (value[0] !== commits_since_reset[0])
-                fail($sformatf("STATUS epoch %b after %0d commits", value[0], commits_since_reset));
-            end
-          end
+          if (settled && value[3])
+            fail("STATUS core in reset bit set with the core running");
+          check_copy("STATUS update_enable", value[2], view, settled && control_known(from - 115.0),
+                     control_truth, snapshot.control_known, snapshot.control);
+          check_copy("STATUS drain", value[1], view, settled && status_live, 1'b0,
+                     snapshot.status_known, 1'b0);
+          check_copy("STATUS epoch", value[0], view, settled && status_live, commits_since_reset[0],
+                     snapshot.status_known, snapshot.epoch);
           if (value[1])
             status_drain_seen++;
         end
@@ -1936,12 +2057,75 @@ package pcl_tb_model_pkg;
             fail($sformatf("ERRORS core_reset_access %b, expected %b", value[1], reset_access_flag));
           if (!bad_register_maybe && value[3] !== bad_register_flag)
             fail($sformatf("ERRORS bad_register %b, expected %b", value[3], bad_register_flag));
-          if (settled && bad_command_known(from - 115.0) && value[2] !== bad_command_truth)
-            fail($sformatf("ERRORS bad_command %b, expected %b", value[2], bad_command_truth));
+          check_copy("ERRORS bad_command", value[2], view,
+                     settled && bad_command_known(from - 115.0), bad_command_truth,
+                     snapshot.bad_known, snapshot.bad);
         end
         default:
-          check_count(register, value, from, to);
+          case (view)
+            VIEW_LIVE:
+              if (settled)
+                void'(check_count(register, value, from, to, bad_writes_since_reset));
+            VIEW_HELD:
+              if (snapshot.settled &&
+                  check_count(register, value, snapshot.copy_from, snapshot.copy_to, snapshot.bad_writes))
+                held_reads++;
+            VIEW_RELEASED:
+              if (snapshot.settled && !core_reset_near(snapshot.copy_from - 150.0, to + 20.0))
+                void'(check_count(register, value, snapshot.copy_from, to, bad_writes_since_reset));
+            VIEW_CLEARED:
+              if (settled && value !== 8'h00)
+                void'(check_count(register, value, from, to, bad_writes_since_reset));
+            default: ;
+          endcase
       endcase
+    endfunction
+
+    // An answered CONTROL write loads hold_copies. A ring reset after the edge that decided the
+    // frame has already cleared whatever it set.
+    function void hold_write(int id, logic [7:0] value);
+      hold_change_t change;
+      int last;
+      bit mixed;
+      bit reset_since;
+      change = '{default: 0};
+      change.value = value[3:2] == 2'b00 && value[1];
+      if (ring_reset_assert_time >= frame_start[id] + 30.0 || change.value == hold_now())
+        return;
+      change.edge_time = frame_start[id] + 40.0;
+      if (change.value) begin
+        change.copy_from = frame_start[id] + 30.0;
+        change.copy_to = frame_start[id] + 40.0;
+
+        // set again before the released copies have surely refreshed
+        last = hold_changes.size() - 1;
+        mixed = last >= 1 && !hold_changes[last].ring_reset &&
+                change.copy_from < hold_changes[last].edge_time + 115.0;
+        if (mixed)
+          change.copy_from = hold_changes[last - 1].copy_from;
+
+        // A core reset after the edge cannot touch the held refresh, but it has reset the
+        // truths that this function reads.
+        reset_since = core_reset_assert_time > change.copy_from;
+        change.settled = !core_reset_near(change.copy_from - 150.0,
+                                          mixed ? change.copy_to : change.copy_from) &&
+                         earlier_release_time + 250.0 < change.copy_from - 150.0 &&
+                         change.copy_from >= ring_reset_release_time + 130.0;
+        change.bad_writes = bad_writes_since_reset;
+        change.control_known = change.settled && !mixed && !reset_since &&
+                               control_known(change.copy_from - 115.0);
+        change.control = control_truth;
+        change.status_known = change.settled && !mixed && !reset_since &&
+                              change.copy_from - 115.0 - 80.0 * period >= last_commit_time;
+        change.epoch = commits_since_reset[0];
+        change.bad_known = change.settled && !mixed && !reset_since &&
+                           bad_command_known(change.copy_from - 115.0);
+        change.bad = bad_command_truth;
+      end
+      if (trace)
+        $display("%0.3f ns: hold_copies %b from the write of %02h at %0.3f ns", $realtime, change.value,
+                 value, frame_start[id]);
+      hold_changes.push_back(change);
     endfunction
 
     // the last write that the node took, for the spacing rule
@@ -2384,6 +2568,8 @@ package pcl_tb_model_pkg;
       end
       last_write_tick = frame_tick[id];
       last_write_start = frame_start[id];
+      if (register == REG_CONTROL)
+        hold_write(id, value);
       if (register == REG_ERRORS) begin
         if (value[0])
           ring_busy_flag = 1'b0;
@@ -2429,6 +2615,7 @@ package pcl_tb_model_pkg;
       if (trace)
         $display("%0.3f ns: rst_n falls", $realtime);
       core_reset_assert_time = $realtime;
+      earlier_release_time = core_reset_release_time;
       core_reset_release_time = 1.0e12;
       shadow_core_reset();
       software_core_reset(keep_tables_on_reset);
@@ -2466,9 +2653,15 @@ package pcl_tb_model_pkg;
     endfunction
 
     function void ring_reset_asserted();
+      hold_change_t ring_clear;
       if (trace)
         $display("%0.3f ns: ring_rst_n falls", $realtime);
+      ring_reset_assert_time = $realtime;
       ring_reset_release_time = 1.0e12;
+      ring_clear = '{default: 0};
+      ring_clear.edge_time = $realtime;
+      ring_clear.ring_reset = 1'b1;
+      hold_changes.push_back(ring_clear);
       abort_ring();
       ring_busy_flag = 1'b0;
       reset_access_flag = 1'b0;

@@ -15,7 +15,7 @@ package pcl_tb_pkg;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h01;
   localparam logic [7:0] SECOND_ADDRESS = 8'h02;
-  localparam logic [7:0] ID_VALUE = 8'hC5;
+  localparam logic [7:0] ID_VALUE = 8'hC6;
   localparam logic [7:0] SECOND_ID_VALUE = 8'h3A;
 
   localparam logic [5:0] REG_ID = 6'h00;
