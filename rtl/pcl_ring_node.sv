@@ -123,8 +123,10 @@ module pcl_ring_node (
   logic [3:0] status_copy;
   logic [63:0] counts_copy;
 
+  // the request synchroniser and the acknowledge reset to 1, so that the core drops its request
+  // during a ring reset, and the first copy after it takes a snapshot loaded after the release
   pcl_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_snapshot_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -134,7 +136,7 @@ module pcl_ring_node (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      snapshot_acknowledge <= 1'b0;
+      snapshot_acknowledge <= 1'b1;
     else
       snapshot_acknowledge <= copy_request_sync;
   end
