@@ -74,7 +74,7 @@ CHECKS_SPARE_SHARE_PERCENT := 1.5 3.0
 CHECKS_ENGINE_HALO_UM := 2.0
 CHECKS_TOP_HALO_UM := 2.16
 # ring node ID
-CHECKS_ID_VALUE := 0xC5
+CHECKS_ID_VALUE := 0xC6
 CHECKS_ID_OPTION ?= --id-value $(CHECKS_ID_VALUE)
 
 .PHONY: checks checks-always checks-engine-insertion checks-timing checks-clock checks-hold-buffers checks-slvt \

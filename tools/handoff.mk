@@ -8,13 +8,11 @@ HANDOFF_SPEF_fast := FF
 HANDOFF_LAYPNR = laypnr -no_init -threads $(FLOW_THREADS) -exit
 
 # top inputs
-# Release 1.5 is the metal-only change of the routed 1.4 top, so the top's views come from the
-# ECO's database and sign-off configuration, and the engine's are those of 1.4.
-HANDOFF_RELEASE := 1.5
-HANDOFF_TOP_DB := $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_STAGE := $(ECO_FINAL)
+HANDOFF_RELEASE := 1.6
+HANDOFF_TOP_DB := $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_STAGE := $(TOP_FINAL)
 HANDOFF_TOP_SDC := $(TOP_SDC)
-HANDOFF_TOP_SIGNOFF := signoff/pcl_top_eco.toml
+HANDOFF_TOP_SIGNOFF := signoff/pcl_top.toml
 HANDOFF_TOP_EXTRACTION := $(HANDOFF_EXTRACTION)/pcl_top
 HANDOFF_TOP_GROUPS := ring_address
 HANDOFF_TOP_NETLIST := $(HANDOFF_TOP_STAGE)/pcl_top.v
@@ -99,12 +97,6 @@ $(HANDOFF_TOP)/pcl_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# the masks that the metal-only change alters, from the layer-by-layer comparison with 1.4's GDS
-$(HANDOFF_TOP)/pcl_top_masks.txt: $(HANDOFF_TOP_GDS)
-	mkdir -p $(@D)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-masks MASKS_GDS=$(HANDOFF_TOP_GDS) \
-		MASKS_REFERENCE=$(TOP_FINAL)/pcl_top.gds MASKS_REPORT=$@
-
 $(HANDOFF_TOP)/pcl_top.v: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/netlists.tcl
 	mkdir -p $(@D)
 	cd $(@D) && NETLIST_DB=$(HANDOFF_TOP_DB) NETLIST_DIR=$(@D) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/netlists.tcl \
@@ -113,6 +105,16 @@ $(HANDOFF_TOP)/pcl_top.v: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/netlists.tcl
 
 $(HANDOFF_TOP)/pcl_top.pg.v $(HANDOFF_TOP)/pcl_top.lef: $(HANDOFF_TOP)/pcl_top.v
 	test -s $@
+
+# the top's LEF view for the own checks, from the routed database before the hand-off is built
+$(TOP_WORK)/lef/pcl_top.lef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_FLOW)/netlists.tcl
+	mkdir -p $(@D)
+	cd $(@D) && NETLIST_DB=$< NETLIST_DIR=$(@D) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/netlists.tcl \
+		> $(@D)/netlists.log 2>&1 || { tail -20 $(@D)/netlists.log; rm -f $@; exit 1; }
+	test -s $@
+
+.PHONY: pcl_top-lef
+pcl_top-lef: $(TOP_WORK)/lef/pcl_top.lef
 
 # The wrapper around the abstract also checks that the netlist of the database has the ports of
 # the stage's own netlist.
@@ -185,7 +187,6 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 HANDOFF_EVERY_MODE := $(subst $(eval) ,$(comma),$(HANDOFF_MODES))
 HANDOFF_FILES := \
 	pcl_top/pcl_top.gds=-:- pcl_top/pcl_top.v=-:- pcl_top/pcl_top.pg.v=-:- pcl_top/pcl_top.lef=-:- \
-	pcl_top/pcl_top_masks.txt=-:- \
 	$(foreach corner,$(HANDOFF_CORNERS),pcl_top/pcl_top_$(corner).spef=$(HANDOFF_SPEF_$(corner)):- \
 		$(foreach mode,$(HANDOFF_MODES),pcl_top/$(HANDOFF_VIEW_$(mode))_$(corner).lib=$(HANDOFF_SPEF_$(corner)):$(mode) \
 			pcl_top/$(HANDOFF_VIEW_$(mode))_$(corner)_clock.txt=$(HANDOFF_SPEF_$(corner)):$(mode))) \
