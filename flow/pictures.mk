@@ -39,15 +39,3 @@ $(PICTURES_BUILD)/pcl_top_routed.png: $(TOP_FINAL)/pcl_top.png
 pcl_top-routed-picture-doc: $(PICTURES_DOC)/pcl_top_routed.png
 pcl_engine-routed-picture: $(PICTURES_DOC)/pcl_engine_routed.png
 pcl_top-clock-picture: $(PICTURES_DOC)/pcl_top_clock.png
-
-# the count hold change of release 1.5, around clusters 0 and 1 of the top
-PICTURES_ECO_REPORTS := $(PICTURES_ROOT)/build/pcl_top_eco/final
-
-$(PICTURES_BUILD)/pcl_top_eco_hold.png: $(PICTURES_ROOT)/build/pcl_top_eco/final/pcl_top.def \
-		$(PICTURES_ROOT)/flow/pcl_top_eco/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_NETS=$(PICTURES_ECO_REPORTS)/eco_wired.txt PICTURE_CELLS=$(PICTURES_ECO_REPORTS)/eco_used_cells.txt \
-		PICTURE_AREA="157 148 177 168" $(call picture_run,$<,$(PICTURES_ROOT)/flow/pcl_top_eco/picture.tcl)
-
-.PHONY: pcl_top_eco-picture
-pcl_top_eco-picture: $(PICTURES_DOC)/pcl_top_eco_hold.png

@@ -3,9 +3,9 @@
 # breaks the line. Another list of the same form can be given as the argument.
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-base=$root/build/pcl_top_eco/src
-work=$root/build/hold_mutants
+root=$(cd "$(dirname "$0")/.." && pwd)
+base=${MUTANT_SOURCES:-$root}
+work=${MUTANT_WORK:-$root/build/hold_mutants}
 node=rtl/pcl_ring_node.sv
 runs='test=hold,seed=8 test=hold_resets,seed=9'
 make=${MAKE:-make}
@@ -49,7 +49,7 @@ else
 fi
 
 if [ ! -f "$base/$node" ]; then
-  echo "hold mutants: FAIL, $base/$node is missing (make eco-sources)"
+  echo "hold mutants: FAIL, $base/$node is missing"
   exit 1
 fi
 
