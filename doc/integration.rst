@@ -292,7 +292,7 @@ other working.
    * - ``rst_n``
      - 60 ns
      - every pipeline valid bit, the valid bit of both roots in every engine, the epoch, the
-       sequencer, the counters, the core error flag, and ``CONTROL`` to 0x01. ``key_ready``,
+       sequencer, the counters, the core error flag, and ``CONTROL`` bit 0 to 1. ``key_ready``,
        ``upd_ready`` and ``res_valid`` are low while it is asserted.
      - SRAM contents and the staging registers
    * - ``ring_rst_n``

@@ -39,8 +39,8 @@ period quoted below in cycles is a ``clk`` period unless it says ``ring_clk``.
      - ``key_ready``, ``upd_ready`` and ``res_valid`` low; every pipeline valid bit, the valid bit of
        both roots, the epoch, the sequencer, the counters and the core error flag cleared; ring writes to
        the core are answered with the error status
-     - ``key_ready`` and ``upd_ready`` rise at the third rising edge of ``clk`` after ``rst_n``
-       rises, or the fourth; the first key can be offered in that cycle
+     - ``key_ready`` and ``upd_ready`` rise together at the third rising edge of ``clk`` after
+       ``rst_n`` rises, or the fourth; the first key can be offered in that cycle
    * - ``ring_rst_n``
      - 30 ns (3 ``ring_clk`` periods)
      - ``ring_out_valid`` low and ``ring_out_data`` zero; ring input ignored; ring-domain error
@@ -51,8 +51,9 @@ period quoted below in cycles is a ``clk`` period unless it says ``ring_clk``.
 Both clocks run while their resets are asserted. A reset of one domain leaves the other domain
 working. Lookups and updates continue through a
 ring reset. The ring keeps forwarding and answering reads through a core reset. SRAM contents are
-not changed by either reset. The core's registers written by the ring (``CONTROL``) return to
-their reset values only on ``rst_n``.
+not changed by either reset. A node, rule or stage write issued before ``rst_n`` falls lands whole
+or not at all. The core's registers written by the ring (``CONTROL``) return to their reset values
+only on ``rst_n``.
 
 The minimum lengths cover the following. The core length lets the ring domain see the core reset
 through its synchroniser (at most 3 ``ring_clk`` periods) and withdraw a write request in flight
@@ -175,7 +176,7 @@ Top-level ports
      - in
      - 8
      - ``ring_clk``
-     - ring byte
+     - ring byte, ignored while ``ring_in_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -185,7 +186,7 @@ Top-level ports
      - out
      - 8
      - ``ring_clk``
-     - ring byte
+     - ring byte, free while ``ring_out_valid`` is low, zero during ``ring_rst_n``
    * - ``scan_en``
      - in
      - 1
@@ -371,6 +372,8 @@ Update commands
 Fields not listed are ignored. A command with opcode 5 to 15, a node write with level 0, or a rule
 write to a bank number of ``RULES_PER_BUCKET`` or more is accepted, has no effect and sets the
 ``bad_command`` error flag. It takes no slot, waits for nothing and is not counted in ``WRITES``.
+It takes no place in the queue and sets ``bad_command`` at the edge that accepts it, also while a
+command ahead of it waits.
 
 ``upd_addr[13:11]`` belong to no command and are reserved. Software writes them as zero, but the
 design does not read them. A command with any of them set acts exactly as the same command with
@@ -461,16 +464,16 @@ addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
      - zero
      - status: 0x01 answered, 0x03 busy, 0x05 error
 
-The node compares byte 0 with ``ring_node_address`` at the ``ring_clk`` edge that takes byte 0,
-and every value from 0x00 to 0xFF is a valid address. The address is static. The chip ties each
-bit high or low, and the value may change only while ``ring_rst_n`` is asserted. A change at any
-other time takes effect at the first byte 0 taken after it, so that a frame is compared with one
-value only and is either answered whole or passed unchanged. A change that misses the input's
+The node compares byte 0 with ``ring_node_address`` at the ``ring_clk`` edge after the one that
+takes byte 0, and every value from 0x00 to 0xFF is a valid address. The address is static. The
+chip ties each bit high or low, and the value may change only while ``ring_rst_n`` is asserted. A
+change at any other time takes effect at the first comparison after it, so that a frame is
+compared with one value only and is either answered whole or passed unchanged. A change that misses the input's
 setup or hold window at that edge decides that one frame either way. Release 1.0 had no such port
 and answered to the fixed address 0x01 (parameter ``NODE_ID``).
 
 The node decides at the edge that sends byte 3, so a frame of fewer than four bytes is forwarded
-and has no effect. Where several outcomes apply, the first of this list is given:
+and has no effect, apart from byte 2 of a read, which is replaced by the register's value. Where several outcomes apply, the first of this list is given:
 
 #. A reserved operation, or a register that does not exist: error, byte 2 passes unchanged, and
    ``bad_register`` is set.
@@ -537,8 +540,10 @@ the rules below give, and a later release may give that bit a meaning.
 Reads of ``CONTROL`` bit 0, ``STATUS`` bits 2:0, ``ERRORS`` bit 2 and the counts are served from
 ring-domain copies, which the core refreshes through a request and acknowledge handshake about
 every 100 ns. Once both domains are out of reset and a refresh has crossed, a value read is at most
-100 ns old while ``hold_copies`` is 0, and the two bytes of a count can then come from different
-refreshes. A ring reset clears the copies, so they read zero until the first refresh after it.
+100 ns old at the ``ring_clk`` edge that loads byte 2 into ``ring_out_data`` while ``hold_copies``
+is 0, and the two bytes of a count can then come from different refreshes. A ring reset clears the
+copies, so they read zero until the first refresh after it. The first refresh after either reset
+crosses within 100 ns of the later release.
 While the core is in reset the copies keep their last values, and ``STATUS`` bit 3, which follows
 the core reset through a synchroniser, reads 1. After a core reset the copies show the reset values
 once the first refresh has crossed. A write to ``CONTROL`` or a clear of ``bad_command`` therefore
@@ -653,7 +658,8 @@ faces the spine.
      - out
      - 1, 1, 12, 16
      - the engine's best rule; hit, priority and action are zero while ``res_valid`` is low,
-       and priority and action are zero on a miss
+       except until the second rising edge of ``clk`` after ``rst_n`` falls, and priority and
+       action are zero on a miss
    * - ``scan_en``
      - in
      - 1
@@ -662,6 +668,9 @@ faces the spine.
      - in, out
      - 4, 4
      - four chains; ``scan_out`` tied low in the RTL
+
+Fields not given for a command are ignored: all of ``upd_target``, ``upd_entry`` and ``upd_data``
+for root write, commit and root copy, and ``upd_entry`` bits 7:6 of a rule write.
 
 The engine registers its inputs at its port edge (engine edge 0, top edge 2). A key's result is in
 the engine's output register after engine edge 14. A command is in the input register with the
@@ -679,5 +688,7 @@ key slot of the same cycle and acts as follows.
    * - rule write
      - SRAM write at 11, with the whole staging register
 
-The top sends node and rule writes only in slots with ``key_valid`` low, commits and root copies
-to all four engines at once, and the other commands to the addressed engine.
+Each command acts at these edges whatever the spacing of the commands, with ``key_valid`` low in
+the slot of each node or rule write. The top sends node and rule writes only in slots with
+``key_valid`` low, commits and root copies to all four engines at once, and the other commands to
+the addressed engine.
