@@ -34,7 +34,7 @@ $(BENCH_DIR)/pcl_tb: $(addprefix $(BENCH_SRC)/,$(BENCH_FILES) $(SIM_RTL))
 	cd $(SIM_ROOT) && $(SIM_VERILATOR) -Mdir $(@D)/obj --top-module pcl_tb -o $@ \
 	  $^ $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
-.PHONY: bench bench-build bench-one xcheck ring-pair compare-mutants
+.PHONY: bench bench-build bench-one xcheck ring-pair ring-age compare-mutants
 
 bench-build: $(BENCH_DIR)/pcl_tb
 
@@ -83,6 +83,36 @@ ring-pair: $(RING_PAIR_DIR)/pcl_ring_pair_tb
 	  echo "ring pair: FAIL, exit status $$status ($$log)"; exit 1; \
 	fi; \
 	echo "ring pair: $$result"
+
+# age of the ring-domain copies across ring and core resets; RING_AGE_RTL builds the bench on
+# another copy of rtl/
+RING_AGE_RTL ?= $(SIM_ROOT)/rtl
+RING_AGE_DIR ?= $(SIM_ROOT)/build/ring_age
+RING_AGE_RUNS ?= test=ring_reset,seed=1 test=ring_reset,seed=2 test=ring_reset,seed=3 \
+                 test=core_reset,seed=1 test=core_reset,seed=2
+
+$(RING_AGE_DIR)/pcl_ring_age_tb: $(SIM_ROOT)/tb/pcl_ring_age_tb.sv \
+                                 $(patsubst rtl/%,$(RING_AGE_RTL)/%,$(SIM_RTL))
+	mkdir -p $(@D)
+	cd $(SIM_ROOT) && $(SIM_VERILATOR) -Mdir $(@D)/obj --top-module pcl_ring_age_tb -o $@ \
+	  $^ $(SIM_CELLS) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+ring-age: $(RING_AGE_DIR)/pcl_ring_age_tb
+	@cd $(SIM_ROOT) && failed=0; \
+	for run in $(RING_AGE_RUNS); do \
+	  log=$(RING_AGE_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(SIM_TIMEOUT) $< +$$(echo $$run | sed 's/$(comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  figures=$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | paste -sd' ' -); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL" $$log; then \
+	    printf '%-24s pass %6.2f s  %s\n' $$run $$seconds "$$figures"; \
+	  else \
+	    printf '%-24s FAIL %6.2f s  %s (%s)\n' $$run $$seconds "$$figures" $$log; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # mutants of the node address compare, each caught by the runs two_nodes and no_node
 compare-mutants:
