@@ -113,6 +113,14 @@ files = ["tb/pcl_tb_pkg.sv", "tb/pcl_tb_model.sv", "tb/pcl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=count_wrap"]
 
+# The copy age bench drives the same top through its ports, so its ring and core reset runs
+# count for coverage and mutants as well.
+[[extra_bench]]
+top = "pcl_ring_age_tb"
+files = ["tb/pcl_ring_age_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ring_reset +seed=1", "+test=core_reset +seed=1"]
+
 # The locked budgets name mode func. In shift the same ports keep their func budgets, which are
 # far inside the 10 ns period.
 [[timing.port]]
