@@ -19,19 +19,19 @@ pcl_top,bench_latency_cycles,20
 pcl_top,bench_mlookups_per_s,914.8
 pcl_top,bench_workload_end_ns,41142
 pcl_top,bench_workload_start_ns,684
-pcl_top,cell_area_um2,964.248
+pcl_top,cell_area_um2,968.345
 pcl_top,core_area_um2,90884
 pcl_top,die_area_um2,92197.9
-pcl_top,excepted_endpoints,852
+pcl_top,excepted_endpoints,854
 pcl_top,exceptions,9
-pcl_top,hold_slack_ns,0.011098
+pcl_top,hold_slack_ns,0.007797
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,380.403
-pcl_top,setup_slack_ns,0.008728
-pcl_top,synth_cells,3914
-pcl_top,timed_endpoints,9124
-pcl_top,wire_length_um,111336
+pcl_top,power_mw,380.346
+pcl_top,setup_slack_ns,0.021014
+pcl_top,synth_cells,3945
+pcl_top,timed_endpoints,9128
+pcl_top,wire_length_um,110758
 pcl_top_eco,bench_latency_cycles,20
 pcl_top_eco,bench_mlookups_per_s,914.8
 pcl_top_eco,bench_workload_end_ns,41142
