@@ -381,3 +381,16 @@ the test or run that covers each finding, and its state.
      - the layer-by-layer comparison of the 1.5 GDS with 1.4's (``make checks-masks``): M1 to M4
        and V1 to V3; it failed on a copy of the 1.4 GDS with one M5 box added, and on the second
        ECO attempt, whose rerouted nets lost their M5 to M7 wiring
+   * - 42
+     - A ring reset of 30 ns to 1 us under counting traffic: the ring side of the snapshot
+       handshake reset to 0, so the core saw the acknowledge low, kept its request raised and
+       loaded nothing during the reset, and the first copy after the release carried the counts
+       and status from when the reset began (``LOOKUPS_HI`` up to 1,069 ns old).
+     - medium
+     - The node's request synchroniser and acknowledge reset to 1, as the core's acknowledge
+       synchroniser and the write handshake's do, so the core drops its request during the reset
+       and loads a new snapshot after it. No other handshake keeps a request and its data across
+       a reset of the other side: a core reset withdraws a ring write in flight, which the
+       minimum ``rst_n`` length covers.
+     - ``make ring-age`` (bench ``pcl_ring_age_tb``): fails in every ring reset run on the 1.5
+       sources, passes on the mended ones with every count byte at most 89 ns old

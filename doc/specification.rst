@@ -181,9 +181,21 @@ classifier, from one layout, so the node's address comes from the strap input
 ``ring_node_address``, which the chip ties differently at each placement. The first byte of each
 frame is compared with the strap into the one register ``addressed``, which then decides both the
 read data in byte 2 and the status in byte 3. Release 1.0 compared with the constant 0x01 and had
-no strap, so two placements on one ring both answered the same frames. Reads are served from ring-domain copies of the core's status and counts, which
-the core refreshes through a request and acknowledge handshake. Writes reach the core through a
-second four-phase handshake with two-flop synchronisers on the request and the acknowledge.
+no strap, so two placements on one ring both answered the same frames. Reads are served from
+ring-domain copies of the core's status and counts, which the core refreshes through a request and
+acknowledge handshake. Writes reach the core through a second four-phase handshake with two-flop
+synchronisers on the request and the acknowledge.
+
+The core loads a snapshot of the status and counts while its request and its synchronised
+acknowledge are both low, raises the request, and keeps the snapshot until the acknowledge has
+returned and fallen again. The node copies the snapshot at the first ``ring_clk`` edge at which it
+sees the request high and has not yet acknowledged it, unless ``hold_copies`` is set. Each side's
+synchroniser of the other side's signal, and the node's acknowledge, reset to 1. During a ring
+reset the core therefore sees the acknowledge high and drops its request, and during a core reset
+its own synchroniser reads high, so no snapshot is loaded while either side is in reset. After the
+later release the ring drops its acknowledge, the core loads a new snapshot and raises the request,
+and the node copies it at the eighth ``ring_clk`` edge after a ring reset's release, or about
+three edges after the core's request, which is within 100 ns either way.
 
 The node holds one write at a time. The address and data registers of each crossing have no reset
 and change only while no request is in flight. After a ring reset the acknowledge synchroniser
@@ -209,13 +221,14 @@ asynchronously and released through a two-flop synchroniser in its own domain. I
 selects between the synchroniser's output and the raw reset with no consensus term, so a change
 while a reset is released can pulse the reset pins of that domain, or hold them asserted until the
 synchroniser releases. With both resets asserted, every reset pin stays asserted across the
-change. After ``scan_mode`` rises, each reset pin follows its port directly, and after it falls,
-each is released through its synchroniser again, at the second rising edge of its clock
-after the port.
+change. After ``scan_mode`` rises, each reset pin follows its port directly, so ``key_ready`` and
+``upd_ready`` rise at the first or second rising edge of ``clk`` after ``rst_n`` rises, and with
+``scan_en`` low the block works as in mode ``func``. After ``scan_mode`` falls, each reset pin is
+released through its synchroniser again, at the second rising edge of its clock after the port.
 
 While the core is in reset, ``key_ready``, ``upd_ready`` and ``res_valid`` are low. Every pipeline
 valid bit is cleared, so no result of a key accepted before the reset appears after it. The roots
-return to empty nodes, the epoch to 0, and ``CONTROL`` to its reset value. The SRAMs keep their
+return to empty nodes, the epoch to 0, and ``CONTROL`` bit 0 to 1. The SRAMs keep their
 contents, but the empty roots make every key miss until a table is loaded and committed. While the
 ring is in reset, the node forwards nothing, drives ``ring_out_valid`` low and ignores its input.
 Lookups and updates carry on. The ring keeps answering reads while the core is in reset, and
@@ -227,7 +240,8 @@ the ring domain sees the core reset through its synchroniser within 3 ``ring_clk
 withdraws the request at the next edge (10 ns), and the withdrawn request reaches the core through
 its synchroniser within 3 ``clk`` cycles. That is 43 ns, so a write answered with the error status
 is never taken by the core after it leaves reset. ``ring_rst_n`` must stay low for at least 30 ns,
-which covers the ring synchroniser and the node's two pipeline stages.
+which covers the ring synchroniser, the node's two pipeline stages, and the core's drop of its
+snapshot request, which takes at most four ``clk`` cycles.
 
 In mode ``shift`` the tester holds ``rst_n`` and ``ring_rst_n`` high, and ``scan_mode`` passes
 them straight to every reset pin. Every flop is then on a scan chain in its own clock domain, except
@@ -890,8 +904,11 @@ software reads them (PCL interface, Control ring), and reads ``ID`` as 0xC6. It 
 change of the routed 1.4 top: spare cells of clusters 0 and 1 and the ID tie pairs are wired on M1
 to M4, and no cell is added, removed, moved or resized. The engine, the outline, the pins, every
 base layer and every wire and via from V4 up are those of 1.4. The 1.4 sources, constraints and
-scripts stay as they are, so the 1.4 top is still rebuilt and signed off. The RTL and bench changes
-are patches in ``eco/``, applied to a copy.
+scripts were left as they were, so the 1.4 top was rebuilt and signed off with it, and the RTL and
+bench changes were patches in ``eco/``, applied to a copy. From release 1.6 on, the patches are
+part of ``rtl/`` and ``tb/``, and the top is laid out from the sources. The ECO stage described
+here, with its scripts in ``flow/pcl_top_eco``, ``eco/`` and the checks that only it uses, runs
+at commit 7c9d688.
 
 Logic
 ~~~~~
@@ -992,6 +1009,16 @@ them, and the new wiring is spliced into the patched DEF. A comparison of the sp
 1.4's holds every other net's wiring equal, statement by statement, and each changed net within
 its layers.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the top with the function of 1.5 in the sources and the reset of
+the snapshot handshake mended (section Ring node), so that the first copy after a ring reset
+carries values loaded after its release. The engine's sources, constraints and scripts are those
+of 1.4, and it is rebuilt from them. The top's floorplan, pins, constraints, clock structure and
+flow settings are those of 1.4, and its spare clusters are placed by the same rules. ``ID`` stays
+0xC6, as the interface gives it.
+
 Sizes
 -----
 
@@ -1081,6 +1108,8 @@ give the same results as in 1.0, and two runs are added.
        back unchanged and leave the core's state as it was
 
 ``make ring-pair`` places two ``pcl_top`` instances with different straps on one ring, as the
-chip does, outside the sign-off bench. ``make compare-mutants`` builds the bench with each of
+chip does, outside the sign-off bench. ``make ring-age`` runs a bench of its own that judges the
+age of the ring-domain copies after ring and core resets of 30 ns to 1 us under counting traffic
+(described with it in ``tb/``). ``make compare-mutants`` builds the bench with each of
 nine hand-written mutants of the address compare and requires one of the two new runs to fail
 for each.
