@@ -8,24 +8,24 @@ is a complete classifier with its own ports, clocks, resets, ring node, scan cha
 and the two placements are independent. The function, the ports and the command formats are
 given in the PCL specification and the PCL interface.
 
-These notes describe release 1.3. The ring node's address comes from the strap pins
-``ring_node_address``, so that both placements can sit on one ring, as in release 1.1, where it was
-added as a functional ECO on the routed top of release 1.0. Release 1.2 built both levels anew
-from sources that hold the strap change, with the hold repair mended at its causes. Release 1.3 is
-a new spin of the top alone that mends its test logic: the spine's flops are shared over the
-engine chains (section Scan), the reset bypass is built from kit cells, which gives the rule on
-``scan_mode`` (section Resets), and the top has a Liberty view for each mode (section Hand-off).
-The engine is that of 1.2, rebuilt byte for byte. The top's outline and every pin's shape, layer
-and place are those of the 1.1 LEF, and the engine's those of 1.0, so the chip takes 1.3 in place
-of 1.1 or 1.2 with no change to its floorplan. The top's port registers keep their clock arrival
-within 10 ps of 1.1's at SS and FF. Sections Changes from release 1.2 and Changes from release 1.1
-list what moved in the timing views.
+These notes describe release 1.6. The ring node's address comes from the strap pins
+``ring_node_address``, so that both placements can sit on one ring (release 1.1). Release 1.2
+mended the hold repair at its causes, release 1.3 the top's test logic (section Scan, the rule on
+``scan_mode`` in section Resets, and a Liberty view for each mode in section Hand-off), and release
+1.4 added clusters of spare cells to both levels and built ``ID`` from tie cells (section Spare
+cells and ID). Release 1.5 added ``CONTROL`` bit 1, ``hold_copies``, as a metal-only change of the
+1.4 top. Release 1.6 is a new layout of the top from sources that hold the function of 1.5, with
+the reset of the ring node's refresh handshake mended (section Control ring). The engine is
+rebuilt from the sources of 1.4. The top's outline and every pin's shape, layer and place are
+those of the 1.1 LEF, and the engine's those of 1.0, so the chip takes 1.6 in place of any
+release from 1.1 on with no change to its floorplan. The top's port registers keep their clock
+arrival within 10 ps of 1.1's at SS and FF. Section Changes from release 1.5 lists what moved in
+the timing views.
 
-Figures are taken from the runs named beside them. The 1.3 figures come from the sign-off runs of
-both levels and the project's own checks of the second 1.3 build, recorded at commit 2164ea7
-(flat timing, clock reports, scan shift and the cell shares), which the release run repeated from
-a clean checkout. Figures that a section gives for 1.0, 1.1 or 1.2 name their runs, and hold for
-1.3 where the section says so.
+Figures are taken from the runs named beside them. The 1.6 figures come from the sign-off runs of
+both levels and the project's own checks of the 1.6 build (flat timing, clock reports, scan shift
+and the cell shares, record "Ring copies after a ring reset in release 1.6"). Figures that a
+section gives for an earlier release name their runs.
 
 Outline
 -------
@@ -157,6 +157,13 @@ arrival in every port group at SS and FF (the largest change is the late minimum
 ``ring_in_data`` at SS, 544.7 against 552.7 ps), so the mean arrivals above hold for 1.3 to within
 that. The engine is that of 1.2.
 
+In release 1.6 the latest sink is 578.3 ps at SS and 348.2 ps at FF, the skew over the domain
+56.1 ps and 35.5 ps, and the register arrival spread 36.4 ps and 27.1 ps (own checks of the 1.6
+build). The top's port registers lie within 6.6 ps of their 1.1 arrival in every port group at SS
+and FF (the largest change is the late arrival of ``ring_in_valid`` at FF, 6.6 ps early), so the mean
+arrivals above hold for 1.6 to within that. The engine is rebuilt from the sources of 1.4, and its
+latest insertion from its clock pin is 312.1 ps at SS.
+
 The mean arrivals come from the sign-off of ``pcl_top`` at eedbb0f, with the engines timed by their
 views. There the 332 ``clk`` port registers lie within 15.2 ps of their mean at SS, against a limit
 of 50 ps. The latest sink and the skew come from the flat clock report on the extracted parasitics
@@ -236,14 +243,14 @@ by a register.
 
 A key accepted at edge 0 gives its result at edge 20, and every key has the same latency. The bits
 ``upd_addr[13:11]`` are reserved and read by no logic. In the sign-off of ``pcl_top`` of release
-1.4 (the 1.4 build, recorded with ``--record``) the worst setup slack of the block was +8.7 ps at
-SS (``upd_ctrl[2]`` into the sequencer's command queue, through four hold cells of the inputs'
-repair) and the worst hold slack +11.1 ps at FF (``g_tag[18].tag[12]`` into ``res_tag[12]``), with
-the engines timed by their views. Flat timing across both levels (own checks of the same build)
-met setup by 18.5 ps at SS, on the same path, and hold by 7.5 ps at FF in both modes, at an
-SRAM's ``ce_in`` inside each engine. In flat timing the strap inputs meet setup by 5,355.5 ps at
-SS and hold by 39.1 ps at FF (``make pcl_top-abstract-timing``). Releases 1.0 to 1.3 are given in
-their run records.
+1.6 (the 1.6 build, recorded with ``--record``) the worst setup slack of the block was +21.0 ps at
+SS (``upd_ctrl[0]`` into ``u_sequencer.queue_target[5]``, the sequencer's command queue) and the
+worst hold slack +7.8 ps at FF in ``shift`` (``g_tag[12].tag[1]`` into ``lookup_valid[11]``) and
++8.4 ps in ``func``, with the engines timed by their views. Flat timing across both levels (own
+checks of the same build) met setup by 28.1 ps at SS, on the same path, and hold by 7.5 ps at FF
+in both modes, at an SRAM's ``ce_in`` inside each engine. In flat timing the strap inputs meet
+setup by 5,428.8 ps at SS and hold by 52.5 ps at FF (``make pcl_top-abstract-timing``). Releases
+1.0 to 1.5 are given in their run records.
 
 Control ring
 ------------
@@ -274,6 +281,12 @@ with bit 2 or 3 of ``CONTROL`` set clears ``hold_copies``, so release 1.4 driver
 0xFE to ``CONTROL`` see their copies refreshed as before. A 1.4 block ignores bit 1 and reads it as 0,
 and software tells the releases apart by ``ID`` (0xC5 and 0xC6). The rules are in the PCL interface,
 section Control ring.
+
+A ring reset clears the copies, and they read zero until the first refresh after the later of the
+two releases has crossed, within 100 ns. From release 1.6 that refresh carries values loaded after
+the release. In release 1.5 the first refresh after a ring reset carried the values of about the
+time the reset began, however long it lasted, and the next one, about 60 ns later, was current.
+Release 1.6 reads ``ID`` 0xC6 as 1.5 does, so the two cannot be told apart from the ring.
 
 Resets
 ------
@@ -316,8 +329,7 @@ synchronisers (``u_core_reset.u_sync.capture`` and ``u_core_reset.u_sync.q`` on 
 ``u_ring_reset.u_sync.capture`` and ``u_ring_reset.u_sync.q`` on ``ring_clk``). In mode ``shift``
 their output is bypassed, so what they hold reaches no logic. The spare flops (24 in each engine
 and 16 at the top, section Spare cells and ID) are on no chain until a metal-only change uses one.
-Release 1.5 uses one, ``spare_1_reset_flop``, which holds ``hold_copies`` on chain 17 between
-``u_ring_node.counts_copy[61]`` and ``u_ring_node.counts_copy[8]``.
+``hold_copies`` is a flop of chain 17; in release 1.5 it was the spare ``spare_1_reset_flop``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -339,9 +351,8 @@ Release 1.5 uses one, ``spare_1_reset_flop``, which holds ``hold_copies`` on cha
      - 13,509 (13,508 up to release 1.4)
 
 A pattern takes 788 shift cycles (1,409 in release 1.2, when chain 16 held every spine flop). The
-lengths come from the scan shift of the routed netlists of the 1.3 builds (``make netsim``, own
-checks at 48253c5 and of the second build, recorded at 2164ea7), in which every chain shifted
-intact. The kit has no scan flop with an
+lengths come from the scan shift of the routed netlists of the 1.6 build (``make netsim``), in
+which every chain shifted intact. The kit has no scan flop with an
 asynchronous reset, so each flop with one takes its scan input through an AO22 ahead of D,
 selected by ``scan_en``.
 
@@ -362,8 +373,9 @@ cells named ``spare_<n>_<cell>`` on two adjacent rows, 4.32 um wide: two inverte
 AND2, OR2, AO22, AOI22, OAI22, XOR2 and a ``BUFx4``, one ``SDFHx1`` scan flop, one ``DFFASRHQNx1``
 with its own AO22 scan multiplexer, and a ``TIEHIx1`` and a ``TIELOx1`` that tie every input.
 The specification (Release 1.4) gives the ties of each pin. Every spare is fixed, and its outputs
-are unconnected. The places below are cluster centres in each level's own coordinates, from the
-first 1.4 build (record "Spare cells in release 1.4"). The engine's clusters stand at the same
+are unconnected. The places below are cluster centres in each level's own coordinates, the
+engine's from the first 1.4 build (record "Spare cells in release 1.4") and the top's from the 1.6
+build, whose spare check gave them. The engine's clusters stand at the same
 place in every instance, mirrored with the instance in ``u_engine2`` and ``u_engine3``.
 
 .. csv-table:: Spare clusters
@@ -382,23 +394,23 @@ place in every instance, mirrored with the instance in ``u_engine2`` and ``u_eng
    "``pcl_engine``", "10", "113.778", "76.410"
    "``pcl_engine``", "11", "34.344", "56.430"
    "``pcl_top``", "0", "166.806", "155.250"
-   "``pcl_top``", "1", "166.806", "159.300"
-   "``pcl_top``", "2", "166.806", "63.450"
+   "``pcl_top``", "1", "170.802", "159.300"
+   "``pcl_top``", "2", "166.806", "67.230"
    "``pcl_top``", "3", "166.806", "215.460"
-   "``pcl_top``", "4", "166.806", "79.380"
-   "``pcl_top``", "5", "166.806", "3.240"
-   "``pcl_top``", "6", "166.806", "235.440"
-   "``pcl_top``", "7", "166.806", "43.470"
+   "``pcl_top``", "4", "166.806", "3.240"
+   "``pcl_top``", "5", "166.806", "87.480"
+   "``pcl_top``", "6", "170.802", "47.250"
+   "``pcl_top``", "7", "166.806", "235.440"
 
 Every register of each level lies within 40 um of a cluster centre (20.2 um at most in the engine
-and 33.1 um at the top). Clusters 0 and 1 of the top lie at the ring node and the ring crossing,
+and 33.9 um at the top). Clusters 0 and 1 of the top lie at the ring node and the ring crossing,
 where the first metal-only change is expected.
 
 ``ID`` (ring register 0x00) reads 0xC6 from release 1.5 and 0xC5 in release 1.4. Each bit comes
 from a pair of tie cells,
 ``u_ring_node.gen_id[i].u_id_bit.u_high`` (``TIEHIx1``) and ``u_ring_node.gen_id[i].u_id_bit.u_low``
-(``TIELOx1``), which stand side by side in one row of the top at y = 157.410 um, fixed, beside the
-ring node's read multiplexer. The bit is the output of the cell that drives it, and the other cell
+(``TIELOx1``), which stand side by side in one row of the top at y = 156.600 um (157.410 um in 1.4
+and 1.5), fixed, beside the ring node's read multiplexer. The bit is the output of the cell that drives it, and the other cell
 of the pair is unconnected.
 
 .. csv-table:: ID bit cells, lower-left corners
@@ -431,28 +443,10 @@ A metal-only change must keep these rules:
 - A net that the change gives a pin is routed again, so a signal is taken from a net of it that
   is wired on M1 to M4 only. Every wire and via from V4 up then stays.
 
-Release 1.5 is the first such change. It uses 11 spares of clusters 0 and 1 of the top, and
-the engine's spares are untouched. The places are lower-left corners in the top's coordinates.
-
-.. csv-table:: Spares used in release 1.5
-   :header: "Cell", "x (um)", "y (um)", "Function"
-
-   "``spare_1_nand``", "165.078", "159.300", "write to ``CONTROL``, low"
-   "``spare_1_inv_0``", "164.646", "159.300", "write to ``CONTROL``"
-   "``spare_0_nand``", "165.078", "155.250", "data bit 2 or 3 set"
-   "``spare_1_or``", "166.050", "159.300", "new value of ``hold_copies``, low"
-   "``spare_1_aoi22``", "166.860", "159.300", "next state"
-   "``spare_1_reset_flop``", "166.644", "159.030", "``hold_copies``"
-   "``spare_1_reset_flop_scan_mux``", "166.158", "159.030", "its scan multiplexer"
-   "``spare_1_and``", "165.726", "159.300", "copy enable gate"
-   "``spare_1_nor``", "165.402", "159.300", "read select and ``hold_copies``"
-   "``spare_0_and``", "165.726", "155.250", "address 0x01"
-   "``spare_1_ao22``", "166.374", "159.300", "read data bit 1"
-
-The change alters the masks of M1 to M4 and V1 to V3 only, by a layer-by-layer comparison of the
-1.5 GDS with 1.4's (``pcl_top_masks.txt`` in the hand-off). V0 and every base layer are those of
-1.4. The flow's record of the top's spares (``eco_spares.tsv``) marks the 11 cells as used, and
-the spare check holds the rest to their ties.
+Release 1.5 was the first such change: it wired 11 spares of clusters 0 and 1 of the 1.4 top on
+M1 to M4 and moved two ``ID`` nets to the other cell of their pairs (PCL specification, section
+Release 1.5). In release 1.6 that logic is part of the sources, the top is laid out anew, and
+every spare of both levels is unused.
 
 Power
 -----
@@ -524,18 +518,16 @@ drop above are estimates as well. DRC and LVS take the SRAMs as black boxes with
 Hand-off
 --------
 
-The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 27 files and their
-manifest, which names release 1.2 and the commit of each file. From release 1.3 it holds 33, with
-the ``shift`` views of the top and their clock files, and from release 1.5 34, with the list of the
-masks that the metal-only change alters. In 1.5 the top's views come from the ECO's database and
-the engine's are those of 1.4. Both levels' views come from their
-1.2 databases, the top's with its one constraints file, which holds the straps' constraints under
-``ring_clk`` in both modes. Each timing view is written in a session of its own, one corner a
-session. At commit 91e0e1a, ``make handoff`` builds the 1.1 views (the top's from the ECO
-database), and ``make handoff HANDOFF_RELEASE=1.0`` the 1.0 views. ``make
+The hand-off is built by ``make handoff`` into ``build/handoff``. It holds 33 files and their
+manifest, which names the release and the commit of each file. Both levels' views come from their
+own routed databases, the top's with its one constraints file, which holds the straps'
+constraints under ``ring_clk`` in both modes, and the top has views for ``func`` and ``shift``.
+Each timing view is written in a session of its own, one corner a session. A release's views are
+built by ``make handoff`` at its commit; release 1.5's hand-off, built from the ECO's database,
+also held the list of the masks that its metal-only change altered. ``make
 handoff-liberty-compare HANDOFF_LIBERTY_REFERENCE=FOLDER`` compares every arc of both levels'
-views at every corner with an earlier hand-off; section Changes from release 1.1 gives the
-result against 1.1's.
+views at every corner with an earlier hand-off; section Changes from release 1.5 gives the result
+against 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +550,6 @@ result against 1.1's.
    * - Clock arrivals of the reference register that the port budgets count from, at each slew
        of the Liberty view's index, with the earliest, latest and mean of each clock's registers
      - ``pcl_top``, each corner (SS, TT, FF) and mode
-   * - Masks changed against release 1.4, from the layer-by-layer comparison of the GDS
-     - ``pcl_top`` (``pcl_top_masks.txt``), from release 1.5
    * - Manifest
      - every file above, with its size, checksum, corner, mode, release and commit
 
@@ -751,6 +741,48 @@ tables, as said above.
 ``make handoff-liberty-compare`` compares the ``shift`` views as well. Where the earlier
 hand-off has no ``shift`` view, as 1.2 has none, each is compared with that hand-off's ``func``
 view of the same corner, and its report and summary line say so.
+
+Changes from release 1.5
+------------------------
+
+Outline, pins, ports, constraints and port budgets of both levels are those of 1.5, and the
+engine's views equal 1.5's. The function differs from 1.5 only in the first refresh of the ring
+node's copies after a ring reset (section Control ring). What moved is the top's layout, placed,
+repaired, clocked and routed anew from sources that hold ``hold_copies`` as logic of their own,
+with the flow and settings of 1.4. ``hold_copies`` stays on chain 17 (116 flops), and the spare
+cells are all unused again (section Spare cells and ID).
+
+Every arc of the 1.6 Liberty views at every corner was compared with 1.5's (``make
+handoff-liberty-compare`` against the 1.5 hand-off rebuilt from 86d994e; the figures are from the
+1.6 build's hand-off). No arc was added or lost: 454 at each corner of the engine, 640 in the top's
+``func`` views and 641 in its ``shift`` views. Every arc and pin attribute of the engine is
+unchanged at every corner. The ranges are the least and the greatest change of the arc's table
+entries at SS, 1.6 less 1.5, where the two views share index points; TT and FF move less. The full
+reports are ``build/handoff-liberty/VIEW_CORNER.txt``.
+
+- ``ring_clk``: the insertion from the pin fell by 31 to 38 ps (clock tree paths) and every ring
+  register's arrival by 32 to 37 ps, while the pin's capacitance rose by 7.3 fF, which points to a
+  longer wire from the pin to the delay chain's first buffer. With the constraints' driving cell the ring
+  port registers arrive 12.3 ps earlier than in 1.5 at SS (547.1 against 559.4 ps, late mean of
+  ``ring_in_data``), 6.1 ps before 1.1's. The minimum period fell by 150 ps, as the next state of
+  ``hold_copies`` no longer runs through five spare gates and a scan multiplexer.
+- Ring ports: ``ring_in_data`` setup -31 to +94 ps and hold -95 to +19 ps, ``ring_in_valid`` setup
+  +20 to +37 ps, ``ring_node_address`` setup -128 to +169 ps and hold -158 to +102 ps, and
+  ``ring_out_data`` -363 to +372 ps at the tables' extremes, with the input buffers, repeaters and
+  output cells on the new placement; the budgets are 4 ns.
+- ``scan_en`` against ``ring_clk``: setup +117 to +123 ps and hold -92 to -84 ps; against ``clk``
+  setup +2 to +7 ps and hold -56 to -53 ps. ``scan_out[17]`` +13 to +401 ps and the other
+  ``scan_out`` -84 to +318 ps at the tables' extremes; ``scan_in`` -111 to +105 ps. Mode
+  ``shift`` runs at 10 ns.
+- Core inputs: ``key_valid`` setup -122 to -71 ps, ``upd_valid`` setup -105 to -42 ps, and the
+  other key and update inputs -129 to +102 ps in setup and -54 to +88 ps in hold, with their input
+  and hold cells on the new placement.
+- Core outputs: ``res_valid`` -332 to -28 ps at the tables' extremes, the other ``res_*`` -42 to
+  +59 ps, ``key_ready`` -19 to +17 ps and ``upd_ready`` 0 to +33 ps. ``max_capacitance`` changed on
+  ``res_valid``, five ``ring_out_data`` and four ``scan_out`` pins, with their output cells.
+- ``clk``: clock tree paths -10 to -6 ps (late) and +1 ps (early). The top's port registers stay
+  within 6.6 ps of 1.1's arrivals (section Clocks).
+- The area in the top's views rose from 40,766.8 to 40,770.9 um2.
 
 Changes from release 1.4
 ------------------------

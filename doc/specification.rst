@@ -908,7 +908,7 @@ scripts were left as they were, so the 1.4 top was rebuilt and signed off with i
 bench changes were patches in ``eco/``, applied to a copy. From release 1.6 on, the patches are
 part of ``rtl/`` and ``tb/``, and the top is laid out from the sources. The ECO stage described
 here, with its scripts in ``flow/pcl_top_eco``, ``eco/`` and the checks that only it uses, runs
-at commit 7c9d688.
+at commit 86d994e, the release 1.5 commit.
 
 Logic
 ~~~~~
