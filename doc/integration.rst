@@ -157,10 +157,10 @@ arrival in every port group at SS and FF (the largest change is the late minimum
 ``ring_in_data`` at SS, 544.7 against 552.7 ps), so the mean arrivals above hold for 1.3 to within
 that. The engine is that of 1.2.
 
-In release 1.6 the latest sink is 578.3 ps at SS and 348.2 ps at FF, the skew over the domain
-56.1 ps and 35.5 ps, and the register arrival spread 36.4 ps and 27.1 ps (own checks of the 1.6
-build). The top's port registers lie within 6.6 ps of their 1.1 arrival in every port group at SS
-and FF (the largest change is the late arrival of ``ring_in_valid`` at FF, 6.6 ps early), so the mean
+In release 1.6 the latest sink is 578.3 ps at SS and 348.2 ps at FF, the skew over the domain 56.1
+ps and 35.5 ps, and the register arrival spread 36.4 ps and 27.1 ps (own checks of the 1.6 build).
+The top's port registers lie within 6.6 ps of their 1.1 arrival in every port group at SS and FF
+(the largest change is the late arrival of ``ring_in_valid`` at FF, 6.6 ps early), so the mean
 arrivals above hold for 1.6 to within that. The engine is rebuilt from the sources of 1.4, and its
 latest insertion from its clock pin is 312.1 ps at SS.
 
@@ -407,11 +407,10 @@ and 33.9 um at the top). Clusters 0 and 1 of the top lie at the ring node and th
 where the first metal-only change is expected.
 
 ``ID`` (ring register 0x00) reads 0xC6 from release 1.5 and 0xC5 in release 1.4. Each bit comes
-from a pair of tie cells,
-``u_ring_node.gen_id[i].u_id_bit.u_high`` (``TIEHIx1``) and ``u_ring_node.gen_id[i].u_id_bit.u_low``
-(``TIELOx1``), which stand side by side in one row of the top at y = 156.600 um (157.410 um in 1.4
-and 1.5), fixed, beside the ring node's read multiplexer. The bit is the output of the cell that drives it, and the other cell
-of the pair is unconnected.
+from a pair of tie cells, ``u_ring_node.gen_id[i].u_id_bit.u_high`` (``TIEHIx1``) and
+``u_ring_node.gen_id[i].u_id_bit.u_low`` (``TIELOx1``), which stand side by side in one row of the
+top at y = 156.600 um (157.410 um in 1.4 and 1.5), fixed, beside the ring node's read multiplexer.
+The bit is the output of the cell that drives it, and the other cell of the pair is unconnected.
 
 .. csv-table:: ID bit cells, lower-left corners
    :header: "Bit", "``u_high`` x (um)", "``u_low`` x (um)", "Drives the bit"
@@ -762,10 +761,10 @@ reports are ``build/handoff-liberty/VIEW_CORNER.txt``.
 
 - ``ring_clk``: the insertion from the pin fell by 31 to 38 ps (clock tree paths) and every ring
   register's arrival by 32 to 37 ps, while the pin's capacitance rose by 7.3 fF, which points to a
-  longer wire from the pin to the delay chain's first buffer. With the constraints' driving cell the ring
-  port registers arrive 12.3 ps earlier than in 1.5 at SS (547.1 against 559.4 ps, late mean of
-  ``ring_in_data``), 6.1 ps before 1.1's. The minimum period fell by 150 ps, as the next state of
-  ``hold_copies`` no longer runs through five spare gates and a scan multiplexer.
+  longer wire from the pin to the delay chain's first buffer. With the constraints' driving cell
+  the ring port registers arrive 12.3 ps earlier than in 1.5 at SS (547.1 against 559.4 ps, late
+  mean of ``ring_in_data``), 6.1 ps before 1.1's. The minimum period fell by 150 ps, as the next
+  state of ``hold_copies`` no longer runs through five spare gates and a scan multiplexer.
 - Ring ports: ``ring_in_data`` setup -31 to +94 ps and hold -95 to +19 ps, ``ring_in_valid`` setup
   +20 to +37 ps, ``ring_node_address`` setup -128 to +169 ps and hold -158 to +102 ps, and
   ``ring_out_data`` -363 to +372 ps at the tables' extremes, with the input buffers, repeaters and

@@ -465,15 +465,16 @@ addressed to it. Bytes beyond the fourth of a longer burst pass unchanged.
      - status: 0x01 answered, 0x03 busy, 0x05 error
 
 The node compares byte 0 with ``ring_node_address`` at the ``ring_clk`` edge after the one that
-takes byte 0, and every value from 0x00 to 0xFF is a valid address. The address is static. The
-chip ties each bit high or low, and the value may change only while ``ring_rst_n`` is asserted. A
-change at any other time takes effect at the first comparison after it, so that a frame is
-compared with one value only and is either answered whole or passed unchanged. A change that misses the input's
+takes byte 0, and every value from 0x00 to 0xFF is a valid address. The address is static. The chip
+ties each bit high or low, and the value may change only while ``ring_rst_n`` is asserted. A change
+at any other time takes effect at the first comparison after it, so that a frame is compared with
+one value only and is either answered whole or passed unchanged. A change that misses the input's
 setup or hold window at that edge decides that one frame either way. Release 1.0 had no such port
 and answered to the fixed address 0x01 (parameter ``NODE_ID``).
 
 The node decides at the edge that sends byte 3, so a frame of fewer than four bytes is forwarded
-and has no effect, apart from byte 2 of a read, which is replaced by the register's value. Where several outcomes apply, the first of this list is given:
+and has no effect, apart from byte 2 of a read, which is replaced by the register's value. Where
+several outcomes apply, the first of this list is given:
 
 #. A reserved operation, or a register that does not exist: error, byte 2 passes unchanged, and
    ``bad_register`` is set.
