@@ -1590,6 +1590,20 @@ Checks
      - e78a48c (1.3 rules)
      - 33 files and the manifest; every port within bounds in ``func`` at SS, TT, FF and
        ``shift`` at SS, FF; ``func`` views unchanged from 1.2
+   * - ``make signoff`` from a clean checkout: both levels from the 1.6 sources, sign-off, own
+       checks, ring pair, copy age bench, compare and hold mutants, scan shift, four-state check,
+       instance clock report
+     - eed6528 (1.6)
+     - SIGNOFF PASS at ``pcl_engine`` (29) and ``pcl_top`` (30), every own check passing, 6,318 s
+       (record "Release 1.6 runs")
+   * - ``make handoff``, ``make pcl_top-abstract-timing``, ``make handoff-liberty-compare``
+       against the 1.5 hand-off
+     - eed6528 (1.6)
+     - 33 files and the manifest, 156,142,396 bytes; every port within bounds in both modes; no
+       arc added or lost
+   * - ``signoff run --release`` at both levels
+     - eed6528 (1.6)
+     - SIGNOFF PASS at both levels, release bars passed
 
 Some checks were partial or not run. LVS extracted no devices, because the kit has no LVS deck, and
 only traced the metal and vias to the cells' pins. The DRC deck ran on 42 of the engine's 208
