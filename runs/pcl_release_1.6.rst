@@ -67,7 +67,8 @@ The clean run's figures equal the standing build's: the flat timing, clock, hold
 utilization, spare and LEF pin reports are the same but for the paths of their folders, the
 instance clock report equals the committed one, and the sign-off figures lie within the record
 check's 2%. CI (``.ci/run`` in a fresh clone with an empty home folder) passed 10 of 10 steps at
-28a7f76, whose sources, bench and scripts eed6528 holds unchanged. After the release steps the
+28a7f76, whose sources, bench and scripts eed6528 holds unchanged, and again at b48d8ce, the
+commit of this record, in 402 s. After the release steps the
 clone's checkout was still clean.
 
 Targets of 1.6
